@@ -88,10 +88,18 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 # Latency from the last sample of a code period at the input port to that
-# period's last accumulator write, in sample periods.
+# period's last accumulator write, in sample periods. At most 160, and held
+# at 151, its value at RTL freeze, from then on.
 [[goal]]
 figure = "bench_latency_sample_periods"
-max = 160
+min = 151
+max = 151
+
+# Outline set at RTL freeze from 62 % starting utilisation: a die of
+# 445.824 x 114.480 um.
+[[goal]]
+figure = "die_area_um2"
+max = 51038
 
 # Multiply lanes: eight planned, two to eight accepted.
 [[goal]]
