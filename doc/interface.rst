@@ -164,6 +164,15 @@ both outputs and the column input with it. Nothing is lost. A drain that is
 held up too long makes a later frame drop (``STATUS.drop_late``), as given
 in ``plan.rst``.
 
+A stall reaches the column input within a fixed number of cycles. If
+``rp_tready`` is low at a rising ``clk`` edge while ``rp_tvalid`` is high,
+``col_tready`` is low from the fourth edge after it at the latest, and it
+stays low for as long as ``rp_tready`` stays low. Column beats accepted
+before that are kept. Once ``rp_tready`` is high again, column beats are
+accepted again within 2048 cycles, because the drain of range profiles goes
+first. A stall of ``dop_`` stops the column input too; no cycle count is
+specified for it.
+
 Because a stall on either output also stops ``col_``, the consumer must
 never make ``rp_tready`` or ``dop_tready`` wait for progress on ``col_`` or
 on the other output. A cube controller that needs space for a frame's

@@ -70,9 +70,8 @@ package oxlip_tb_pkg;
   localparam int PROFILES_PER_FRAME = 16;
   localparam int SPILL_READS_PER_PROFILE = 16;
   localparam int SCAN_RING_CYCLES = 4;
-  // rp_ stall with columns flowing. No count is stated for the skid buffer
-  // and engine, so the stop limit is the 4 cycles seen on the RTL. Range work
-  // goes first, so columns may wait for one drain of 2048 cycles.
+  // rp_ stall with columns flowing, at the limits of the interface's output
+  // stall rule
   localparam int DIRECTED_STALL_CYCLES = 300;
   localparam int COL_STOP_CYCLES = 4;
   localparam int COL_STREAK_BEATS = 4;
