@@ -78,15 +78,20 @@ floorplan-check-missing:
 	@false
 
 # continuous integration: each step is one counted test
-CI_STEPS = ci-signoff ci-model ci-flow ci-flow-results ci-early ci-eqcheck ci-floorplan
+# Two lanes run side by side. The flow and the steps that read its results
+# keep to cores 0-7 (SYNTH_CPUS, PNR_CPUS); the function checks and the model
+# take the cores above them, or share all cores on a machine of 9 or fewer.
+CI_LANES = ci-flow,ci-flow-results,ci-early,ci-floorplan,ci-eqcheck ci-signoff,ci-model
+CI_STEPS = $(subst $(comma), ,$(CI_LANES))
+CI_CPUS := $(shell n=$$(nproc); if [ $$n -gt 9 ]; then echo 8-$$((n - 1)); else echo 0-$$((n - 1)); fi)
 
 ci:
-	$(PYTHON) .ci/steps.py $(CI_STEPS)
+	$(PYTHON) .ci/steps.py $(CI_LANES)
 
 .PHONY: $(CI_STEPS)
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/so
+	taskset -c $(CI_CPUS) signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/so
 
 ci-model: model-test vectors-check
 
