@@ -135,7 +135,7 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def scripts/merge_gds.py
 RUNS_DIR ?= runs
 CORRELATION_REGISTERS = ^u_(corr|acc)[./]|^u_rfft[./]u_stage7[./]
 LAYOUT_CHECKS = flow-results floorplan-check layout-final-check vt-share register-fanout clock-report
-.PHONY: layout-checks $(LAYOUT_CHECKS)
+.PHONY: layout-checks $(LAYOUT_CHECKS) clone-check-test
 layout-checks: $(LAYOUT_CHECKS)
 OWN_CHECKS += layout-checks
 
@@ -157,6 +157,16 @@ register-fanout: $(PNR_DIR)/final.def
 	$(PYTHON) scripts/register_fanout.py $< '$(CORRELATION_REGISTERS)' $(RUNS_DIR)/register_fanout.txt
 	cp $(PNR_DIR)/clones.tsv $(RUNS_DIR)/clones.tsv
 
+# The clone check on a copy of the final netlist with one clone's D pin moved
+# (tests/cases/clone_d_moved.tsv), where it must fail on that pin.
+CLONE_TEST_DIR = build/clones
+clone-check-test: $(PNR_DIR)/final.v
+	mkdir -p $(CLONE_TEST_DIR)
+	$(PYTHON) tests/clones/move_pin.py $< $(CLONE_LIST) tests/cases/clone_d_moved.tsv $(CLONE_TEST_DIR)/d_moved.v
+	status=0; $(PYTHON) scripts/merge_clones.py $(CLONE_TEST_DIR)/d_moved.v $(CLONE_LIST) > $(CLONE_TEST_DIR)/d_moved.log || status=$$?; \
+	cat $(CLONE_TEST_DIR)/d_moved.log; \
+	test $$status -eq 1 && grep -q "^FAIL .*: D reaches" $(CLONE_TEST_DIR)/d_moved.log
+
 # Each corner is timed in a run of its own.
 clock-report: $(PNR_DIR)/final.def
 	for corner in SS FF; do \
@@ -176,6 +186,7 @@ $(RUNS_DIR)/layout.png: $(PNR_DIR)/final.def scripts/layout_picture.tcl
 PLACED_DESIGN = $(PNR_DIR)/2_clone.def
 ROUTE_TARGET = final
 FINAL_NETLIST = $(PNR_DIR)/final.v
+CLONE_LIST = $(PNR_DIR)/clones.tsv
 FLOORPLAN_CHECK = floorplan-check
 
 include flow/views.mk
