@@ -32,26 +32,35 @@ comma = ,
 space = $(subst x, ,x)
 EQ_LIB_LIST = [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQ_LIBS),"$(lib)")))]
 
-# eqcheck_run NAME NETLIST: the netlist against the RTL, with the synthesis
+# equiv_run NAME NETLIST: the netlist against the RTL, with the synthesis
 # stages as hints. The scan outputs leave both designs, since only the netlist
 # drives them; scan_en is held at 0 by the job.
-define eqcheck_run
+define equiv_run
 	rm -rf $(EQ_ROOT)/$(1)
 	mkdir -p $(EQ_ROOT)/$(1)/in
-	gatesyn ref --top oxlip_rdp $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out --findings $(EQ_ROOT)/$(1)/in/ref.findings -o $(EQ_ROOT)/$(1)/in/ref.v $(RTL_FILES) > $(EQ_ROOT)/$(1)/ref.log 2>&1 || { tail -20 $(EQ_ROOT)/$(1)/ref.log; exit 1; }
+	taskset -c $(SYNTH_CPUS) gatesyn ref --top oxlip_rdp $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out --findings $(EQ_ROOT)/$(1)/in/ref.findings -o $(EQ_ROOT)/$(1)/in/ref.v $(RTL_FILES) > $(EQ_ROOT)/$(1)/ref.log 2>&1 || { tail -20 $(EQ_ROOT)/$(1)/ref.log; exit 1; }
 	$(PYTHON) tools/eqcheck/cut_port.py scan_out $(2) $(EQ_ROOT)/$(1)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_ROOT)/$(1)/in/stages
 	sed -e 's#@LIBERTY@#$(EQ_LIB_LIST)#' -e 's#@THREADS@#$(EQ_THREADS)#' tools/eqcheck/job.yaml > $(EQ_ROOT)/$(1)/job.yaml
 	cd $(EQ_ROOT)/$(1) && taskset -c $(SYNTH_CPUS) eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; tail -5 eqcheck.out; exit $$status
 endef
 
-.PHONY: eqcheck-synth eqcheck-routed eqcheck-final
+# equiv_layout NAME NETLIST: a routed netlist, proved as a copy without its
+# register clones. A clone and its register may power up apart, so in mode
+# replace the clone has no partner in the RTL. scripts/merge_clones.py first
+# checks that each clone takes its register's inputs, and fails otherwise.
+define equiv_layout
+	taskset -c $(SYNTH_CPUS) $(PYTHON) scripts/merge_clones.py $(2) $(CLONE_LIST) $(EQ_ROOT)/$(1)_merged.v
+	$(call equiv_run,$(1),$(EQ_ROOT)/$(1)_merged.v)
+endef
 
-eqcheck-synth: $(SYNTH_NETLIST)
-	$(call eqcheck_run,synth,$(SYNTH_NETLIST))
+.PHONY: equiv-synth equiv-routed equiv-final
 
-eqcheck-routed:
-	$(call eqcheck_run,routed,$(ROUTED_NETLIST))
+equiv-synth: $(SYNTH_NETLIST)
+	$(call equiv_run,synth,$(SYNTH_NETLIST))
 
-eqcheck-final:
-	$(call eqcheck_run,final,$(FINAL_NETLIST))
+equiv-routed:
+	$(call equiv_layout,routed,$(ROUTED_NETLIST))
+
+equiv-final:
+	$(call equiv_layout,final,$(FINAL_NETLIST))
