@@ -78,7 +78,7 @@ floorplan-check-missing:
 	@false
 
 # continuous integration: each step is one counted test
-CI_STEPS = ci-signoff ci-model ci-flow ci-flow-results ci-early ci-eqcheck ci-floorplan
+CI_STEPS = ci-signoff ci-model ci-flow ci-flow-results ci-early ci-equiv ci-floorplan
 
 ci:
 	$(PYTHON) .ci/steps.py $(CI_STEPS)
@@ -102,17 +102,17 @@ ci-early:
 	@test -e $(PLACED_DESIGN) || { echo "$(PLACED_DESIGN) is missing: the flow did not reach it"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DESIGN) --out build/ci/early
 
-# The equivalence checker proves the synthesised netlist. On the routed netlist
-# it gives no answer within 40 minutes (the register clones find no partner),
-# so that proof is listed as open in the README; sign-off's equiv check reads
-# the routed netlist.
-ci-eqcheck:
-	@test -e $(SYNTH_NETLIST) || { echo "$(SYNTH_NETLIST) is missing: the flow did not reach it"; exit 1; }
-	$(MAKE) --no-print-directory eqcheck-synth
+# The equivalence checker proves the last netlist of the flow, as a copy with
+# the register clones merged into their registers once the clone check has
+# passed. The clone check must also fail on a copy with one clone's D pin moved.
+ci-equiv:
+	@test -e $(FINAL_NETLIST) || { echo "$(FINAL_NETLIST) is missing: the flow did not reach it"; exit 1; }
+	$(MAKE) --no-print-directory clone-check-test
+	$(MAKE) --no-print-directory equiv-final
 
 ci-floorplan:
 	$(MAKE) --no-print-directory $(FLOORPLAN_CHECK)
 
-eqcheck-routed: $(ROUTED_NETLIST)
+equiv-routed: $(ROUTED_NETLIST)
 
-eqcheck-final: $(FINAL_NETLIST)
+equiv-final: $(FINAL_NETLIST)

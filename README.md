@@ -45,13 +45,12 @@ freeze with its latency and outline; the review cases R1-R4, L1-L9, B1-B4
 and S1-S5 (`doc/design_review.rst`), each with its test; the hand-off views
 built from the final layout (`make views`); the project's own checks (scan
 flush, four-state reset test, layout results, floorplan, SLVT share,
-register fanout, clock report).
+register fanout, clock report); the equivalence proof of the final netlist
+against the RTL in CI (`make equiv-final`, `runs/equivalence.rst`). That
+proof reads a copy of the netlist with the 21 register clones merged into
+their registers, after a check that each clone takes its register's inputs.
 
 Open:
-- The equivalence checker proves the synthesized netlist equal to the RTL
-  (CI does this), but on the routed netlist it ends INCONCLUSIVE in every
-  setting tried, because the 21 register clones find no partner. Sign-off's
-  own equivalence check passes on the routed netlist.
 - Two mutants survive (the bars are met). Both are equivalent at the
   ports: a write-finish qualifier in `u_acc` and the reset value of the
   first FFT stage's valid.
@@ -83,6 +82,8 @@ checkout; build results go under `build/`.
 | `make gds` | floorplan to GDS in `build/pnr/`, each stage rerun only when its inputs' content changes |
 | `make layout-checks` | the project's own measurements into `runs/` |
 | `make scan-flush`, `make xprop` | scan chain flush and four-state reset tests |
+| `make equiv-synth`, `make equiv-final` | the synthesized and the final netlist proved equal to the RTL |
+| `make clone-check-test` | the clone check on a netlist with one clone's D pin moved, where it must fail |
 | `make views` | LEF, Liberty at SS and FF, SPEF, SDC by mode, pin order files |
 | `make signoff` | the whole sign-off run |
 
