@@ -81,7 +81,7 @@ floorplan-check-missing:
 # Two lanes run side by side. The flow and the steps that read its results
 # keep to cores 0-7 (SYNTH_CPUS, PNR_CPUS); the function checks and the model
 # take the cores above them, or share all cores on a machine of 9 or fewer.
-CI_LANES = ci-flow,ci-flow-results,ci-early,ci-floorplan,ci-eqcheck ci-signoff,ci-model
+CI_LANES = ci-flow,ci-flow-results,ci-early,ci-floorplan,ci-equiv ci-signoff,ci-model
 CI_STEPS = $(subst $(comma), ,$(CI_LANES))
 CI_CPUS := $(shell n=$$(nproc); if [ $$n -gt 9 ]; then echo 8-$$((n - 1)); else echo 0-$$((n - 1)); fi)
 
@@ -107,17 +107,17 @@ ci-early:
 	@test -e $(PLACED_DESIGN) || { echo "$(PLACED_DESIGN) is missing: the flow did not reach it"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DESIGN) --out build/ci/early
 
-# The equivalence checker proves the synthesised netlist. On the routed netlist
-# it gives no answer within 40 minutes (the register clones find no partner),
-# so that proof is listed as open in the README; sign-off's equiv check reads
-# the routed netlist.
-ci-eqcheck:
-	@test -e $(SYNTH_NETLIST) || { echo "$(SYNTH_NETLIST) is missing: the flow did not reach it"; exit 1; }
-	$(MAKE) --no-print-directory eqcheck-synth
+# The equivalence checker proves the last netlist of the flow, as a copy with
+# the register clones merged into their registers once the clone check has
+# passed. The clone check must also fail on a copy with one clone's D pin moved.
+ci-equiv:
+	@test -e $(FINAL_NETLIST) || { echo "$(FINAL_NETLIST) is missing: the flow did not reach it"; exit 1; }
+	$(MAKE) --no-print-directory clone-check-test
+	$(MAKE) --no-print-directory equiv-final
 
 ci-floorplan:
 	$(MAKE) --no-print-directory $(FLOORPLAN_CHECK)
 
-eqcheck-routed: $(ROUTED_NETLIST)
+equiv-routed: $(ROUTED_NETLIST)
 
-eqcheck-final: $(FINAL_NETLIST)
+equiv-final: $(FINAL_NETLIST)
