@@ -51,7 +51,7 @@ ROUTE_TARGET ?= synth
 FINAL_NETLIST ?= $(SYNTH_NETLIST)
 ROUTED_NETLIST ?= $(FINAL_NETLIST)
 FLOORPLAN_CHECK ?= floorplan-check-missing
-SIGNOFF_FILES = $(SYNTH_NETLIST) build/pnr/final.def build/pnr/final.gds
+SIGNOFF_FILES = $(SYNTH_NETLIST) build/pnr/final.def build/pnr/final.gds $(PIN_FILES)
 
 include tools/scan.mk
 

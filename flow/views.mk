@@ -23,11 +23,12 @@ VIEWS = $(VIEWS_DIR)/oxlip_rdp.gds \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/oxlip_rdp_$(mode).sdc) \
   $(foreach edge,south north west east power,$(VIEWS_DIR)/pins_$(edge).csv)
 
-.PHONY: views pins
+.PHONY: views pins pin-order pins-check-fault
 
 views: $(VIEWS)
 
-pins: $(VIEWS_DIR)/pins_south.csv
+PIN_FILES = $(foreach edge,south north west east power,$(VIEWS_DIR)/pins_$(edge).csv)
+pins: $(PIN_FILES)
 
 $(PNR_DIR)/5_eco.odb: $(PNR_DIR)/final.def
 
@@ -69,5 +70,22 @@ $(VIEWS_DIR)/oxlip_rdp.gds: $(VIEW_GDS)
 	cp $< $@
 
 # pin order of each edge, for the neighbours
-$(VIEWS_DIR)/pins_south.csv $(VIEWS_DIR)/pins_north.csv $(VIEWS_DIR)/pins_west.csv $(VIEWS_DIR)/pins_east.csv $(VIEWS_DIR)/pins_power.csv &: $(VIEW_DEF) scripts/pins.py
+$(PIN_FILES) &: $(VIEW_DEF) scripts/pins.py
 	$(PYTHON) scripts/pins.py $< $(VIEWS_DIR)
+
+# The committed copies in views/ go to chip integration with the release, and
+# sign-off holds them equal to the ones just built.
+pin-order: $(PIN_FILES)
+	mkdir -p views
+	cp $(PIN_FILES) views/
+
+# The pin script must refuse a layout whose ring_out_data[3] stands one pin
+# pitch off the height of ring_in_data[3].
+PINS_FAULT_DIR = build/views-check/pins_fault
+pins-check-fault: $(VIEW_DEF)
+	mkdir -p $(PINS_FAULT_DIR)
+	$(PYTHON) tests/views/move_pin.py $< $(PINS_FAULT_DIR)/final.def 'ring_out_data[3]' 0 0.144
+	if $(PYTHON) scripts/pins.py $(PINS_FAULT_DIR)/final.def $(PINS_FAULT_DIR) > $(PINS_FAULT_DIR)/pins.log 2>&1; then \
+	  echo "pins-check-fault: the pin script passed a moved pin"; exit 1; fi
+	grep 'FAULT ring_out_data\[3\] stands at 16.380 um' $(PINS_FAULT_DIR)/pins.log
+	rm $(PINS_FAULT_DIR)/final.def

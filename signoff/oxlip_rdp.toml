@@ -12,6 +12,11 @@ gds = "build/pnr/final.gds"
 [power]
 workload = "test=workload"
 
+# hand-off: the committed pin order files against those of the final layout
+[[rebuilt]]
+committed = "views/pins_*.csv"
+built = "build/views/pins_*.csv"
+
 # modes
 [[mode]]
 name = "func"
