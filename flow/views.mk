@@ -1,9 +1,10 @@
 # Hand-off views of the routed block under build/views
 #
-# One run per corner writes that corner's timing model and SPEF, and one per
-# mode writes that mode's constraints. The timing models are made from the
-# functional SDC without its set_driving_cell lines, because a model would
-# otherwise count the neighbour's driving cell into every arc.
+# One run per corner writes that corner's functional timing model and SPEF,
+# one more per corner the scan shift model, and one per mode that mode's
+# constraints. The timing models are made from each mode's SDC without its
+# set_driving_cell lines, because a model would otherwise count the
+# neighbour's driving cell into every arc.
 
 VIEWS_DIR = build/views
 VIEWS_WORK = $(VIEWS_DIR)/work
@@ -18,7 +19,7 @@ VIEW_MODES = func shift
 
 VIEWS = $(VIEWS_DIR)/oxlip_rdp.gds \
   $(VIEWS_DIR)/oxlip_rdp.lef \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/oxlip_rdp_$(corner).lib $(VIEWS_DIR)/oxlip_rdp_$(corner).spef) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/oxlip_rdp_$(corner).lib $(VIEWS_DIR)/oxlip_rdp_$(corner)_shift.lib $(VIEWS_DIR)/oxlip_rdp_$(corner).spef) \
   $(VIEWS_DIR)/oxlip_rdp.v \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/oxlip_rdp_$(mode).sdc) \
   $(foreach edge,south north west east power,$(VIEWS_DIR)/pins_$(edge).csv)
@@ -44,15 +45,22 @@ $(VIEWS_DIR)/oxlip_rdp.lef: PNR_CPUS = $(VIEWS_CPUS)
 $(VIEWS_DIR)/oxlip_rdp.lef: $(VIEW_DB) flow/views.tcl
 	$(call view_run,abstract,VIEW=abstract CORNER=ss)
 
-# timing model and parasitics by corner
-$(VIEWS_WORK)/model.sdc: $(FUNC_SDC)
+# timing models by corner and mode, and parasitics by corner
+$(VIEWS_WORK)/model_%.sdc: constraints/%.sdc
 	mkdir -p $(VIEWS_WORK)
 	grep -v '^set_driving_cell' $< > $@
 
 $(VIEWS_DIR)/oxlip_rdp_%.lib $(VIEWS_DIR)/oxlip_rdp_%.spef: PNR_THREADS = $(VIEWS_THREADS)
 $(VIEWS_DIR)/oxlip_rdp_%.lib $(VIEWS_DIR)/oxlip_rdp_%.spef: PNR_CPUS = $(VIEWS_CPUS)
-$(VIEWS_DIR)/oxlip_rdp_%.lib $(VIEWS_DIR)/oxlip_rdp_%.spef: $(VIEW_DB) $(VIEWS_WORK)/model.sdc flow/views.tcl
-	$(call view_run,timing_$*,VIEW=timing CORNER=$* VIEW_SDC=$(abspath $(VIEWS_WORK)/model.sdc))
+$(VIEWS_DIR)/oxlip_rdp_%.lib $(VIEWS_DIR)/oxlip_rdp_%.spef: $(VIEW_DB) $(VIEWS_WORK)/model_func.sdc constraints/func.sdc flow/views.tcl
+	$(call view_run,timing_$*,VIEW=timing CORNER=$* MODE=func VIEW_SDC=$(abspath $(VIEWS_WORK)/model_func.sdc) PORT_SDC=$(abspath constraints/func.sdc))
+
+# The shift models are timed on the parasitics of the functional run.
+SHIFT_MODELS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/oxlip_rdp_$(corner)_shift.lib)
+$(SHIFT_MODELS): PNR_THREADS = $(VIEWS_THREADS)
+$(SHIFT_MODELS): PNR_CPUS = $(VIEWS_CPUS)
+$(SHIFT_MODELS): $(VIEWS_DIR)/oxlip_rdp_%_shift.lib: $(VIEWS_DIR)/oxlip_rdp_%.spef $(VIEWS_WORK)/model_shift.sdc constraints/shift.sdc
+	$(call view_run,timing_$*_shift,VIEW=timing CORNER=$* MODE=shift VIEW_SDC=$(abspath $(VIEWS_WORK)/model_shift.sdc) PORT_SDC=$(abspath constraints/shift.sdc))
 
 # constraints by mode, as read on the routed block
 $(VIEWS_DIR)/oxlip_rdp_%.sdc: PNR_THREADS = $(VIEWS_THREADS)
@@ -89,3 +97,88 @@ pins-check-fault: $(VIEW_DEF)
 	  echo "pins-check-fault: the pin script passed a moved pin"; exit 1; fi
 	grep 'FAULT ring_out_data\[3\] stands at 16.380 um' $(PINS_FAULT_DIR)/pins.log
 	rm $(PINS_FAULT_DIR)/final.def
+
+# The views against the layout: the abstract against the final DEF, each
+# timing model against the block's own port slacks at its corner, and each
+# mode's constraints read back on the final netlist. The block's slacks are
+# timed on the parasitics of the last sign-off run (SIGNOFF_TIMING) and held
+# to its report. The figures go to runs/views.txt.
+VIEWS_CHECK_DIR = build/views-check
+SIGNOFF_TIMING ?= build/signoff/whole
+VIEWS_TOLERANCE_PS = 5
+VIEW_SDC_CHECKS = $(foreach mode,$(VIEW_MODES),$(VIEWS_CHECK_DIR)/sdc_$(mode).log)
+VIEW_MODEL_CHECKS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK_DIR)/model_func_$(corner).tsv $(VIEWS_CHECK_DIR)/block_func_$(corner).tsv)
+upper = $(shell echo $(1) | tr a-z A-Z)
+
+.PHONY: views-check views-check-fault strip
+
+views-check: $(VIEWS_DIR)/oxlip_rdp.lef $(VIEW_DEF) $(VIEW_MODEL_CHECKS) $(VIEW_SDC_CHECKS) scripts/check_views.py
+	$(PYTHON) scripts/check_views.py check --lef $(VIEWS_DIR)/oxlip_rdp.lef --def $(VIEW_DEF) \
+	  --signoff $(SIGNOFF_TIMING) --sdc $(FUNC_SDC) --tolerance $(VIEWS_TOLERANCE_PS) \
+	  $(foreach corner,$(VIEW_CORNERS),--model $(corner)=$(VIEWS_CHECK_DIR)/model_func_$(corner).tsv --block $(corner)=$(VIEWS_CHECK_DIR)/block_func_$(corner).tsv) \
+	  $(foreach mode,$(VIEW_MODES),--sdc-log $(mode)=$(VIEWS_CHECK_DIR)/sdc_$(mode).log) \
+	  --out $(RUNS_DIR)/views.txt
+
+$(VIEWS_CHECK_DIR)/model_top.v: $(VIEWS_DIR)/oxlip_rdp_ss.lib scripts/check_views.py
+	mkdir -p $(VIEWS_CHECK_DIR)
+	$(PYTHON) scripts/check_views.py wrapper $< $@
+
+# the block's port slacks, and its reference arrivals, on sign-off's parasitics
+$(VIEWS_CHECK_DIR)/block_func_%.tsv: PNR_THREADS = $(VIEWS_THREADS)
+$(VIEWS_CHECK_DIR)/block_func_%.tsv: PNR_CPUS = $(VIEWS_CPUS)
+$(VIEWS_CHECK_DIR)/block_func_%.tsv: $(VIEW_DB) $(FUNC_SDC) scripts/views_block.tcl scripts/port_slacks.tcl $(SIGNOFF_TIMING)/report.json
+	mkdir -p $(VIEWS_CHECK_DIR)
+	env PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(call upper,$*) BLOCK_DB=$(VIEW_DB) BLOCK_SDC=$(FUNC_SDC) \
+	  BLOCK_SPEF=$(SIGNOFF_TIMING)/parasitics/$(call upper,$*).spef REFERENCE=$(VIEWS_CHECK_DIR)/reference_func_$*.tsv SLACKS=$@ \
+	  $(call pnr_run,scripts/views_block.tcl,$(VIEWS_CHECK_DIR)/block_func_$*.log)
+
+# the model's port slacks, with the budgets at its clock pins
+$(VIEWS_CHECK_DIR)/model_func_%.sdc: $(FUNC_SDC) $(VIEWS_CHECK_DIR)/block_func_%.tsv scripts/check_views.py
+	$(PYTHON) scripts/check_views.py budgets $< $(VIEWS_CHECK_DIR)/reference_func_$*.tsv $@
+
+$(VIEWS_CHECK_DIR)/model_func_%.tsv: PNR_THREADS = 1
+$(VIEWS_CHECK_DIR)/model_func_%.tsv: PNR_CPUS = $(VIEWS_CPUS)
+$(VIEWS_CHECK_DIR)/model_func_%.tsv: $(VIEWS_DIR)/oxlip_rdp_%.lib $(VIEWS_CHECK_DIR)/model_top.v $(VIEWS_CHECK_DIR)/model_func_%.sdc scripts/views_model.tcl scripts/port_slacks.tcl
+	env PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(call upper,$*) MODEL_LIB=$< WRAPPER=$(VIEWS_CHECK_DIR)/model_top.v \
+	  MODEL_SDC=$(VIEWS_CHECK_DIR)/model_func_$*.sdc SLACKS=$@ \
+	  $(call pnr_run,scripts/views_model.tcl,$(VIEWS_CHECK_DIR)/model_func_$*.log)
+
+# constraints by mode on the final netlist
+$(VIEWS_CHECK_DIR)/sdc_%.log: PNR_THREADS = $(VIEWS_THREADS)
+$(VIEWS_CHECK_DIR)/sdc_%.log: PNR_CPUS = $(VIEWS_CPUS)
+$(VIEWS_CHECK_DIR)/sdc_%.log: $(VIEWS_DIR)/oxlip_rdp_%.sdc $(VIEWS_DIR)/oxlip_rdp.v scripts/views_sdc.tcl
+	mkdir -p $(VIEWS_CHECK_DIR)
+	env PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(VIEWS_DIR)/oxlip_rdp.v VIEW_SDC=$< \
+	  $(call pnr_run,scripts/views_sdc.tcl,$@.tmp)
+	mv $@.tmp $@
+
+# The check must refuse an abstract whose ring_in_data[3] stands one track off
+# the layout's.
+VIEWS_FAULT_DIR = $(VIEWS_CHECK_DIR)/fault
+views-check-fault: $(VIEWS_DIR)/oxlip_rdp.lef $(VIEW_DEF)
+	mkdir -p $(VIEWS_FAULT_DIR)
+	$(PYTHON) tests/views/move_pin.py $< $(VIEWS_FAULT_DIR)/oxlip_rdp.lef 'ring_in_data[3]' 0 0.144
+	if $(PYTHON) scripts/check_views.py check --lef $(VIEWS_FAULT_DIR)/oxlip_rdp.lef --def $(VIEW_DEF) \
+	  --signoff $(SIGNOFF_TIMING) --sdc $(FUNC_SDC) --out $(VIEWS_FAULT_DIR)/views.txt > $(VIEWS_FAULT_DIR)/check.log 2>&1; then \
+	  echo "views-check-fault: the check passed a moved pin"; exit 1; fi
+	grep 'FAULT pin ring_in_data\[3\]: shapes differ' $(VIEWS_FAULT_DIR)/views.txt
+
+# two abutted slices, joined ring_out to ring_in and scan_out to scan_in,
+# timed with the models at each corner in each mode; the figures go to runs/strip.txt
+STRIP_LOGS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK_DIR)/strip_$(mode)_$(corner).log))
+strip_model = $(VIEWS_DIR)/oxlip_rdp_$(1)$(if $(filter shift,$(2)),_shift).lib
+
+strip: $(STRIP_LOGS)
+	grep -h '^strip: ' $^ > $(RUNS_DIR)/strip.txt
+	cat $(RUNS_DIR)/strip.txt
+	! grep -E '^strip: \S+ \S+ \S+ \S+ -' $(RUNS_DIR)/strip.txt
+
+$(VIEWS_CHECK_DIR)/strip_%.log: PNR_THREADS = 1
+$(VIEWS_CHECK_DIR)/strip_%.log: PNR_CPUS = $(VIEWS_CPUS)
+$(VIEWS_CHECK_DIR)/strip_%.log: $(VIEWS) tests/integration/strip.v tests/integration/strip.tcl views/pins_east.csv views/pins_west.csv
+	mkdir -p $(VIEWS_CHECK_DIR)
+	env PLATFORM_DIR=$(PLATFORM_DIR) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	  MODEL_LIB=$(call strip_model,$(word 2,$(subst _, ,$*)),$(word 1,$(subst _, ,$*))) \
+	  PINS_EAST=views/pins_east.csv PINS_WEST=views/pins_west.csv \
+	  $(call pnr_run,tests/integration/strip.tcl,$@.tmp)
+	mv $@.tmp $@

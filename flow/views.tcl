@@ -1,4 +1,4 @@
-# Hand-off views of the routed block: abstract, timing model and parasitics by corner, constraints by mode
+# Hand-off views of the routed block: abstract, timing models by corner and mode, parasitics by corner, constraints by mode
 
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
@@ -35,9 +35,16 @@ switch $view {
   timing {
     # parasitics
     # The kit has one set of extraction rules, so both corners get the same SPEF.
+    # The functional run extracts, and the shift run reads its SPEF.
+    set mode $::env(MODE)
     set spef $out/oxlip_rdp_$corner.spef
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $spef
+    if {$mode eq "func"} {
+      extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+      write_spef $spef
+      set model oxlip_rdp_$corner
+    } else {
+      set model oxlip_rdp_${corner}_$mode
+    }
     read_spef $spef
 
     # The SDC sets the port loads, which the timer takes up only when the SPEF is read again.
@@ -48,7 +55,26 @@ switch $view {
     report_worst_slack -min
     report_tns
 
-    write_timing_model -library_name oxlip_rdp_$corner -cell_name oxlip_rdp $out/oxlip_rdp_$corner.lib
+    write_timing_model -library_name $model -cell_name oxlip_rdp $out/$model.lib
+
+    # Clock arrival at each clock's reference register, to which the port
+    # budgets refer. It is measured once the model is written, with the
+    # neighbours' drivers of the mode's own SDC on the ports, as sign-off has them.
+    set sdc [open $::env(PORT_SDC)]
+    foreach line [split [read $sdc] \n] {
+      if {[string match set_driving_cell* $line]} { eval $line }
+    }
+    close $sdc
+    read_spef $spef
+    set reference [open $out/work/reference_${mode}_$corner.tsv w]
+    puts $reference "clock\treference_pin\tlate_ps\tearly_ps\tmean_ps"
+    foreach clock {clk ring_clk} {
+      set pin [lindex [at_mean_arrival $clock] end]
+      set late [get_property $pin arrival_max_rise]
+      set early [get_property $pin arrival_min_rise]
+      puts $reference [format "%s\t%s\t%.3f\t%.3f\t%.3f" $clock [get_full_name $pin] $late $early [mean_clock_arrival $clock]]
+    }
+    close $reference
   }
 
   constraints {

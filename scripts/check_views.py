@@ -1,0 +1,358 @@
+#!/usr/bin/env python3
+"""Check that the hand-off views describe the final layout.
+
+    check_views.py wrapper MODEL.lib OUT.v
+    check_views.py budgets MODE.sdc REFERENCE.tsv OUT.sdc
+    check_views.py check --lef L --def D --signoff DIR --sdc MODE.sdc
+                         --model CORNER=SLACKS.tsv --block CORNER=SLACKS.tsv ...
+                         --sdc-log MODE=LOG ... [--tolerance PS] --out FIGURES.txt
+
+wrapper writes a top that holds one timing model. budgets turns a mode's
+port budgets, which count from the mean clock arrival at the block's
+registers, into delays at the model's clock pins. check compares the LEF
+with the DEF, each model's port slacks with the block's own sign-off slacks
+of the same ports and corner, and reads the logs of the SDC read-back. It
+writes the figures and exits 1 on any fault.
+"""
+
+import argparse
+import csv
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import pins  # noqa: E402
+
+
+# model top
+
+def model_ports(path):
+    with open(path) as stream:
+        text = stream.read()
+    return re.findall(r'pin\("([^"]+)"\)\s*\{\s*direction : (\w+);', text)
+
+
+def write_wrapper(model, out):
+    buses = {}
+    for name, direction in model_ports(model):
+        bit = re.match(r"(\w+)\[(\d+)\]$", name)
+        if bit:
+            buses.setdefault(bit.group(1), [direction, []])[1].append(int(bit.group(2)))
+        else:
+            buses[name] = [direction, None]
+    lines = [f"module oxlip_rdp_model ({', '.join(buses)});"]
+    for name, (direction, bits) in buses.items():
+        width = f"[{max(bits)}:{min(bits)}] " if bits else ""
+        lines.append(f"  {direction} {width}{name};")
+    lines.append("  oxlip_rdp u_slice (" + ", ".join(f".{name}({name})" for name in buses) + ");")
+    lines.append("endmodule")
+    with open(out, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    return 0
+
+
+# budgets at the model's pins
+
+def read_reference(path):
+    with open(path) as stream:
+        return {row["clock"]: row for row in csv.DictReader(stream, delimiter="\t")}
+
+
+def write_budgets(sdc, reference_path, out):
+    """The mode's clocks, neighbours and port delays, for a top that holds the model.
+
+    An input's budget counts from the reference register's clock arrival, so
+    the late arrival is added to its -max delay and the early one to its
+    -min. An output's budget is taken off the capture edge at that register,
+    so the early arrival comes off its -max delay and the late one off its
+    -min. The model carries the block's own derates, so none are set here.
+    """
+    reference = read_reference(reference_path)
+    names = {}
+    lines = ["# port budgets at the model's clock pins"]
+    with open(sdc) as stream:
+        for line in stream:
+            line = line.strip()
+            alias = re.match(r"set (\w+) \[at_mean_arrival (\w+)\]$", line)
+            if alias:
+                names[alias.group(1)] = alias.group(2)
+                continue
+            if re.match(r"(create_clock|set_clock_uncertainty|set_case_analysis|set_driving_cell|set_load) ", line):
+                lines.append(line)
+                if line.startswith("create_clock") and "ring_clk" in line:
+                    lines.append("set_propagated_clock [all_clocks]")
+                continue
+            delay = re.match(r"set_(input|output)_delay \{\*\}\$(\w+) -(max|min) (\S+) (\[get_ports .*\])$", line)
+            if delay:
+                kind, alias_name, side, budget, ports_expr = delay.groups()
+                clock = names[alias_name]
+                late = float(reference[clock]["late_ps"])
+                early = float(reference[clock]["early_ps"])
+                if kind == "input":
+                    value = float(budget) + (late if side == "max" else early)
+                else:
+                    value = float(budget) - (early if side == "max" else late)
+                lines.append(f"set_{kind}_delay -clock {clock} -{side} {value:.3f} {ports_expr}")
+    with open(out, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    return 0
+
+
+# LEF against DEF
+
+def read_lef(path):
+    with open(path) as stream:
+        text = stream.read()
+    size = re.search(r"^\s*SIZE (\S+) BY (\S+) ;", text, re.MULTILINE)
+    found = {}
+    for block in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1\n", text, re.MULTILINE | re.DOTALL):
+        name, body = block.group(1), block.group(2)
+        direction = re.search(r"DIRECTION (\w+)", body)
+        shapes = []
+        layer = None
+        for line in body.splitlines():
+            words = line.split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"]:
+                shapes.append((layer, *(round(float(value) * 1000) for value in words[1:5])))
+        found[name] = {"direction": direction.group(1).lower() if direction else "", "shapes": sorted(shapes)}
+    return (round(float(size.group(1)) * 1000), round(float(size.group(2)) * 1000)), found
+
+
+def check_lef(lef_path, def_path):
+    """Faults and figures of the abstract against the final DEF."""
+    faults = []
+    units, die, def_pins = pins.read_def(def_path)
+    scale = 1000 / units
+    size, lef_pins = read_lef(lef_path)
+    die_size = (round((die[2] - die[0]) * scale), round((die[3] - die[1]) * scale))
+    if size != die_size or die[:2] != [0, 0]:
+        faults.append(f"LEF size {size[0] / 1000} x {size[1] / 1000} um, DEF die {die_size[0] / 1000} x {die_size[1] / 1000} um")
+    layout = {}
+    for pin in def_pins:
+        shapes = sorted((layer, round(x0 * scale), round(y0 * scale), round(x1 * scale), round(y1 * scale))
+                        for layer, x0, y0, x1, y1 in pin["shapes"])
+        layout[pin["name"]] = {"direction": pin["direction"], "shapes": shapes, "use": pin["use"]}
+    for name in sorted(set(layout) - set(lef_pins)):
+        faults.append(f"pin {name} is in the DEF, not in the LEF")
+    for name in sorted(set(lef_pins) - set(layout)):
+        faults.append(f"pin {name} is in the LEF, not in the DEF")
+    signal = supply = shapes = 0
+    for name in sorted(set(layout) & set(lef_pins)):
+        ours, theirs = layout[name], lef_pins[name]
+        if ours["direction"] != theirs["direction"]:
+            faults.append(f"pin {name} is {theirs['direction']} in the LEF, {ours['direction']} in the DEF")
+        if ours["shapes"] != theirs["shapes"]:
+            moved = sorted(set(theirs["shapes"]) ^ set(ours["shapes"]))
+            where = ", ".join(f"{layer} ({x0 / 1000}, {y0 / 1000}) ({x1 / 1000}, {y1 / 1000})" for layer, x0, y0, x1, y1 in moved[:2])
+            faults.append(f"pin {name}: shapes differ between LEF and DEF: {where}")
+            continue
+        shapes += len(ours["shapes"])
+        if ours["use"] in ("POWER", "GROUND"):
+            supply += 1
+        else:
+            signal += 1
+    figures = [
+        f"LEF size                 {size[0] / 1000:.3f} x {size[1] / 1000:.3f} um",
+        f"DEF die                  {die_size[0] / 1000:.3f} x {die_size[1] / 1000:.3f} um",
+        f"pins in the LEF          {len(lef_pins)}",
+        f"pins in the DEF          {len(layout)}",
+        f"signal pins that agree   {signal} (name, direction, layer and shape)",
+        f"supply pins that agree   {supply} ({shapes} shapes in all)",
+    ]
+    return figures, faults
+
+
+# timing models against sign-off
+
+def signoff_slacks(path):
+    """Worst setup and hold slack of each port in sign-off's report, in ps."""
+    worst = {}
+    clocks = {}
+    with open(path) as stream:
+        for line in stream:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "reference":
+                clocks[fields[1]] = (fields[2], float(fields[3]) * 1000)
+            if fields[0] != "slack" or len(fields) < 7:
+                continue
+            side, check, slack, end, start = fields[1], fields[2], float(fields[4]) * 1000, fields[5], fields[6]
+            check_name = "setup" if side == "max" else "hold"
+            for port in ((end,) if check.startswith("output") else (start,)):
+                if "/" in port:
+                    continue
+                key = (port, check_name)
+                worst[key] = min(worst.get(key, slack), slack)
+    return worst, clocks
+
+
+def budgeted_ports(sdc):
+    """Ports that the mode's SDC gives a budget, by their get_ports patterns."""
+    patterns = []
+    with open(sdc) as stream:
+        for line in stream:
+            delay = re.match(r"set_(input|output)_delay .*?\[get_ports (.*)\]$", line.strip())
+            if delay:
+                patterns += delay.group(2).strip("{}").split()
+    return [re.compile("^" + re.escape(pattern).replace(r"\*", ".*") + "$") for pattern in patterns]
+
+
+def interface(port):
+    for prefix, name in (("smp_", "samples"), ("rp_", "range profiles"), ("col_", "returned columns"),
+                         ("dop_", "Doppler output"), ("ring_in", "ring in"), ("ring_out", "ring out")):
+        if port.startswith(prefix):
+            return name
+    return "other"
+
+
+def read_slacks(path):
+    with open(path) as stream:
+        return {row["port"]: row for row in csv.DictReader(stream, delimiter="\t")}
+
+
+def check_model(corner, model_path, block_path, signoff_dir, budgets, tolerance):
+    """Model slack against the block's own at every port with a budget.
+
+    The block's slacks come from a session on sign-off's parasitics of the
+    corner, and are held to sign-off's report wherever that report has the
+    port: it keeps one path an endpoint, so a port whose path is not the
+    worst at any of its endpoints is not in it.
+    """
+    faults = []
+    tag = corner.upper()
+    report = os.path.join(signoff_dir, "timing", "func", tag, "sta.tsv")
+    if not os.path.exists(report):
+        return [f"{tag}: sign-off report {report} is missing"], [f"{tag}: sign-off report {report} is missing"]
+    worst, clocks = signoff_slacks(report)
+    model = read_slacks(model_path)
+    block = read_slacks(block_path)
+    groups = {}
+    against_table = []
+    wide = []
+    for port in sorted(block):
+        if not any(pattern.match(port) for pattern in budgets):
+            continue
+        for check in ("setup", "hold"):
+            ours = block[port][f"{check}_ps"]
+            theirs = model.get(port, {}).get(f"{check}_ps", "")
+            if ours == "" and theirs == "":
+                continue
+            if ours == "" or theirs == "":
+                faults.append(f"{tag} {port} {check}: timed in {'the model' if theirs else 'the block'} only")
+                continue
+            ours, theirs = float(ours), float(theirs)
+            table = worst.get((port, check))
+            if table is not None:
+                against_table.append(ours - table)
+            difference = theirs - ours
+            groups.setdefault((interface(port), check), []).append((difference, port, theirs, ours))
+            if abs(difference) > tolerance:
+                wide.append((abs(difference), port, check, theirs, ours))
+    compared = sum(len(entries) for entries in groups.values())
+    figures = [f"{tag}: {compared} port checks, model slack minus the block's slack, ps"]
+    figures.append(f"  {'interface':18s} {'check':6s} {'ports':>5s} {'block worst':>12s} {'model worst':>12s} {'least':>7s} {'mean':>7s} {'most':>7s}  widest at")
+    for (name, check), entries in sorted(groups.items()):
+        differences = [entry[0] for entry in entries]
+        widest = max(entries, key=lambda entry: abs(entry[0]))
+        figures.append(f"  {name:18s} {check:6s} {len(entries):5d} {min(entry[3] for entry in entries):12.1f} "
+                       f"{min(entry[2] for entry in entries):12.1f} {min(differences):7.1f} "
+                       f"{sum(differences) / len(differences):7.1f} {max(differences):7.1f}  {widest[1]}")
+    for (name, check), entries in sorted(groups.items()):
+        block_worst = min(entry[3] for entry in entries)
+        model_worst = min(entry[2] for entry in entries)
+        if abs(model_worst - block_worst) > tolerance:
+            faults.append(f"{tag} {name} {check}: worst slack {model_worst:.1f} ps in the model, {block_worst:.1f} ps in the block")
+    if wide:
+        wide.sort(reverse=True)
+        faults.append(f"{tag}: {len(wide)} of {compared} port checks differ by more than {tolerance:.0f} ps, "
+                      f"the widest {wide[0][0]:.1f} ps at {wide[0][1]} {wide[0][2]}")
+    if against_table:
+        figures.append(f"  block session minus sign-off's report, at the {len(against_table)} port checks that the report lists: "
+                       f"least {min(against_table):.1f}, mean {sum(against_table) / len(against_table):.1f}, "
+                       f"most {max(against_table):.1f} ps; within 1 ps: {sum(abs(value) <= 1.0 for value in against_table)}")
+    for clock, (pin, arrival) in sorted(clocks.items()):
+        figures.append(f"  sign-off reference of {clock}: {pin}, {arrival:.1f} ps")
+    return figures, faults
+
+
+# SDC read back on the final netlist
+
+def check_sdc_log(mode, path):
+    faults = []
+    if not os.path.exists(path):
+        return [f"{mode}: log {path} is missing"], [f"{mode}: log {path} is missing"]
+    with open(path) as stream:
+        text = stream.read()
+    if "views sdc: reading" not in text:
+        return [f"{mode}: the read-back did not start"], [f"{mode}: the read-back did not start"]
+    text = text[text.index("views sdc: reading"):]
+    warnings = [line for line in text.splitlines() if re.search(r"not found|\bWARNING\b|\bERROR\b", line, re.IGNORECASE)]
+    if "views sdc: read" not in text:
+        faults.append(f"{mode}: the read-back did not finish")
+    faults += [f"{mode}: {line.strip()}" for line in warnings]
+    counts = re.search(r"views sdc: read (\d+) lines, (\d+) clocks", text)
+    if counts:
+        figures = [f"{mode}: {counts.group(1)} lines read, {counts.group(2)} clocks, {len(warnings)} warnings or unmatched objects"]
+    else:
+        figures = [f"{mode}: no summary in {path}"]
+    return figures, faults
+
+
+def pairs(values):
+    return dict(value.split("=", 1) for value in values)
+
+
+def main(argv):
+    if len(argv) > 1 and argv[1] == "wrapper" and len(argv) == 4:
+        return write_wrapper(argv[2], argv[3])
+    if len(argv) > 1 and argv[1] == "budgets" and len(argv) == 5:
+        return write_budgets(argv[2], argv[3], argv[4])
+    if len(argv) < 2 or argv[1] != "check":
+        print(__doc__.strip(), file=sys.stderr)
+        return 2
+    parser = argparse.ArgumentParser(prog="check_views.py check")
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--signoff", required=True)
+    parser.add_argument("--sdc", required=True, help="the functional SDC, for the ports with a budget")
+    parser.add_argument("--model", action="append", default=[], help="CORNER=SLACKS.tsv, the model's")
+    parser.add_argument("--block", action="append", default=[], help="CORNER=SLACKS.tsv, the block's")
+    parser.add_argument("--sdc-log", action="append", default=[], help="MODE=LOG")
+    parser.add_argument("--tolerance", type=float, default=5.0)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args(argv[2:])
+
+    sections = []
+    faults = []
+    figures, found = check_lef(args.lef, args.def_path)
+    sections.append(("Abstract against the final DEF", figures))
+    faults += found
+    budgets = budgeted_ports(args.sdc)
+    blocks = pairs(args.block)
+    for corner, path in pairs(args.model).items():
+        figures, found = check_model(corner, path, blocks[corner], args.signoff, budgets, args.tolerance)
+        sections.append((f"Timing model at {corner.upper()} against sign-off (tolerance {args.tolerance:.0f} ps)", figures))
+        faults += found
+    for mode, path in pairs(args.sdc_log).items():
+        figures, found = check_sdc_log(mode, path)
+        sections.append((f"Constraints of {mode} read back on the final netlist", figures))
+        faults += found
+
+    lines = []
+    for title, figures in sections:
+        lines += [title, *figures, ""]
+    lines.append(f"faults: {len(faults)}")
+    lines += [f"FAULT {fault}" for fault in faults]
+    lines.append("VIEWS CHECK " + ("FAIL" if faults else "PASS"))
+    text = "\n".join(lines) + "\n"
+    os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
+    with open(args.out, "w") as stream:
+        stream.write(text)
+    sys.stdout.write(text)
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))
