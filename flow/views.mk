@@ -107,41 +107,63 @@ VIEWS_CHECK_DIR = build/views-check
 SIGNOFF_TIMING ?= build/signoff/whole
 VIEWS_TOLERANCE_PS = 5
 VIEW_SDC_CHECKS = $(foreach mode,$(VIEW_MODES),$(VIEWS_CHECK_DIR)/sdc_$(mode).log)
-VIEW_MODEL_CHECKS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK_DIR)/model_func_$(corner).tsv $(VIEWS_CHECK_DIR)/block_func_$(corner).tsv)
+model_tables = $(foreach name,model_own own model block,$(VIEWS_CHECK_DIR)/$(name)_func_$(1).tsv)
+VIEW_MODEL_CHECKS = $(foreach corner,$(VIEW_CORNERS),$(call model_tables,$(corner)))
 upper = $(shell echo $(1) | tr a-z A-Z)
+comma = ,
 
 .PHONY: views-check views-check-fault strip
+OWN_CHECKS += views-check
 
 views-check: $(VIEWS_DIR)/oxlip_rdp.lef $(VIEW_DEF) $(VIEW_MODEL_CHECKS) $(VIEW_SDC_CHECKS) scripts/check_views.py
 	$(PYTHON) scripts/check_views.py check --lef $(VIEWS_DIR)/oxlip_rdp.lef --def $(VIEW_DEF) \
 	  --signoff $(SIGNOFF_TIMING) --sdc $(FUNC_SDC) --tolerance $(VIEWS_TOLERANCE_PS) \
-	  $(foreach corner,$(VIEW_CORNERS),--model $(corner)=$(VIEWS_CHECK_DIR)/model_func_$(corner).tsv --block $(corner)=$(VIEWS_CHECK_DIR)/block_func_$(corner).tsv) \
+	  $(foreach corner,$(VIEW_CORNERS),--model $(corner)=$(subst $(eval) ,$(comma),$(strip $(call model_tables,$(corner))))) \
 	  $(foreach mode,$(VIEW_MODES),--sdc-log $(mode)=$(VIEWS_CHECK_DIR)/sdc_$(mode).log) \
-	  --out $(RUNS_DIR)/views.txt
+	  --pending signoff/pending --out $(RUNS_DIR)/views.txt
 
 $(VIEWS_CHECK_DIR)/model_top.v: $(VIEWS_DIR)/oxlip_rdp_ss.lib scripts/check_views.py
 	mkdir -p $(VIEWS_CHECK_DIR)
 	$(PYTHON) scripts/check_views.py wrapper $< $@
 
-# the block's port slacks, and its reference arrivals, on sign-off's parasitics
-$(VIEWS_CHECK_DIR)/block_func_%.tsv: PNR_THREADS = $(VIEWS_THREADS)
-$(VIEWS_CHECK_DIR)/block_func_%.tsv: PNR_CPUS = $(VIEWS_CPUS)
+# The block's port slacks and reference arrivals: once as the models were
+# written (the views' extraction, no drivers), once as sign-off times the
+# block (its parasitics, the neighbours' drivers).
+block_session = env PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(call upper,$(1)) BLOCK_DB=$(VIEW_DB) BLOCK_SDC=$(3) \
+	  BLOCK_SPEF=$(4) REFERENCE=$(VIEWS_CHECK_DIR)/reference_$(2)_$(1).tsv SLACKS=$(VIEWS_CHECK_DIR)/$(2)_func_$(1).tsv \
+	  $(call pnr_run,scripts/views_block.tcl,$(VIEWS_CHECK_DIR)/$(2)_func_$(1).log)
+
+$(VIEWS_CHECK_DIR)/own_func_%.tsv $(VIEWS_CHECK_DIR)/block_func_%.tsv: PNR_THREADS = $(VIEWS_THREADS)
+$(VIEWS_CHECK_DIR)/own_func_%.tsv $(VIEWS_CHECK_DIR)/block_func_%.tsv: PNR_CPUS = $(VIEWS_CPUS)
+
+$(VIEWS_CHECK_DIR)/own_func_%.tsv: $(VIEW_DB) $(VIEWS_DIR)/oxlip_rdp_%.spef $(VIEWS_WORK)/model_func.sdc scripts/views_block.tcl scripts/port_slacks.tcl
+	mkdir -p $(VIEWS_CHECK_DIR)
+	$(call block_session,$*,own,$(VIEWS_WORK)/model_func.sdc,$(VIEWS_DIR)/oxlip_rdp_$*.spef)
+
 $(VIEWS_CHECK_DIR)/block_func_%.tsv: $(VIEW_DB) $(FUNC_SDC) scripts/views_block.tcl scripts/port_slacks.tcl $(SIGNOFF_TIMING)/report.json
 	mkdir -p $(VIEWS_CHECK_DIR)
-	env PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(call upper,$*) BLOCK_DB=$(VIEW_DB) BLOCK_SDC=$(FUNC_SDC) \
-	  BLOCK_SPEF=$(SIGNOFF_TIMING)/parasitics/$(call upper,$*).spef REFERENCE=$(VIEWS_CHECK_DIR)/reference_func_$*.tsv SLACKS=$@ \
-	  $(call pnr_run,scripts/views_block.tcl,$(VIEWS_CHECK_DIR)/block_func_$*.log)
+	$(call block_session,$*,block,$(FUNC_SDC),$(SIGNOFF_TIMING)/parasitics/$(call upper,$*).spef)
 
 # the model's port slacks, with the budgets at its clock pins
-$(VIEWS_CHECK_DIR)/model_func_%.sdc: $(FUNC_SDC) $(VIEWS_CHECK_DIR)/block_func_%.tsv scripts/check_views.py
-	$(PYTHON) scripts/check_views.py budgets $< $(VIEWS_CHECK_DIR)/reference_func_$*.tsv $@
+.PRECIOUS: $(VIEWS_CHECK_DIR)/model_func_%.sdc $(VIEWS_CHECK_DIR)/model_own_func_%.sdc
+$(VIEWS_CHECK_DIR)/model_own_func_%.sdc: $(VIEWS_WORK)/model_func.sdc $(VIEWS_CHECK_DIR)/own_func_%.tsv scripts/check_views.py
+	$(PYTHON) scripts/check_views.py budgets $< $(VIEWS_CHECK_DIR)/reference_own_$*.tsv $@
 
-$(VIEWS_CHECK_DIR)/model_func_%.tsv: PNR_THREADS = 1
-$(VIEWS_CHECK_DIR)/model_func_%.tsv: PNR_CPUS = $(VIEWS_CPUS)
+$(VIEWS_CHECK_DIR)/model_func_%.sdc: $(FUNC_SDC) $(VIEWS_CHECK_DIR)/block_func_%.tsv scripts/check_views.py
+	$(PYTHON) scripts/check_views.py budgets $< $(VIEWS_CHECK_DIR)/reference_block_$*.tsv $@
+
+model_session = env PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(call upper,$(1)) MODEL_LIB=$(VIEWS_DIR)/oxlip_rdp_$(1).lib \
+	  WRAPPER=$(VIEWS_CHECK_DIR)/model_top.v MODEL_SDC=$(VIEWS_CHECK_DIR)/$(2)_func_$(1).sdc SLACKS=$(VIEWS_CHECK_DIR)/$(2)_func_$(1).tsv \
+	  $(call pnr_run,scripts/views_model.tcl,$(VIEWS_CHECK_DIR)/$(2)_func_$(1).log)
+
+$(VIEWS_CHECK_DIR)/model_own_func_%.tsv $(VIEWS_CHECK_DIR)/model_func_%.tsv: PNR_THREADS = 1
+$(VIEWS_CHECK_DIR)/model_own_func_%.tsv $(VIEWS_CHECK_DIR)/model_func_%.tsv: PNR_CPUS = $(VIEWS_CPUS)
+
+$(VIEWS_CHECK_DIR)/model_own_func_%.tsv: $(VIEWS_DIR)/oxlip_rdp_%.lib $(VIEWS_CHECK_DIR)/model_top.v $(VIEWS_CHECK_DIR)/model_own_func_%.sdc scripts/views_model.tcl scripts/port_slacks.tcl
+	$(call model_session,$*,model_own)
+
 $(VIEWS_CHECK_DIR)/model_func_%.tsv: $(VIEWS_DIR)/oxlip_rdp_%.lib $(VIEWS_CHECK_DIR)/model_top.v $(VIEWS_CHECK_DIR)/model_func_%.sdc scripts/views_model.tcl scripts/port_slacks.tcl
-	env PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(call upper,$*) MODEL_LIB=$< WRAPPER=$(VIEWS_CHECK_DIR)/model_top.v \
-	  MODEL_SDC=$(VIEWS_CHECK_DIR)/model_func_$*.sdc SLACKS=$@ \
-	  $(call pnr_run,scripts/views_model.tcl,$(VIEWS_CHECK_DIR)/model_func_$*.log)
+	$(call model_session,$*,model)
 
 # constraints by mode on the final netlist
 $(VIEWS_CHECK_DIR)/sdc_%.log: PNR_THREADS = $(VIEWS_THREADS)

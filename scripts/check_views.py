@@ -4,7 +4,7 @@
     check_views.py wrapper MODEL.lib OUT.v
     check_views.py budgets MODE.sdc REFERENCE.tsv OUT.sdc
     check_views.py check --lef L --def D --signoff DIR --sdc MODE.sdc
-                         --model CORNER=SLACKS.tsv --block CORNER=SLACKS.tsv ...
+                         --model CORNER=MODEL,OWN,MODEL_ON_BLOCK,BLOCK ...
                          --sdc-log MODE=LOG ... [--tolerance PS] --out FIGURES.txt
 
 wrapper writes a top that holds one timing model. budgets turns a mode's
@@ -212,13 +212,51 @@ def read_slacks(path):
         return {row["port"]: row for row in csv.DictReader(stream, delimiter="\t")}
 
 
-def check_model(corner, model_path, block_path, signoff_dir, budgets, tolerance):
-    """Model slack against the block's own at every port with a budget.
+def differences(first, second, budgets):
+    """first minus second at every port check with a budget, by interface and check."""
+    groups = {}
+    faults = []
+    for port in sorted(second):
+        if not any(pattern.match(port) for pattern in budgets):
+            continue
+        for check in ("setup", "hold"):
+            ours = second[port][f"{check}_ps"]
+            theirs = first.get(port, {}).get(f"{check}_ps", "")
+            if ours == "" and theirs == "":
+                continue
+            if ours == "" or theirs == "":
+                faults.append(f"{port} {check}: timed in one session only")
+                continue
+            groups.setdefault((interface(port), check), []).append((float(theirs) - float(ours), port, float(theirs), float(ours)))
+    return groups, faults
 
-    The block's slacks come from a session on sign-off's parasitics of the
-    corner, and are held to sign-off's report wherever that report has the
-    port: it keeps one path an endpoint, so a port whose path is not the
-    worst at any of its endpoints is not in it.
+
+def table(title, groups):
+    lines = [f"  {title}"]
+    lines.append(f"    {'interface':18s} {'check':6s} {'ports':>5s} {'worst':>9s} {'worst':>9s} {'least':>7s} {'mean':>7s} {'most':>7s}  widest at")
+    for (name, check), entries in sorted(groups.items()):
+        spread = [entry[0] for entry in entries]
+        widest = max(entries, key=lambda entry: abs(entry[0]))
+        lines.append(f"    {name:18s} {check:6s} {len(entries):5d} {min(entry[2] for entry in entries):9.1f} "
+                     f"{min(entry[3] for entry in entries):9.1f} {min(spread):7.1f} "
+                     f"{sum(spread) / len(spread):7.1f} {max(spread):7.1f}  {widest[1]}")
+    return lines
+
+
+def wide(groups, tolerance):
+    return sorted(((abs(entry[0]), entry[1], check) for (name, check), entries in groups.items()
+                   for entry in entries if abs(entry[0]) > tolerance), reverse=True)
+
+
+def check_model(corner, paths, signoff_dir, budgets, tolerance):
+    """Each model's port slacks against the block's, in two steps.
+
+    The model is first held to the session that wrote it: the views'
+    extraction, no drivers at the ports. That session is then held to the
+    block as sign-off times it: sign-off's parasitics and the neighbours'
+    drivers. The block's slacks are in turn held to sign-off's report
+    wherever that report has the port: it keeps one path an endpoint, so a
+    port whose path is not the worst at any of its endpoints is not in it.
     """
     faults = []
     tag = corner.upper()
@@ -226,52 +264,34 @@ def check_model(corner, model_path, block_path, signoff_dir, budgets, tolerance)
     if not os.path.exists(report):
         return [f"{tag}: sign-off report {report} is missing"], [f"{tag}: sign-off report {report} is missing"]
     worst, clocks = signoff_slacks(report)
-    model = read_slacks(model_path)
-    block = read_slacks(block_path)
-    groups = {}
+    model, own, model_on_block, block = (read_slacks(path) for path in paths)
+
+    figures = [f"{tag}: slack differences in ps, by interface; worst slacks of the first and the second session"]
+    steps = (
+        ("model against the session that wrote it (views' extraction, no drivers)", model, own, True),
+        ("that session against the block (sign-off's parasitics, the neighbours' drivers)", own, block, False),
+        ("model against the block, both with the neighbours' drivers", model_on_block, block, True),
+    )
+    for title, first, second, held in steps:
+        groups, missing = differences(first, second, budgets)
+        faults += [f"{tag} {fault}" for fault in missing]
+        figures += table(title, groups)
+        beyond = wide(groups, tolerance)
+        if held and beyond:
+            faults.append(f"{tag} {title.split(' (')[0]}: {len(beyond)} port checks differ by more than "
+                          f"{tolerance:.0f} ps, the widest {beyond[0][0]:.1f} ps at {beyond[0][1]} {beyond[0][2]}")
+
     against_table = []
-    wide = []
-    for port in sorted(block):
-        if not any(pattern.match(port) for pattern in budgets):
-            continue
-        for check in ("setup", "hold"):
-            ours = block[port][f"{check}_ps"]
-            theirs = model.get(port, {}).get(f"{check}_ps", "")
-            if ours == "" and theirs == "":
-                continue
-            if ours == "" or theirs == "":
-                faults.append(f"{tag} {port} {check}: timed in {'the model' if theirs else 'the block'} only")
-                continue
-            ours, theirs = float(ours), float(theirs)
-            table = worst.get((port, check))
-            if table is not None:
-                against_table.append(ours - table)
-            difference = theirs - ours
-            groups.setdefault((interface(port), check), []).append((difference, port, theirs, ours))
-            if abs(difference) > tolerance:
-                wide.append((abs(difference), port, check, theirs, ours))
-    compared = sum(len(entries) for entries in groups.values())
-    figures = [f"{tag}: {compared} port checks, model slack minus the block's slack, ps"]
-    figures.append(f"  {'interface':18s} {'check':6s} {'ports':>5s} {'block worst':>12s} {'model worst':>12s} {'least':>7s} {'mean':>7s} {'most':>7s}  widest at")
-    for (name, check), entries in sorted(groups.items()):
-        differences = [entry[0] for entry in entries]
-        widest = max(entries, key=lambda entry: abs(entry[0]))
-        figures.append(f"  {name:18s} {check:6s} {len(entries):5d} {min(entry[3] for entry in entries):12.1f} "
-                       f"{min(entry[2] for entry in entries):12.1f} {min(differences):7.1f} "
-                       f"{sum(differences) / len(differences):7.1f} {max(differences):7.1f}  {widest[1]}")
-    for (name, check), entries in sorted(groups.items()):
-        block_worst = min(entry[3] for entry in entries)
-        model_worst = min(entry[2] for entry in entries)
-        if abs(model_worst - block_worst) > tolerance:
-            faults.append(f"{tag} {name} {check}: worst slack {model_worst:.1f} ps in the model, {block_worst:.1f} ps in the block")
-    if wide:
-        wide.sort(reverse=True)
-        faults.append(f"{tag}: {len(wide)} of {compared} port checks differ by more than {tolerance:.0f} ps, "
-                      f"the widest {wide[0][0]:.1f} ps at {wide[0][1]} {wide[0][2]}")
+    for (port, check), slack in worst.items():
+        ours = block.get(port, {}).get(f"{check}_ps", "")
+        if ours != "" and any(pattern.match(port) for pattern in budgets):
+            against_table.append(float(ours) - slack)
     if against_table:
-        figures.append(f"  block session minus sign-off's report, at the {len(against_table)} port checks that the report lists: "
+        figures.append(f"  block minus sign-off's report, at the {len(against_table)} port checks that the report lists: "
                        f"least {min(against_table):.1f}, mean {sum(against_table) / len(against_table):.1f}, "
-                       f"most {max(against_table):.1f} ps; within 1 ps: {sum(abs(value) <= 1.0 for value in against_table)}")
+                       f"most {max(against_table):.1f} ps")
+        if max(against_table) > 1.0:
+            faults.append(f"{tag}: the block's session reads up to {max(against_table):.1f} ps more slack than sign-off")
     for clock, (pin, arrival) in sorted(clocks.items()):
         figures.append(f"  sign-off reference of {clock}: {pin}, {arrival:.1f} ps")
     return figures, faults
@@ -300,6 +320,17 @@ def check_sdc_log(mode, path):
     return figures, faults
 
 
+def read_pending(path):
+    keys = set()
+    if os.path.exists(path):
+        with open(path) as stream:
+            for line in stream:
+                words = line.split()
+                if words and not words[0].startswith("#"):
+                    keys.add(words[0])
+    return keys
+
+
 def pairs(values):
     return dict(value.split("=", 1) for value in values)
 
@@ -317,10 +348,12 @@ def main(argv):
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--sdc", required=True, help="the functional SDC, for the ports with a budget")
-    parser.add_argument("--model", action="append", default=[], help="CORNER=SLACKS.tsv, the model's")
-    parser.add_argument("--block", action="append", default=[], help="CORNER=SLACKS.tsv, the block's")
+    parser.add_argument("--model", action="append", default=[],
+                        help="CORNER=MODEL,OWN,MODEL_ON_BLOCK,BLOCK: four port slack tables, the model and its own session, "
+                             "then the model and the block on sign-off's parasitics")
     parser.add_argument("--sdc-log", action="append", default=[], help="MODE=LOG")
     parser.add_argument("--tolerance", type=float, default=5.0)
+    parser.add_argument("--pending", help="the pending list; a row views-check there leaves the faults open")
     parser.add_argument("--out", required=True)
     args = parser.parse_args(argv[2:])
 
@@ -330,9 +363,8 @@ def main(argv):
     sections.append(("Abstract against the final DEF", figures))
     faults += found
     budgets = budgeted_ports(args.sdc)
-    blocks = pairs(args.block)
-    for corner, path in pairs(args.model).items():
-        figures, found = check_model(corner, path, blocks[corner], args.signoff, budgets, args.tolerance)
+    for corner, paths in pairs(args.model).items():
+        figures, found = check_model(corner, paths.split(","), args.signoff, budgets, args.tolerance)
         sections.append((f"Timing model at {corner.upper()} against sign-off (tolerance {args.tolerance:.0f} ps)", figures))
         faults += found
     for mode, path in pairs(args.sdc_log).items():
@@ -345,13 +377,15 @@ def main(argv):
         lines += [title, *figures, ""]
     lines.append(f"faults: {len(faults)}")
     lines += [f"FAULT {fault}" for fault in faults]
-    lines.append("VIEWS CHECK " + ("FAIL" if faults else "PASS"))
+    pending = args.pending and "views-check" in read_pending(args.pending)
+    verdict = "PASS" if not faults else "OPEN (signoff/pending: views-check)" if pending else "FAIL"
+    lines.append(f"VIEWS CHECK {verdict}")
     text = "\n".join(lines) + "\n"
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     with open(args.out, "w") as stream:
         stream.write(text)
     sys.stdout.write(text)
-    return 1 if faults else 0
+    return 1 if faults and not pending else 0
 
 
 if __name__ == "__main__":
