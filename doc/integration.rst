@@ -15,10 +15,10 @@ the block in the specification.
 Measured figures come from the final layout (``make gds``, which writes
 ``build/pnr/final.def``). It holds 95,391 cells and the 16 memory macros,
 built from the netlist of 83,965 synthesized cells (the frozen RTL with the
-one change since the freeze). ``make views``,
-``make layout-checks`` and ``make scan-flush`` read the figures from it. The
-power and static drop figures come from sign-off run 5 and are estimates
-(see Supplies).
+one change since the freeze). ``make views``, ``make views-check``,
+``make strip``, ``make layout-checks`` and ``make scan-flush`` read the
+figures from it. The power and static drop figures come from sign-off run 5
+and are estimates (see Supplies).
 
 Outline
 -------
@@ -72,9 +72,13 @@ east   ``ring_out_valid``, ``ring_out_data[7:0]``,          each at the height o
 
 The positions are pin centres, taken from the pin order files of the final
 layout. Every west pin of the ring and the scan chains has its east partner
-at the same height. Slices placed edge to edge therefore join ``ring_out``
-to the next slice's ``ring_in`` and ``scan_out[k]`` to its ``scan_in[k]``
-with straight wires.
+at the same height and on the same layer, and ``scripts/pins.py`` stops with
+an error where one does not. Slices placed edge to edge therefore join
+``ring_out`` to the next slice's ``ring_in`` and ``scan_out[k]`` to its
+``scan_in[k]`` pin to pin. The two shapes of a pair touch at the abutment,
+and their centres lie 0.24 um apart. ``ring_clk``, ``ring_rst_n`` and
+``scan_en`` on the west edge have no partner on the east edge and come from
+the top.
 
 Streams
 -------
@@ -86,40 +90,57 @@ numbers (interface specification, Range profiles). The numbers agree across
 slices when all of them are started by one broadcast write of ``run``
 while the front end is between frames.
 
-A stall on ``rp_`` or ``dop_`` stops the slice's column input too. The
-controller must never hold ``rp_tready`` or ``dop_tready`` low while it
-waits for columns to go in, and must reserve the space for a frame's
-profiles before that frame's drain starts.
+The consumers of the three 64-bit streams must keep these rules
+(interface specification, Output stalls and Returned columns):
+
+* ``rp_tready`` and ``dop_tready`` may be low for any time, but a low
+  ``tready`` on either output stops the whole transform engine, the other
+  output and ``col_`` included. The cube controller must never hold
+  ``rp_tready`` or ``dop_tready`` low while it waits for progress on ``col_``
+  or on the other output.
+* The controller must reserve the space for a frame's profiles before that
+  frame's drain starts, not free it by sending columns while ``rp_`` waits.
+* A stall of up to about 6,000 cycles in a frame loses no frame. A longer
+  one makes a later frame drop (``STATUS.drop_late``, specification, Drain).
+* Once a column has started, ``col_tvalid`` should stay high to its 32nd
+  beat, because a gap inside a column stops the engine, range profiles
+  included, until the next beat. ``col_tready`` may be low at any time.
+* A packet on ``rp_`` or ``dop_`` can end without ``tlast`` when ``rst_n``
+  acts (see Resets). Each stream's ``tuser`` marks the first beat, so the
+  consumer discards a packet that a new first beat cuts short.
 
 Clocks
 ------
 
-=========== =========== ======= =========================== =================
-clock       port        edge    period                      mean insertion
-                                                            delay (SS, FF)
-=========== =========== ======= =========================== =================
-clk         clk         south   709 ps (1.41 GHz) in        317.3 ps, 183.9 ps
-                                function, 5.0 ns in shift
-ring_clk    ring_clk    west    5.0 ns (200 MHz)            230.4 ps, 139.6 ps
-=========== =========== ======= =========================== =================
+=========== =========== ======= ===========================================
+clock       port        edge    period
+=========== =========== ======= ===========================================
+clk         clk         south   709 ps (1.41 GHz) in function, 5.0 ns in shift
+ring_clk    ring_clk    west    5.0 ns (200 MHz)
+=========== =========== ======= ===========================================
 
-The insertion delay is the rising-edge arrival at the block's registers in
-the final layout, midway between the early and the late arrival, with the
-layout's extracted parasitics and the 5 % on-chip variation derates. The
-memory macros' clock pins are counted apart from the registers. The table
-below gives the spread at each corner, and how far the registers on port
-paths lie from the mean. ``make layout-checks`` measured these figures and
-wrote them to ``runs/clock_SS.txt`` and ``runs/clock_FF.txt``.
+The insertion delay is the rising-edge arrival at the block's registers,
+midway between the early and the late arrival, with the layout's extracted
+parasitics, the 5 % on-chip variation derates and the neighbours' driving
+cell at the clock port. The memory macros' clock pins are counted apart
+from the registers. ``make layout-checks`` measures these figures and writes
+them to ``runs/clock_SS.txt`` and ``runs/clock_FF.txt``. The figures below
+are those of the final layout of the release.
 
 ========= ====== ======================= ======================= ========= ==============
 clock     corner registers, ps           memory clock pins, ps   skew      port registers
                  (least, mean, most)     (least, mean, most)               from the mean
 ========= ====== ======================= ======================= ========= ==============
-clk       SS     306.8, 317.3, 338.8     319.2, 334.0, 347.0     31.9 ps   10.4 ps
-clk       FF     174.6, 183.9, 192.7     184.4, 191.4, 197.6     18.1 ps   7.0 ps
-ring_clk  SS     224.2, 230.4, 231.1     none                    6.9 ps    6.2 ps
-ring_clk  FF     132.8, 139.6, 140.2     none                    7.4 ps    6.8 ps
+clk       SS     [final layout]          [final layout]          [final]   [final]
+clk       FF     [final layout]          [final layout]          [final]   [final]
+ring_clk  SS     [final layout]          none                    [final]   [final]
+ring_clk  FF     [final layout]          none                    [final]   [final]
 ========= ====== ======================= ======================= ========= ==============
+
+The timing models carry the same tree as a clock tree path from the clock
+pin (``min_clock_tree_path`` and ``max_clock_tree_path``), taken without a
+driver at the pin. With the neighbours' BUFx4 driver the top sees the
+arrival of the table above.
 
 ``clk`` reaches 17,003 registers and ``ring_clk`` 106. The port budgets
 assume that the registers on port paths lie within 30 ps of their clock's
@@ -132,7 +153,12 @@ the west end, and the only crossing is the ring node's bridge.
 Port budgets count from the mean arrival of the clock at the block's own
 registers, so the block's insertion delay cancels out of them. The Liberty
 models hold the clock tree delay from the clock pin to the registers, so the
-top times the slice correctly when it uses them. The top must deliver
+top times the slice correctly when it uses them. To time the block's budget
+from the clock port, add the arrival at the reference register (the one
+nearest the mean, which the constraint files name with ``-reference_pin``):
+its late arrival to an input's ``-max`` delay and its early arrival to the
+``-min``. ``make views`` writes these arrivals for each corner to
+``build/views/work/reference_func_CORNER.tsv``. The top must deliver
 ``clk`` to each slice with the skew between slices that its own paths to the
 sample and stream ports allow.
 
@@ -145,7 +171,8 @@ than the 5.0 ns period. The real figures are far smaller, because
 ring and any chained scan path with the slices' Liberty models, at both
 corners, with the ``ring_clk`` skew between neighbours included. The same
 holds for hold, where that skew counts against the short path across the
-abutment.
+abutment. The integration case below does so for two slices on one clock
+source.
 
 Resets
 ------
@@ -234,8 +261,11 @@ one chain cut or two scan connections swapped, where it must fail.
 
 The chains of neighbouring slices can be joined through the abutment,
 ``scan_out[k]`` of one slice to ``scan_in[k]`` of the next, to give eight
-chains across the strip. Chain 7 then stays on ``ring_clk``. Each joint is a
-path between two clock trees, timed as described under Clocks.
+chains across the strip. Chain 7 then stays on ``ring_clk``. A strip chain
+shifts through the slices from west to east, and within each slice in the
+order that ``build/scan/chains.txt`` gives. Its polarity is the product of
+the slices' polarities, so chains 2, 3 and 5 invert once per slice. Each
+joint is a path between two clock trees, timed as described under Clocks.
 
 Supplies
 --------
@@ -297,62 +327,123 @@ Hand-off views
 --------------
 
 ``make views`` builds every view from the routed database into
-``build/views``. It runs after the layout stages and needs nothing else.
+``build/views``. It runs after the layout stages and needs nothing else. The
+pin order files are also committed under ``views/``, and sign-off holds
+them equal to the ones just built (``[[rebuilt]]``).
 
-===================== =============================================================
-file                  content
-===================== =============================================================
-oxlip_rdp.gds         layout, cells and macros merged
-oxlip_rdp.lef         abstract: outline, pins, supply straps, every layer blocked
-oxlip_rdp_ss.lib      timing model at SS, 0.63 V, 100 C, functional mode
-oxlip_rdp_ff.lib      timing model at FF, 0.77 V, 0 C, functional mode
-oxlip_rdp.v           final netlist, without supply connections
-oxlip_rdp_ss.spef     parasitics of the routed block
-oxlip_rdp_ff.spef     parasitics of the routed block
-oxlip_rdp_func.sdc    constraints of functional mode, as read on the routed block
-oxlip_rdp_shift.sdc   constraints of scan shift mode, as read on the routed block
-pins_south.csv        pin order toward the front end
-pins_north.csv        pin order toward the cube memory controller
-pins_west.csv         ring and scan heights toward the previous slice
-pins_east.csv         ring and scan heights toward the next slice
-pins_power.csv        supply straps on M9
-===================== =============================================================
+======================== ==============================================================
+file                     content
+======================== ==============================================================
+oxlip_rdp.gds            layout, cells and macros merged
+oxlip_rdp.lef            abstract: outline, pins, supply straps, every layer blocked
+oxlip_rdp_ss.lib         timing model at SS, 0.63 V, 100 C, functional mode
+oxlip_rdp_ff.lib         timing model at FF, 0.77 V, 0 C, functional mode
+oxlip_rdp_ss_shift.lib   timing model at SS, scan shift mode
+oxlip_rdp_ff_shift.lib   timing model at FF, scan shift mode
+oxlip_rdp.v              final netlist, without supply connections
+oxlip_rdp_ss.spef        parasitics of the routed block
+oxlip_rdp_ff.spef        parasitics of the routed block
+oxlip_rdp_func.sdc       constraints of functional mode, as read on the routed block
+oxlip_rdp_shift.sdc      constraints of scan shift mode, as read on the routed block
+pins_south.csv           pin order toward the front end
+pins_north.csv           pin order toward the cube memory controller
+pins_west.csv            ring and scan heights toward the previous slice
+pins_east.csv            ring and scan heights toward the next slice
+pins_power.csv           supply straps on M9
+======================== ==============================================================
+
+Each pin order file opens with the edge, its neighbour and the command that
+wrote it. A row gives the pin, its direction, layer, position along the
+edge and depth into the die. On the west and east edges it also names the
+pin of the neighbouring slice that it meets.
 
 Each timing model is written in a run that loads only its own corner.
 With both corners loaded, a model takes the slow clock-to-output at the fast
-corner too and hides hold. The models come from the functional
-constraints without their ``set_driving_cell`` lines, because the driving
-cell would otherwise be counted into every arc of the model, and the top
-brings its own drivers. The models leave out path exceptions that use
-``-through`` or ``-to``, which here are only the bounds on the scan ports.
+corner too and hides hold. The models come from each mode's constraints
+without their ``set_driving_cell`` lines, because the driving cell would
+otherwise be counted into every arc of the model, and the top brings its own
+drivers. They carry the block's 5 % on-chip variation derates and the 10 %
+derate of the typical-only memory views, so the top must not derate the
+model cells again. The models leave out path exceptions that use
+``-through`` or ``-to``, which here are only the bounds on the scan ports
+and between the two clocks inside the block.
 
-Each of these runs also reports the block's own worst slacks under those
-constraints, on the final layout with its extraction and the on-chip
-variation derates. At SS this run reads one path 0.5 ps short of setup,
-where sign-off run 5, with its own extraction, reads +6.1 ps on the worst
-path; the total negative slack there is -0.49 ps, and 0 at FF. The
-figures come from the logs of ``make views`` (``timing_ss.log`` and
-``timing_ff.log`` in ``build/views/work``).
+How each view was checked
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-====== ============= ============
-corner setup slack   hold slack
-====== ============= ============
-SS     -0.5 ps       +15.8 ps
-FF     +157.6 ps     +7.7 ps
-====== ============= ============
+``make views-check`` runs ``scripts/check_views.py`` on the views of the
+final layout and writes its figures to ``runs/views.txt``. ``make
+views-check-fault`` and ``make pins-check-fault`` move one pin and expect
+the checks to refuse it. ``runs/views.rst`` records the run.
 
-The kit has one set of extraction rules, so both SPEF files hold the same
-extraction. The memory macros have typical timing views only, which both
-models use with a 10 % derate. The models' figures for paths through the
-macros are therefore estimates.
+=================== ====================================================== ==============================
+view                check                                                  result on the final layout
+=================== ====================================================== ==============================
+LEF                 size, and every pin's name, direction, layer and       324 signal and 2 supply pins
+                    shape against the final DEF                            agree, 406 supply shapes
+pin order files     every signal pin on exactly one edge; east ring and    17 pairs at equal height and
+                    scan pins at the height and layer of their west        layer
+                    partners; committed copies equal to the built ones
+Liberty, SS and FF  port slacks under the functional budgets, against the  inputs exact; outputs up to
+                    session that wrote the model and against the block     18.5 ps (SS) and 12.7 ps (FF)
+                    on sign-off's parasitics                               optimistic, see below
+SDC, both modes     read back on the final netlist                         no warning, no unmatched object
+SPEF                used by the models' runs; not compared with sign-off's ring ports up to 27 ps apart in
+                    extraction directly                                    slack, see below
+GDS, netlist        copies of the final layout's, judged by sign-off       sign-off run of the layout
+=================== ====================================================== ==============================
 
-The constraint files are written by the timer as it read them on the routed
-block, with the clock-arrival references resolved, so they need no script of
-ours to be read. Their port delays refer to the clock pin of one register
-inside the block, the one whose arrival lies nearest the mean
-(``-reference_pin``). The pin order files are written by ``scripts/pins.py`` from
-the final DEF. It stops with an error on a signal pin that touches no edge of
-the die, or more than one.
+The models need a margin at the top. Against the session that wrote them,
+every input check agrees to 0.2 ps. The clock-to-output arcs of ``rp_``,
+``dop_`` and ``col_tready`` read 9 to 15 ps (SS) and 9 to 11 ps (FF) more
+slack than that session, for setup and for hold. The model writer takes
+the launch register's clock at about the middle of its early and late
+arrivals, about 21 ps away from each at SS, and the block's own timing
+credits 9 to 12 ps of common clock path that a model cannot carry. Against
+the block on sign-off's parasitics the outputs read up to 18.5 ps (SS) and
+12.7 ps (FF) optimistic, so the cube controller should keep 19 ps (SS) and
+13 ps (FF) of setup and hold margin on these inputs when it times against
+the models. The views' extraction also differs from sign-off's, most at the
+ring ports: the models' ring port slacks lie up to 32 ps (SS) from the
+block's, against budgets that they meet by more than 2.2 ns for setup and
+150 ps for hold.
+
+Timing across the abutment
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make strip`` times two slices side by side (``tests/integration``), the
+west slice's ``ring_out`` and ``scan_out`` joined to the east slice's
+``ring_in`` and ``scan_in``, with the Liberty models and a wire of the
+pin-to-pin length on each joint (0.24 um of M4, 0.045 fF, from the pin order
+files). Both slices take ``clk`` and ``ring_clk`` from one BUFx4 driver with
+no skew between them, so the top's own skew between neighbours comes off
+these figures. The functional models time the functional mode and the shift
+models the shift mode. ``runs/strip.txt`` has the figures.
+
+====== ====== ============= ============= ============= =============
+mode   corner ring setup    ring hold     scan setup    scan hold
+====== ====== ============= ============= ============= =============
+func   SS     4037.8 ps     383.0 ps      377.5 ps      not timed
+func   FF     4480.1 ps     209.5 ps      523.4 ps      not timed
+shift  SS     4037.8 ps     383.0 ps      4668.5 ps     164.2 ps
+shift  FF     4480.1 ps     209.5 ps      4814.4 ps     75.8 ps
+====== ====== ============= ============= ============= =============
+
+In functional mode the scan joint is a ``clk`` path into the scan input,
+which the block bounds for setup only. The smallest figure, 75.8 ps of scan
+hold at FF, is the margin for the ``clk`` skew between neighbouring slices
+in shift.
+
+Estimates
+~~~~~~~~~
+
+The memory macros have typical timing views only, which both corners use
+with a 10 % derate. Every timing figure of a path through a macro, in the
+block and in the models, is therefore an estimate. The power and current
+figures under Supplies and the block's static drop rest on the
+specification's estimated macro power (5 mW for a 256x128 bank, 2 mW for a
+128x64 macro) and the typical corner, so they are estimates too, and so is
+the top's share of the drop that follows from them.
 
 The register ring across the strip
 ----------------------------------
