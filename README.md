@@ -66,6 +66,10 @@ Open:
   specification's power estimates.
 - The clock tree is the tree builder's own from the south-middle entry,
   not a hand-placed trunk.
+- The timing models' clock-to-output arcs read up to 18.5 ps (SS) and
+  12.7 ps (FF) more slack than the block at the stream outputs, so the
+  views check stands open (`runs/views.rst`); the integration notes give
+  the margin that the cube controller keeps.
 
 ## Using the repository
 
@@ -83,7 +87,9 @@ checkout; build results go under `build/`.
 | `make gds` | floorplan to GDS in `build/pnr/`, each stage rerun only when its inputs' content changes |
 | `make layout-checks` | the project's own measurements into `runs/` |
 | `make scan-flush`, `make xprop` | scan chain flush and four-state reset tests |
-| `make views` | LEF, Liberty at SS and FF, SPEF, SDC by mode, pin order files |
+| `make views` | LEF, Liberty at SS and FF by mode, SPEF, SDC by mode, pin order files |
+| `make pin-order` | copies the pin order files into `views/`, which sign-off holds equal to the built ones |
+| `make views-check`, `make strip` | the views against the layout, and two abutted slices timed with the models |
 | `make signoff` | the whole sign-off run |
 
 ## Documents
