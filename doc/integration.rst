@@ -384,8 +384,8 @@ LEF                 size, and every pin's name, direction, layer and       324 s
 pin order files     every signal pin on exactly one edge; east ring and    17 pairs at equal height and
                     scan pins at the height and layer of their west        layer
                     partners; committed copies equal to the built ones
-Liberty, SS and FF  port slacks under the functional budgets, against the  inputs exact; outputs up to
-                    session that wrote the model and against the block     18.5 ps (SS) and 12.7 ps (FF)
+Liberty, SS and FF, port slacks under each mode's budgets, against the      inputs exact; outputs up to
+both modes          session that wrote the model and against the block     18.5 ps (SS) and 12.7 ps (FF)
                     on sign-off's parasitics                               optimistic, see below
 SDC, both modes     read back on the final netlist                         no warning, no unmatched object
 SPEF                used by the models' runs; not compared with sign-off's ring ports up to 27 ps apart in
@@ -394,9 +394,9 @@ GDS, netlist        copies of the final layout's, judged by sign-off       sign-
 =================== ====================================================== ==============================
 
 The models need a margin at the top. Against the session that wrote them,
-every input check agrees to 0.2 ps. The clock-to-output arcs of ``rp_``,
-``dop_`` and ``col_tready`` read 9 to 15 ps (SS) and 9 to 11 ps (FF) more
-slack than that session, for setup and for hold. The model writer takes
+every input check agrees to 0.2 ps, in both modes. The clock-to-output arcs
+of ``rp_``, ``dop_``, ``col_tready`` and ``scan_out`` read 9 to 15 ps (SS)
+and 8 to 11 ps (FF) more slack than that session, for setup and for hold. The model writer takes
 the launch register's clock at about the middle of its early and late
 arrivals, about 21 ps away from each at SS, and the block's own timing
 credits 9 to 12 ps of common clock path that a model cannot carry. Against
@@ -432,7 +432,8 @@ shift  FF     4480.1 ps     209.5 ps      4814.4 ps     75.8 ps
 In functional mode the scan joint is a ``clk`` path into the scan input,
 which the block bounds for setup only. The smallest figure, 75.8 ps of scan
 hold at FF, is the margin for the ``clk`` skew between neighbouring slices
-in shift.
+in shift. The shift model reads ``scan_out`` hold up to 9.7 ps optimistic at
+FF (see above), so about 66 ps of it is certain.
 
 Estimates
 ~~~~~~~~~

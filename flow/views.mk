@@ -107,18 +107,20 @@ VIEWS_CHECK_DIR = build/views-check
 SIGNOFF_TIMING ?= build/signoff/whole
 VIEWS_TOLERANCE_PS = 5
 VIEW_SDC_CHECKS = $(foreach mode,$(VIEW_MODES),$(VIEWS_CHECK_DIR)/sdc_$(mode).log)
-model_tables = $(foreach name,model_own own model block,$(VIEWS_CHECK_DIR)/$(name)_func_$(1).tsv)
-VIEW_MODEL_CHECKS = $(foreach corner,$(VIEW_CORNERS),$(call model_tables,$(corner)))
+model_tables = $(foreach name,model_own own model block,$(VIEWS_CHECK_DIR)/$(name)_$(1)_$(2).tsv)
+VIEW_MODEL_CHECKS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call model_tables,$(mode),$(corner))))
 upper = $(shell echo $(1) | tr a-z A-Z)
 comma = ,
+space = $(eval) $(eval)
 
 .PHONY: views-check views-check-fault strip
 OWN_CHECKS += views-check
 
 views-check: $(VIEWS_DIR)/oxlip_rdp.lef $(VIEW_DEF) $(VIEW_MODEL_CHECKS) $(VIEW_SDC_CHECKS) scripts/check_views.py
 	$(PYTHON) scripts/check_views.py check --lef $(VIEWS_DIR)/oxlip_rdp.lef --def $(VIEW_DEF) \
-	  --signoff $(SIGNOFF_TIMING) --sdc $(FUNC_SDC) --tolerance $(VIEWS_TOLERANCE_PS) \
-	  $(foreach corner,$(VIEW_CORNERS),--model $(corner)=$(subst $(eval) ,$(comma),$(strip $(call model_tables,$(corner))))) \
+	  --signoff $(SIGNOFF_TIMING) --tolerance $(VIEWS_TOLERANCE_PS) \
+	  $(foreach mode,$(VIEW_MODES),--sdc $(mode)=constraints/$(mode).sdc) \
+	  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),--model $(mode)-$(corner)=$(subst $(space),$(comma),$(strip $(call model_tables,$(mode),$(corner)))))) \
 	  $(foreach mode,$(VIEW_MODES),--sdc-log $(mode)=$(VIEWS_CHECK_DIR)/sdc_$(mode).log) \
 	  --pending signoff/pending --out $(RUNS_DIR)/views.txt
 
@@ -126,44 +128,47 @@ $(VIEWS_CHECK_DIR)/model_top.v: $(VIEWS_DIR)/oxlip_rdp_ss.lib scripts/check_view
 	mkdir -p $(VIEWS_CHECK_DIR)
 	$(PYTHON) scripts/check_views.py wrapper $< $@
 
-# The block's port slacks and reference arrivals: once as the models were
-# written (the views' extraction, no drivers), once as sign-off times the
-# block (its parasitics, the neighbours' drivers).
-block_session = env PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(call upper,$(1)) BLOCK_DB=$(VIEW_DB) BLOCK_SDC=$(3) \
-	  BLOCK_SPEF=$(4) REFERENCE=$(VIEWS_CHECK_DIR)/reference_$(2)_$(1).tsv SLACKS=$(VIEWS_CHECK_DIR)/$(2)_func_$(1).tsv \
-	  $(call pnr_run,scripts/views_block.tcl,$(VIEWS_CHECK_DIR)/$(2)_func_$(1).log)
+# block_session CORNER NAME MODE SDC SPEF, model_session CORNER NAME MODE
+block_session = env PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(call upper,$(1)) BLOCK_DB=$(VIEW_DB) BLOCK_SDC=$(4) \
+	  BLOCK_SPEF=$(5) REFERENCE=$(VIEWS_CHECK_DIR)/reference_$(2)_$(3)_$(1).tsv SLACKS=$(VIEWS_CHECK_DIR)/$(2)_$(3)_$(1).tsv \
+	  $(call pnr_run,scripts/views_block.tcl,$(VIEWS_CHECK_DIR)/$(2)_$(3)_$(1).log)
+model_session = env PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(call upper,$(1)) MODEL_LIB=$(call strip_model,$(1),$(3)) \
+	  WRAPPER=$(VIEWS_CHECK_DIR)/model_top.v MODEL_SDC=$(VIEWS_CHECK_DIR)/$(2)_$(3)_$(1).sdc SLACKS=$(VIEWS_CHECK_DIR)/$(2)_$(3)_$(1).tsv \
+	  $(call pnr_run,scripts/views_model.tcl,$(VIEWS_CHECK_DIR)/$(2)_$(3)_$(1).log)
 
-$(VIEWS_CHECK_DIR)/own_func_%.tsv $(VIEWS_CHECK_DIR)/block_func_%.tsv: PNR_THREADS = $(VIEWS_THREADS)
-$(VIEWS_CHECK_DIR)/own_func_%.tsv $(VIEWS_CHECK_DIR)/block_func_%.tsv: PNR_CPUS = $(VIEWS_CPUS)
+# Rules of one mode, by corner. The block's port slacks and reference
+# arrivals are timed once as the models were written (the views' extraction,
+# no drivers), once as sign-off times the block (its parasitics, the
+# neighbours' drivers). The models are timed under the same budgets, moved
+# to their clock pins with each session's reference arrivals.
+define model_check_rules
+$(VIEWS_CHECK_DIR)/own_$(1)_%.tsv $(VIEWS_CHECK_DIR)/block_$(1)_%.tsv: PNR_THREADS = $(VIEWS_THREADS)
+$(VIEWS_CHECK_DIR)/own_$(1)_%.tsv $(VIEWS_CHECK_DIR)/block_$(1)_%.tsv: PNR_CPUS = $(VIEWS_CPUS)
+$(VIEWS_CHECK_DIR)/model_own_$(1)_%.tsv $(VIEWS_CHECK_DIR)/model_$(1)_%.tsv: PNR_THREADS = 1
+$(VIEWS_CHECK_DIR)/model_own_$(1)_%.tsv $(VIEWS_CHECK_DIR)/model_$(1)_%.tsv: PNR_CPUS = $(VIEWS_CPUS)
+.PRECIOUS: $(VIEWS_CHECK_DIR)/model_$(1)_%.sdc $(VIEWS_CHECK_DIR)/model_own_$(1)_%.sdc
 
-$(VIEWS_CHECK_DIR)/own_func_%.tsv: $(VIEW_DB) $(VIEWS_DIR)/oxlip_rdp_%.spef $(VIEWS_WORK)/model_func.sdc scripts/views_block.tcl scripts/port_slacks.tcl
+$(VIEWS_CHECK_DIR)/own_$(1)_%.tsv: $(VIEW_DB) $(VIEWS_DIR)/oxlip_rdp_%.spef $(VIEWS_WORK)/model_$(1).sdc scripts/views_block.tcl scripts/port_slacks.tcl
 	mkdir -p $(VIEWS_CHECK_DIR)
-	$(call block_session,$*,own,$(VIEWS_WORK)/model_func.sdc,$(VIEWS_DIR)/oxlip_rdp_$*.spef)
+	$$(call block_session,$$*,own,$(1),$(VIEWS_WORK)/model_$(1).sdc,$(VIEWS_DIR)/oxlip_rdp_$$*.spef)
 
-$(VIEWS_CHECK_DIR)/block_func_%.tsv: $(VIEW_DB) $(FUNC_SDC) scripts/views_block.tcl scripts/port_slacks.tcl $(SIGNOFF_TIMING)/report.json
+$(VIEWS_CHECK_DIR)/block_$(1)_%.tsv: $(VIEW_DB) constraints/$(1).sdc scripts/views_block.tcl scripts/port_slacks.tcl $(SIGNOFF_TIMING)/report.json
 	mkdir -p $(VIEWS_CHECK_DIR)
-	$(call block_session,$*,block,$(FUNC_SDC),$(SIGNOFF_TIMING)/parasitics/$(call upper,$*).spef)
+	$$(call block_session,$$*,block,$(1),constraints/$(1).sdc,$(SIGNOFF_TIMING)/parasitics/$$(call upper,$$*).spef)
 
-# the model's port slacks, with the budgets at its clock pins
-.PRECIOUS: $(VIEWS_CHECK_DIR)/model_func_%.sdc $(VIEWS_CHECK_DIR)/model_own_func_%.sdc
-$(VIEWS_CHECK_DIR)/model_own_func_%.sdc: $(VIEWS_WORK)/model_func.sdc $(VIEWS_CHECK_DIR)/own_func_%.tsv scripts/check_views.py
-	$(PYTHON) scripts/check_views.py budgets $< $(VIEWS_CHECK_DIR)/reference_own_$*.tsv $@
+$(VIEWS_CHECK_DIR)/model_own_$(1)_%.sdc: $(VIEWS_WORK)/model_$(1).sdc $(VIEWS_CHECK_DIR)/own_$(1)_%.tsv scripts/check_views.py
+	$(PYTHON) scripts/check_views.py budgets $$< $(VIEWS_CHECK_DIR)/reference_own_$(1)_$$*.tsv $$@
 
-$(VIEWS_CHECK_DIR)/model_func_%.sdc: $(FUNC_SDC) $(VIEWS_CHECK_DIR)/block_func_%.tsv scripts/check_views.py
-	$(PYTHON) scripts/check_views.py budgets $< $(VIEWS_CHECK_DIR)/reference_block_$*.tsv $@
+$(VIEWS_CHECK_DIR)/model_$(1)_%.sdc: constraints/$(1).sdc $(VIEWS_CHECK_DIR)/block_$(1)_%.tsv scripts/check_views.py
+	$(PYTHON) scripts/check_views.py budgets $$< $(VIEWS_CHECK_DIR)/reference_block_$(1)_$$*.tsv $$@
 
-model_session = env PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(call upper,$(1)) MODEL_LIB=$(VIEWS_DIR)/oxlip_rdp_$(1).lib \
-	  WRAPPER=$(VIEWS_CHECK_DIR)/model_top.v MODEL_SDC=$(VIEWS_CHECK_DIR)/$(2)_func_$(1).sdc SLACKS=$(VIEWS_CHECK_DIR)/$(2)_func_$(1).tsv \
-	  $(call pnr_run,scripts/views_model.tcl,$(VIEWS_CHECK_DIR)/$(2)_func_$(1).log)
+$(VIEWS_CHECK_DIR)/model_own_$(1)_%.tsv: $(VIEWS_DIR)/oxlip_rdp_%.lib $(SHIFT_MODELS) $(VIEWS_CHECK_DIR)/model_top.v $(VIEWS_CHECK_DIR)/model_own_$(1)_%.sdc scripts/views_model.tcl scripts/port_slacks.tcl
+	$$(call model_session,$$*,model_own,$(1))
 
-$(VIEWS_CHECK_DIR)/model_own_func_%.tsv $(VIEWS_CHECK_DIR)/model_func_%.tsv: PNR_THREADS = 1
-$(VIEWS_CHECK_DIR)/model_own_func_%.tsv $(VIEWS_CHECK_DIR)/model_func_%.tsv: PNR_CPUS = $(VIEWS_CPUS)
-
-$(VIEWS_CHECK_DIR)/model_own_func_%.tsv: $(VIEWS_DIR)/oxlip_rdp_%.lib $(VIEWS_CHECK_DIR)/model_top.v $(VIEWS_CHECK_DIR)/model_own_func_%.sdc scripts/views_model.tcl scripts/port_slacks.tcl
-	$(call model_session,$*,model_own)
-
-$(VIEWS_CHECK_DIR)/model_func_%.tsv: $(VIEWS_DIR)/oxlip_rdp_%.lib $(VIEWS_CHECK_DIR)/model_top.v $(VIEWS_CHECK_DIR)/model_func_%.sdc scripts/views_model.tcl scripts/port_slacks.tcl
-	$(call model_session,$*,model)
+$(VIEWS_CHECK_DIR)/model_$(1)_%.tsv: $(VIEWS_DIR)/oxlip_rdp_%.lib $(SHIFT_MODELS) $(VIEWS_CHECK_DIR)/model_top.v $(VIEWS_CHECK_DIR)/model_$(1)_%.sdc scripts/views_model.tcl scripts/port_slacks.tcl
+	$$(call model_session,$$*,model,$(1))
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call model_check_rules,$(mode))))
 
 # constraints by mode on the final netlist
 $(VIEWS_CHECK_DIR)/sdc_%.log: PNR_THREADS = $(VIEWS_THREADS)
@@ -181,7 +186,7 @@ views-check-fault: $(VIEWS_DIR)/oxlip_rdp.lef $(VIEW_DEF)
 	mkdir -p $(VIEWS_FAULT_DIR)
 	$(PYTHON) tests/views/move_pin.py $< $(VIEWS_FAULT_DIR)/oxlip_rdp.lef 'ring_in_data[3]' 0 0.144
 	if $(PYTHON) scripts/check_views.py check --lef $(VIEWS_FAULT_DIR)/oxlip_rdp.lef --def $(VIEW_DEF) \
-	  --signoff $(SIGNOFF_TIMING) --sdc $(FUNC_SDC) --out $(VIEWS_FAULT_DIR)/views.txt > $(VIEWS_FAULT_DIR)/check.log 2>&1; then \
+	  --signoff $(SIGNOFF_TIMING) --out $(VIEWS_FAULT_DIR)/views.txt > $(VIEWS_FAULT_DIR)/check.log 2>&1; then \
 	  echo "views-check-fault: the check passed a moved pin"; exit 1; fi
 	grep 'FAULT pin ring_in_data\[3\]: shapes differ' $(VIEWS_FAULT_DIR)/views.txt
 

@@ -13,7 +13,7 @@ command                                                 time       result
 ======================================================= ========== ===========================
 ``make views``                                          1 min 40 s all views, shift models new
 ``make pins``, ``make pin-order``                       2 s        17 abutted pairs agree
-``make views-check``                                    41 s       OPEN (pending), see below
+``make views-check``                                    1 min 40 s OPEN (pending), see below
 ``make views-check-fault``                              2 s        refused, as it must be
 ``make pins-check-fault``                               3 s        refused, as it must be
 ``make strip``                                          12 s       every joint met
@@ -40,9 +40,9 @@ check separates by timing the block a second time as the models were
 written (the views' own extraction, no drivers at the ports).
 
 First, the models' clock-to-output arcs are optimistic. Against the session
-that wrote them, every input check agrees to 0.2 ps, but the outputs on
-``clk`` read 9 to 15 ps more slack at SS and 9 to 11 ps at FF, for setup and
-hold alike. ``rp_tvalid`` at SS shows why. In the block the launch register
+that wrote them, every input check agrees to 0.2 ps in both modes, but the
+outputs on ``clk`` (the streams and ``scan_out``) read 9 to 15 ps more slack
+at SS and 8 to 11 ps at FF, for setup and hold alike. ``rp_tvalid`` at SS shows why. In the block the launch register
 clocks at 312.6 ps late and 270.3 ps early, and the port sees the data at
 510.5 ps late and 427.5 ps early, with 9.2 ps of common-path credit
 against the reference register. The model gives 486.3 ps and 449.9 ps::
@@ -103,15 +103,15 @@ models the shift mode.
    :literal:
 
 The least slack is 75.8 ps of scan hold at FF in shift, which is what the
-top has for the ``clk`` skew between neighbouring slices. In functional
+top has for the ``clk`` skew between neighbouring slices. The shift model
+reads ``scan_out`` hold up to 9.7 ps optimistic at FF against the block, so
+about 66 ps of it is certain. In functional
 mode the scan joint has no hold check, because the block bounds its scan
 inputs for setup only.
 
 What was not checked
 --------------------
 
-* The shift models are built and used in the integration case, but their
-  port slacks are not compared with the block's shift timing.
 * The ports bounded by ``set_max_delay`` (resets and scan ports in the
   functional mode) have no budget, and are not compared.
 * The SPEF files are not compared with sign-off's extraction net by net;

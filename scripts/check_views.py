@@ -3,8 +3,8 @@
 
     check_views.py wrapper MODEL.lib OUT.v
     check_views.py budgets MODE.sdc REFERENCE.tsv OUT.sdc
-    check_views.py check --lef L --def D --signoff DIR --sdc MODE.sdc
-                         --model CORNER=MODEL,OWN,MODEL_ON_BLOCK,BLOCK ...
+    check_views.py check --lef L --def D --signoff DIR --sdc MODE=SDC ...
+                         --model MODE-CORNER=MODEL,OWN,MODEL_ON_BLOCK,BLOCK ...
                          --sdc-log MODE=LOG ... [--tolerance PS] --out FIGURES.txt
 
 wrapper writes a top that holds one timing model. budgets turns a mode's
@@ -59,6 +59,18 @@ def read_reference(path):
         return {row["clock"]: row for row in csv.DictReader(stream, delimiter="\t")}
 
 
+def port_lists(stream):
+    """The SDC's lines, each port list that a variable holds written out in place."""
+    lists = {}
+    for line in stream:
+        line = line.strip()
+        held = re.match(r"set (\w+) (\[get_ports .*\])$", line)
+        if held:
+            lists[held.group(1)] = held.group(2)
+            continue
+        yield re.sub(r"\$(\w+)$", lambda name: lists.get(name.group(1), name.group(0)), line)
+
+
 def write_budgets(sdc, reference_path, out):
     """The mode's clocks, neighbours and port delays, for a top that holds the model.
 
@@ -72,8 +84,7 @@ def write_budgets(sdc, reference_path, out):
     names = {}
     lines = ["# port budgets at the model's clock pins"]
     with open(sdc) as stream:
-        for line in stream:
-            line = line.strip()
+        for line in port_lists(stream):
             alias = re.match(r"set (\w+) \[at_mean_arrival (\w+)\]$", line)
             if alias:
                 names[alias.group(1)] = alias.group(2)
@@ -192,8 +203,8 @@ def budgeted_ports(sdc):
     """Ports that the mode's SDC gives a budget, by their get_ports patterns."""
     patterns = []
     with open(sdc) as stream:
-        for line in stream:
-            delay = re.match(r"set_(input|output)_delay .*?\[get_ports (.*)\]$", line.strip())
+        for line in port_lists(stream):
+            delay = re.match(r"set_(input|output)_delay .*?\[get_ports (.*)\]$", line)
             if delay:
                 patterns += delay.group(2).strip("{}").split()
     return [re.compile("^" + re.escape(pattern).replace(r"\*", ".*") + "$") for pattern in patterns]
@@ -201,7 +212,8 @@ def budgeted_ports(sdc):
 
 def interface(port):
     for prefix, name in (("smp_", "samples"), ("rp_", "range profiles"), ("col_", "returned columns"),
-                         ("dop_", "Doppler output"), ("ring_in", "ring in"), ("ring_out", "ring out")):
+                         ("dop_", "Doppler output"), ("ring_in", "ring in"), ("ring_out", "ring out"),
+                         ("scan_in", "scan in"), ("scan_out", "scan out")):
         if port.startswith(prefix):
             return name
     return "other"
@@ -248,7 +260,7 @@ def wide(groups, tolerance):
                    for entry in entries if abs(entry[0]) > tolerance), reverse=True)
 
 
-def check_model(corner, paths, signoff_dir, budgets, tolerance):
+def check_model(mode, corner, paths, signoff_dir, budgets, tolerance):
     """Each model's port slacks against the block's, in two steps.
 
     The model is first held to the session that wrote it: the views'
@@ -259,8 +271,8 @@ def check_model(corner, paths, signoff_dir, budgets, tolerance):
     port whose path is not the worst at any of its endpoints is not in it.
     """
     faults = []
-    tag = corner.upper()
-    report = os.path.join(signoff_dir, "timing", "func", tag, "sta.tsv")
+    tag = f"{mode} {corner.upper()}"
+    report = os.path.join(signoff_dir, "timing", mode, corner.upper(), "sta.tsv")
     if not os.path.exists(report):
         return [f"{tag}: sign-off report {report} is missing"], [f"{tag}: sign-off report {report} is missing"]
     worst, clocks = signoff_slacks(report)
@@ -347,9 +359,9 @@ def main(argv):
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--signoff", required=True)
-    parser.add_argument("--sdc", required=True, help="the functional SDC, for the ports with a budget")
+    parser.add_argument("--sdc", action="append", default=[], help="MODE=SDC, for the ports with a budget")
     parser.add_argument("--model", action="append", default=[],
-                        help="CORNER=MODEL,OWN,MODEL_ON_BLOCK,BLOCK: four port slack tables, the model and its own session, "
+                        help="MODE-CORNER=MODEL,OWN,MODEL_ON_BLOCK,BLOCK: four port slack tables, the model and its own session, "
                              "then the model and the block on sign-off's parasitics")
     parser.add_argument("--sdc-log", action="append", default=[], help="MODE=LOG")
     parser.add_argument("--tolerance", type=float, default=5.0)
@@ -362,10 +374,11 @@ def main(argv):
     figures, found = check_lef(args.lef, args.def_path)
     sections.append(("Abstract against the final DEF", figures))
     faults += found
-    budgets = budgeted_ports(args.sdc)
-    for corner, paths in pairs(args.model).items():
-        figures, found = check_model(corner, paths.split(","), args.signoff, budgets, args.tolerance)
-        sections.append((f"Timing model at {corner.upper()} against sign-off (tolerance {args.tolerance:.0f} ps)", figures))
+    budgets = {mode: budgeted_ports(path) for mode, path in pairs(args.sdc).items()}
+    for key, paths in pairs(args.model).items():
+        mode, corner = key.split("-")
+        figures, found = check_model(mode, corner, paths.split(","), args.signoff, budgets[mode], args.tolerance)
+        sections.append((f"Timing model of {mode} at {corner.upper()} against sign-off (tolerance {args.tolerance:.0f} ps)", figures))
         faults += found
     for mode, path in pairs(args.sdc_log).items():
         figures, found = check_sdc_log(mode, path)
