@@ -385,7 +385,7 @@ pin order files     every signal pin on exactly one edge; east ring and    17 pa
                     scan pins at the height and layer of their west        layer
                     partners; committed copies equal to the built ones
 Liberty, SS and FF, port slacks under each mode's budgets, against the      inputs exact; outputs up to
-both modes          session that wrote the model and against the block     18.5 ps (SS) and 12.7 ps (FF)
+both modes          timing run that wrote the model and against the block  18.5 ps (SS) and 12.7 ps (FF)
                     on sign-off's parasitics                               optimistic, see below
 SDC, both modes     read back on the final netlist                         no warning, no unmatched object
 SPEF                used by the models' runs; not compared with sign-off's ring ports up to 27 ps apart in
@@ -393,10 +393,10 @@ SPEF                used by the models' runs; not compared with sign-off's ring 
 GDS, netlist        copies of the final layout's, judged by sign-off       sign-off run of the layout
 =================== ====================================================== ==============================
 
-The models need a margin at the top. Against the session that wrote them,
+The models need a margin at the top. Against the timing run that wrote them,
 every input check agrees to 0.2 ps, in both modes. The clock-to-output arcs
 of ``rp_``, ``dop_``, ``col_tready`` and ``scan_out`` read 9 to 15 ps (SS)
-and 8 to 11 ps (FF) more slack than that session, for setup and for hold. The model writer takes
+and 8 to 11 ps (FF) more slack than that run, for setup and for hold. The model writer takes
 the launch register's clock at about the middle of its early and late
 arrivals, about 21 ps away from each at SS, and the block's own timing
 credits 9 to 12 ps of common clock path that a model cannot carry. Against

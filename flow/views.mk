@@ -128,11 +128,11 @@ $(VIEWS_CHECK_DIR)/model_top.v: $(VIEWS_DIR)/oxlip_rdp_ss.lib scripts/check_view
 	mkdir -p $(VIEWS_CHECK_DIR)
 	$(PYTHON) scripts/check_views.py wrapper $< $@
 
-# block_session CORNER NAME MODE SDC SPEF, model_session CORNER NAME MODE
-block_session = env PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(call upper,$(1)) BLOCK_DB=$(VIEW_DB) BLOCK_SDC=$(4) \
+# block_timing CORNER NAME MODE SDC SPEF, model_timing CORNER NAME MODE
+block_timing = env PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(call upper,$(1)) BLOCK_DB=$(VIEW_DB) BLOCK_SDC=$(4) \
 	  BLOCK_SPEF=$(5) REFERENCE=$(VIEWS_CHECK_DIR)/reference_$(2)_$(3)_$(1).tsv SLACKS=$(VIEWS_CHECK_DIR)/$(2)_$(3)_$(1).tsv \
 	  $(call pnr_run,scripts/views_block.tcl,$(VIEWS_CHECK_DIR)/$(2)_$(3)_$(1).log)
-model_session = env PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(call upper,$(1)) MODEL_LIB=$(call strip_model,$(1),$(3)) \
+model_timing = env PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(call upper,$(1)) MODEL_LIB=$(call strip_model,$(1),$(3)) \
 	  WRAPPER=$(VIEWS_CHECK_DIR)/model_top.v MODEL_SDC=$(VIEWS_CHECK_DIR)/$(2)_$(3)_$(1).sdc SLACKS=$(VIEWS_CHECK_DIR)/$(2)_$(3)_$(1).tsv \
 	  $(call pnr_run,scripts/views_model.tcl,$(VIEWS_CHECK_DIR)/$(2)_$(3)_$(1).log)
 
@@ -140,7 +140,7 @@ model_session = env PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(call upper,$(1)) MODEL
 # arrivals are timed once as the models were written (the views' extraction,
 # no drivers), once as sign-off times the block (its parasitics, the
 # neighbours' drivers). The models are timed under the same budgets, moved
-# to their clock pins with each session's reference arrivals.
+# to their clock pins with each run's reference arrivals.
 define model_check_rules
 $(VIEWS_CHECK_DIR)/own_$(1)_%.tsv $(VIEWS_CHECK_DIR)/block_$(1)_%.tsv: PNR_THREADS = $(VIEWS_THREADS)
 $(VIEWS_CHECK_DIR)/own_$(1)_%.tsv $(VIEWS_CHECK_DIR)/block_$(1)_%.tsv: PNR_CPUS = $(VIEWS_CPUS)
@@ -150,11 +150,11 @@ $(VIEWS_CHECK_DIR)/model_own_$(1)_%.tsv $(VIEWS_CHECK_DIR)/model_$(1)_%.tsv: PNR
 
 $(VIEWS_CHECK_DIR)/own_$(1)_%.tsv: $(VIEW_DB) $(VIEWS_DIR)/oxlip_rdp_%.spef $(VIEWS_WORK)/model_$(1).sdc scripts/views_block.tcl scripts/port_slacks.tcl
 	mkdir -p $(VIEWS_CHECK_DIR)
-	$$(call block_session,$$*,own,$(1),$(VIEWS_WORK)/model_$(1).sdc,$(VIEWS_DIR)/oxlip_rdp_$$*.spef)
+	$$(call block_timing,$$*,own,$(1),$(VIEWS_WORK)/model_$(1).sdc,$(VIEWS_DIR)/oxlip_rdp_$$*.spef)
 
 $(VIEWS_CHECK_DIR)/block_$(1)_%.tsv: $(VIEW_DB) constraints/$(1).sdc scripts/views_block.tcl scripts/port_slacks.tcl $(SIGNOFF_TIMING)/report.json
 	mkdir -p $(VIEWS_CHECK_DIR)
-	$$(call block_session,$$*,block,$(1),constraints/$(1).sdc,$(SIGNOFF_TIMING)/parasitics/$$(call upper,$$*).spef)
+	$$(call block_timing,$$*,block,$(1),constraints/$(1).sdc,$(SIGNOFF_TIMING)/parasitics/$$(call upper,$$*).spef)
 
 $(VIEWS_CHECK_DIR)/model_own_$(1)_%.sdc: $(VIEWS_WORK)/model_$(1).sdc $(VIEWS_CHECK_DIR)/own_$(1)_%.tsv scripts/check_views.py
 	$(PYTHON) scripts/check_views.py budgets $$< $(VIEWS_CHECK_DIR)/reference_own_$(1)_$$*.tsv $$@
@@ -163,10 +163,10 @@ $(VIEWS_CHECK_DIR)/model_$(1)_%.sdc: constraints/$(1).sdc $(VIEWS_CHECK_DIR)/blo
 	$(PYTHON) scripts/check_views.py budgets $$< $(VIEWS_CHECK_DIR)/reference_block_$(1)_$$*.tsv $$@
 
 $(VIEWS_CHECK_DIR)/model_own_$(1)_%.tsv: $(VIEWS_DIR)/oxlip_rdp_%.lib $(SHIFT_MODELS) $(VIEWS_CHECK_DIR)/model_top.v $(VIEWS_CHECK_DIR)/model_own_$(1)_%.sdc scripts/views_model.tcl scripts/port_slacks.tcl
-	$$(call model_session,$$*,model_own,$(1))
+	$$(call model_timing,$$*,model_own,$(1))
 
 $(VIEWS_CHECK_DIR)/model_$(1)_%.tsv: $(VIEWS_DIR)/oxlip_rdp_%.lib $(SHIFT_MODELS) $(VIEWS_CHECK_DIR)/model_top.v $(VIEWS_CHECK_DIR)/model_$(1)_%.sdc scripts/views_model.tcl scripts/port_slacks.tcl
-	$$(call model_session,$$*,model,$(1))
+	$$(call model_timing,$$*,model,$(1))
 endef
 $(foreach mode,$(VIEW_MODES),$(eval $(call model_check_rules,$(mode))))
 

@@ -39,7 +39,7 @@ The timing models do not meet the check's 5 ps, for two causes, which the
 check separates by timing the block a second time as the models were
 written (the views' own extraction, no drivers at the ports).
 
-First, the models' clock-to-output arcs are optimistic. Against the session
+First, the models' clock-to-output arcs are optimistic. Against the timing run
 that wrote them, every input check agrees to 0.2 ps in both modes, but the
 outputs on ``clk`` (the streams and ``scan_out``) read 9 to 15 ps more slack
 at SS and 8 to 11 ps at FF, for setup and hold alike. ``rp_tvalid`` at SS shows why. In the block the launch register
@@ -62,14 +62,14 @@ integration notes give the cube controller a margin of 19 ps at SS and
 13 ps at FF on these inputs, the widest differences against the block on
 sign-off's parasitics (18.5 ps at ``rp_tdata[15]`` hold, 12.7 ps at FF).
 
-Second, the views' extraction differs from sign-off's. Between the session
+Second, the views' extraction differs from sign-off's. Between the timing run
 that wrote the models and the block on sign-off's parasitics, with the
 neighbours' drivers, the slacks of the stream ports move by up to 14 ps and
 those of the ring ports by up to 27 ps (``ring_in_data[7]`` setup at SS). We have not
 traced which nets the two extractions part on. The ring ports meet their
 2.0 ns budgets by more than 2.2 ns for setup and 150 ps for hold.
 
-The block session reproduces sign-off: it never reads more than 0.9 ps
+The block's timing run reproduces sign-off: it never reads more than 0.9 ps
 more slack than sign-off's report at a port that the report lists. The
 report keeps one path an endpoint, so it lists a port only where the port's
 path is the worst at one of its endpoints, and elsewhere shows less slack

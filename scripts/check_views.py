@@ -237,7 +237,7 @@ def differences(first, second, budgets):
             if ours == "" and theirs == "":
                 continue
             if ours == "" or theirs == "":
-                faults.append(f"{port} {check}: timed in one session only")
+                faults.append(f"{port} {check}: timed in one run only")
                 continue
             groups.setdefault((interface(port), check), []).append((float(theirs) - float(ours), port, float(theirs), float(ours)))
     return groups, faults
@@ -263,8 +263,8 @@ def wide(groups, tolerance):
 def check_model(mode, corner, paths, signoff_dir, budgets, tolerance):
     """Each model's port slacks against the block's, in two steps.
 
-    The model is first held to the session that wrote it: the views'
-    extraction, no drivers at the ports. That session is then held to the
+    The model is first held to the timing run that wrote it: the views'
+    extraction, no drivers at the ports. That run is then held to the
     block as sign-off times it: sign-off's parasitics and the neighbours'
     drivers. The block's slacks are in turn held to sign-off's report
     wherever that report has the port: it keeps one path an endpoint, so a
@@ -278,10 +278,10 @@ def check_model(mode, corner, paths, signoff_dir, budgets, tolerance):
     worst, clocks = signoff_slacks(report)
     model, own, model_on_block, block = (read_slacks(path) for path in paths)
 
-    figures = [f"{tag}: slack differences in ps, by interface; worst slacks of the first and the second session"]
+    figures = [f"{tag}: slack differences in ps, by interface; worst slacks of the first and the second run"]
     steps = (
-        ("model against the session that wrote it (views' extraction, no drivers)", model, own, True),
-        ("that session against the block (sign-off's parasitics, the neighbours' drivers)", own, block, False),
+        ("model against the timing run that wrote it (views' extraction, no drivers)", model, own, True),
+        ("that run against the block (sign-off's parasitics, the neighbours' drivers)", own, block, False),
         ("model against the block, both with the neighbours' drivers", model_on_block, block, True),
     )
     for title, first, second, held in steps:
@@ -303,7 +303,7 @@ def check_model(mode, corner, paths, signoff_dir, budgets, tolerance):
                        f"least {min(against_table):.1f}, mean {sum(against_table) / len(against_table):.1f}, "
                        f"most {max(against_table):.1f} ps")
         if max(against_table) > 1.0:
-            faults.append(f"{tag}: the block's session reads up to {max(against_table):.1f} ps more slack than sign-off")
+            faults.append(f"{tag}: the block's timing run reads up to {max(against_table):.1f} ps more slack than sign-off")
     for clock, (pin, arrival) in sorted(clocks.items()):
         figures.append(f"  sign-off reference of {clock}: {pin}, {arrival:.1f} ps")
     return figures, faults
@@ -361,7 +361,7 @@ def main(argv):
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--sdc", action="append", default=[], help="MODE=SDC, for the ports with a budget")
     parser.add_argument("--model", action="append", default=[],
-                        help="MODE-CORNER=MODEL,OWN,MODEL_ON_BLOCK,BLOCK: four port slack tables, the model and its own session, "
+                        help="MODE-CORNER=MODEL,OWN,MODEL_ON_BLOCK,BLOCK: four port slack tables, the model and its own run, "
                              "then the model and the block on sign-off's parasitics")
     parser.add_argument("--sdc-log", action="append", default=[], help="MODE=LOG")
     parser.add_argument("--tolerance", type=float, default=5.0)
