@@ -390,7 +390,8 @@ both modes          timing run that wrote the model and against the block  18.5 
 SDC, both modes     read back on the final netlist                         no warning, no unmatched object
 SPEF                used by the models' runs; not compared with sign-off's ring ports up to 27 ps apart in
                     extraction directly                                    slack, see below
-GDS, netlist        copies of the final layout's, judged by sign-off       sign-off run of the layout
+GDS, netlist        equal to the final layout's own files; GDS top cell    equal; one top cell on the LEF
+                    and outline, netlist ports against the LEF pins        outline; 324 ports agree
 =================== ====================================================== ==============================
 
 The models need a margin at the top. Against the timing run that wrote them,

@@ -98,7 +98,8 @@ pins-check-fault: $(VIEW_DEF)
 	grep 'FAULT ring_out_data\[3\] stands at 16.380 um' $(PINS_FAULT_DIR)/pins.log
 	rm $(PINS_FAULT_DIR)/final.def
 
-# The views against the layout: the abstract against the final DEF, each
+# The views against the layout: the abstract against the final DEF, the GDS
+# and netlist against the layout's own and the abstract's outline and pins, each
 # timing model against the block's own port slacks at its corner, and each
 # mode's constraints read back on the final netlist. The block's slacks are
 # timed on the parasitics of the last sign-off run (SIGNOFF_TIMING) and held
@@ -116,8 +117,9 @@ space = $(eval) $(eval)
 .PHONY: views-check views-check-fault strip
 OWN_CHECKS += views-check
 
-views-check: $(VIEWS_DIR)/oxlip_rdp.lef $(VIEW_DEF) $(VIEW_MODEL_CHECKS) $(VIEW_SDC_CHECKS) scripts/check_views.py
+views-check: $(VIEWS_DIR)/oxlip_rdp.lef $(VIEWS_DIR)/oxlip_rdp.gds $(VIEWS_DIR)/oxlip_rdp.v $(VIEW_DEF) $(VIEW_MODEL_CHECKS) $(VIEW_SDC_CHECKS) scripts/check_views.py
 	$(PYTHON) scripts/check_views.py check --lef $(VIEWS_DIR)/oxlip_rdp.lef --def $(VIEW_DEF) \
+	  --copies $(VIEWS_DIR)/oxlip_rdp.gds $(VIEW_GDS) $(VIEWS_DIR)/oxlip_rdp.v $(VIEW_NETLIST) \
 	  --signoff $(SIGNOFF_TIMING) --tolerance $(VIEWS_TOLERANCE_PS) \
 	  $(foreach mode,$(VIEW_MODES),--sdc $(mode)=constraints/$(mode).sdc) \
 	  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),--model $(mode)-$(corner)=$(subst $(space),$(comma),$(strip $(call model_tables,$(mode),$(corner)))))) \

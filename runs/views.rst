@@ -13,7 +13,7 @@ command                                                 time       result
 ======================================================= ========== ===========================
 ``make views``                                          1 min 40 s all views, shift models new
 ``make pins``, ``make pin-order``                       2 s        17 abutted pairs agree
-``make views-check``                                    1 min 40 s OPEN (pending), see below
+``make views-check``                                    1 min 55 s OPEN (pending), see below
 ``make views-check-fault``                              2 s        refused, as it must be
 ``make pins-check-fault``                               3 s        refused, as it must be
 ``make strip``                                          12 s       every joint met
@@ -27,7 +27,10 @@ Results
 
 The LEF matches the DEF exactly: the same 445.824 x 114.480 um outline, and
 all 326 pins with the same direction, layer and shapes (324 signal pins, and
-406 strap shapes on ``VDD`` and ``VSS``). Both constraint files read back on
+406 strap shapes on ``VDD`` and ``VSS``). The GDS and the netlist are equal
+to the final layout's own files; the GDS has the one top cell
+``oxlip_rdp`` on the LEF's outline, and the netlist's 324 port bits match the
+LEF's signal pins and their directions. Both constraint files read back on
 the final netlist with no warning and no unmatched object (1,001 lines in
 func, 998 in shift). The figures of every check are below, as the check
 wrote them.
@@ -116,7 +119,7 @@ What was not checked
   functional mode) have no budget, and are not compared.
 * The SPEF files are not compared with sign-off's extraction net by net;
   only their effect on the port slacks is measured.
-* The GDS and the netlist are copies of the layout's own files, and are
-  judged by sign-off's decks, not by this check.
+* The GDS's contents beyond its top cell and outline are judged by
+  sign-off's decks, not by this check.
 * Every path through a memory macro rests on its typical-only view with a
   10 % derate, so those figures are estimates.

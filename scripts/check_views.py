@@ -17,6 +17,7 @@ writes the figures and exits 1 on any fault.
 
 import argparse
 import csv
+import hashlib
 import os
 import re
 import sys
@@ -173,6 +174,68 @@ def check_lef(lef_path, def_path):
         f"signal pins that agree   {signal} (name, direction, layer and shape)",
         f"supply pins that agree   {supply} ({shapes} shapes in all)",
     ]
+    return figures, faults
+
+
+# layout and netlist against the final layout's own files
+
+def digest(path):
+    sha = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for chunk in iter(lambda: stream.read(1 << 20), b""):
+            sha.update(chunk)
+    return sha.hexdigest()
+
+
+def netlist_ports(path):
+    """Port bits of the top module, by name and direction."""
+    bits = {}
+    with open(path) as stream:
+        for line in stream:
+            port = re.match(r"\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+);", line)
+            if port:
+                direction, msb, lsb, name = port.groups()
+                if msb is None:
+                    bits[name] = direction
+                else:
+                    for bit in range(min(int(msb), int(lsb)), max(int(msb), int(lsb)) + 1):
+                        bits[f"{name}[{bit}]"] = direction
+            elif re.match(r"\s*(wire|assign|[A-Za-z]\w*_ASAP7\w*)\b", line):
+                break
+    return bits
+
+
+def check_copies(gds, layout_gds, netlist, layout_netlist, lef_path):
+    faults = []
+    figures = []
+    for view, source in ((gds, layout_gds), (netlist, layout_netlist)):
+        same = digest(view) == digest(source)
+        figures.append(f"{os.path.basename(view):25s} {'equal to' if same else 'DIFFERS from'} {source}")
+        if not same:
+            faults.append(f"{view} differs from {source}")
+    size, lef_pins = read_lef(lef_path)
+    try:
+        import klayout.db
+    except ImportError:
+        return figures, faults + ["the GDS reader (klayout) is missing"]
+    layout = klayout.db.Layout()
+    layout.read(gds)
+    tops = [cell.name for cell in layout.top_cells()]
+    box = layout.top_cells()[0].dbbox() if tops else None
+    figures.append(f"GDS top cells             {', '.join(tops)}")
+    if box is not None:
+        figures.append(f"GDS outline               ({box.left:.3f}, {box.bottom:.3f}) to ({box.right:.3f}, {box.top:.3f}) um")
+    if tops != ["oxlip_rdp"]:
+        faults.append(f"the GDS has top cells {tops}, not oxlip_rdp alone")
+    elif (round(box.left * 1000), round(box.bottom * 1000), round(box.right * 1000), round(box.top * 1000)) != (0, 0, *size):
+        faults.append(f"the GDS outline {box} is not the LEF's 0 0 {size[0] / 1000} {size[1] / 1000}")
+    ports = netlist_ports(netlist)
+    signal = {name: pin["direction"] for name, pin in lef_pins.items() if name not in ("VDD", "VSS")}
+    figures.append(f"netlist ports             {len(ports)} bits, {sum(ports.get(name) == direction for name, direction in signal.items())} "
+                   f"of the LEF's {len(signal)} signal pins with the same direction")
+    if ports != signal:
+        faults.append(f"the netlist's ports and the LEF's signal pins differ: "
+                      f"{sorted(set(ports.items()) ^ set(signal.items()))[:3]}")
     return figures, faults
 
 
@@ -359,6 +422,8 @@ def main(argv):
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--signoff", required=True)
+    parser.add_argument("--copies", nargs=4, metavar=("GDS", "LAYOUT_GDS", "NETLIST", "LAYOUT_NETLIST"),
+                        help="the views' GDS and netlist, and the final layout's own")
     parser.add_argument("--sdc", action="append", default=[], help="MODE=SDC, for the ports with a budget")
     parser.add_argument("--model", action="append", default=[],
                         help="MODE-CORNER=MODEL,OWN,MODEL_ON_BLOCK,BLOCK: four port slack tables, the model and its own run, "
@@ -374,6 +439,10 @@ def main(argv):
     figures, found = check_lef(args.lef, args.def_path)
     sections.append(("Abstract against the final DEF", figures))
     faults += found
+    if args.copies:
+        figures, found = check_copies(*args.copies, args.lef)
+        sections.append(("Layout and netlist against the final layout", figures))
+        faults += found
     budgets = {mode: budgeted_ports(path) for mode, path in pairs(args.sdc).items()}
     for key, paths in pairs(args.model).items():
         mode, corner = key.split("-")
