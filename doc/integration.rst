@@ -101,7 +101,7 @@ The consumers of the three 64-bit streams must keep these rules
 * The controller must reserve the space for a frame's profiles before that
   frame's drain starts, not free it by sending columns while ``rp_`` waits.
 * A stall of up to about 6,000 cycles in a frame loses no frame. A longer
-  one makes a later frame drop (``STATUS.drop_late``, specification, Drain).
+  one makes a later frame drop (``STATUS.drop_late``, specification, Set rotation).
 * Once a column has started, ``col_tvalid`` should stay high to its 32nd
   beat, because a gap inside a column stops the engine, range profiles
   included, until the next beat. ``col_tready`` may be low at any time.
@@ -397,10 +397,11 @@ GDS, netlist        equal to the final layout's own files; GDS top cell    equal
 The models need a margin at the top. Against the timing run that wrote them,
 every input check agrees to 0.2 ps, in both modes. The clock-to-output arcs
 of ``rp_``, ``dop_``, ``col_tready`` and ``scan_out`` read 9 to 15 ps (SS)
-and 8 to 11 ps (FF) more slack than that run, for setup and for hold. The model writer takes
-the launch register's clock at about the middle of its early and late
-arrivals, about 21 ps away from each at SS, and the block's own timing
-credits 9 to 12 ps of common clock path that a model cannot carry. Against
+and 8 to 11 ps (FF) more slack than that run, for setup and for hold. The
+model writer takes the launch register's clock at about the middle of its
+early and late arrivals, about 21 ps away from each at SS, and the block's
+own timing credits 9 to 12 ps of common clock path that a model cannot
+carry. Against
 the block on sign-off's parasitics the outputs read up to 18.5 ps (SS) and
 12.7 ps (FF) optimistic, so the cube controller should keep 19 ps (SS) and
 13 ps (FF) of setup and hold margin on these inputs when it times against

@@ -45,8 +45,9 @@ written (the views' own extraction, no drivers at the ports).
 First, the models' clock-to-output arcs are optimistic. Against the timing run
 that wrote them, every input check agrees to 0.2 ps in both modes, but the
 outputs on ``clk`` (the streams and ``scan_out``) read 9 to 15 ps more slack
-at SS and 8 to 11 ps at FF, for setup and hold alike. ``rp_tvalid`` at SS shows why. In the block the launch register
-clocks at 312.6 ps late and 270.3 ps early, and the port sees the data at
+at SS and 8 to 11 ps at FF, for setup and hold alike. ``rp_tvalid`` at SS
+shows why. In the block the launch register clocks at 312.6 ps late and
+270.3 ps early, and the port sees the data at
 510.5 ps late and 427.5 ps early, with 9.2 ps of common-path credit
 against the reference register. The model gives 486.3 ps and 449.9 ps::
 
@@ -68,8 +69,8 @@ sign-off's parasitics (18.5 ps at ``rp_tdata[15]`` hold, 12.7 ps at FF).
 Second, the views' extraction differs from sign-off's. Between the timing run
 that wrote the models and the block on sign-off's parasitics, with the
 neighbours' drivers, the slacks of the stream ports move by up to 14 ps and
-those of the ring ports by up to 27 ps (``ring_in_data[7]`` setup at SS). We have not
-traced which nets the two extractions part on. The ring ports meet their
+those of the ring ports by up to 27 ps (``ring_in_data[7]`` setup at SS). We
+have not traced which nets the two extractions part on. The ring ports meet their
 2.0 ns budgets by more than 2.2 ns for setup and 150 ps for hold.
 
 The block's timing run reproduces sign-off: it never reads more than 0.9 ps
