@@ -1,9 +1,10 @@
 # Hand-off views of the routed block under build/views
 #
-# One run per corner writes that corner's timing model and SPEF, and one per
-# mode writes that mode's constraints. The timing models are made from the
-# functional SDC without its set_driving_cell lines, because a model would
-# otherwise count the neighbour's driving cell into every arc.
+# One run per corner writes that corner's functional timing model and SPEF,
+# one more per corner the scan shift model, and one per mode that mode's
+# constraints. The timing models are made from each mode's SDC without its
+# set_driving_cell lines, because a model would otherwise count the
+# neighbour's driving cell into every arc.
 
 VIEWS_DIR = build/views
 VIEWS_WORK = $(VIEWS_DIR)/work
@@ -18,16 +19,17 @@ VIEW_MODES = func shift
 
 VIEWS = $(VIEWS_DIR)/oxlip_rdp.gds \
   $(VIEWS_DIR)/oxlip_rdp.lef \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/oxlip_rdp_$(corner).lib $(VIEWS_DIR)/oxlip_rdp_$(corner).spef) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/oxlip_rdp_$(corner).lib $(VIEWS_DIR)/oxlip_rdp_$(corner)_shift.lib $(VIEWS_DIR)/oxlip_rdp_$(corner).spef) \
   $(VIEWS_DIR)/oxlip_rdp.v \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/oxlip_rdp_$(mode).sdc) \
   $(foreach edge,south north west east power,$(VIEWS_DIR)/pins_$(edge).csv)
 
-.PHONY: views pins
+.PHONY: views pins pin-order pins-check-fault
 
 views: $(VIEWS)
 
-pins: $(VIEWS_DIR)/pins_south.csv
+PIN_FILES = $(foreach edge,south north west east power,$(VIEWS_DIR)/pins_$(edge).csv)
+pins: $(PIN_FILES)
 
 $(PNR_DIR)/5_eco.odb: $(PNR_DIR)/final.def
 
@@ -43,15 +45,22 @@ $(VIEWS_DIR)/oxlip_rdp.lef: PNR_CPUS = $(VIEWS_CPUS)
 $(VIEWS_DIR)/oxlip_rdp.lef: $(VIEW_DB) flow/views.tcl
 	$(call view_run,abstract,VIEW=abstract CORNER=ss)
 
-# timing model and parasitics by corner
-$(VIEWS_WORK)/model.sdc: $(FUNC_SDC)
+# timing models by corner and mode, and parasitics by corner
+$(VIEWS_WORK)/model_%.sdc: constraints/%.sdc
 	mkdir -p $(VIEWS_WORK)
 	grep -v '^set_driving_cell' $< > $@
 
 $(VIEWS_DIR)/oxlip_rdp_%.lib $(VIEWS_DIR)/oxlip_rdp_%.spef: PNR_THREADS = $(VIEWS_THREADS)
 $(VIEWS_DIR)/oxlip_rdp_%.lib $(VIEWS_DIR)/oxlip_rdp_%.spef: PNR_CPUS = $(VIEWS_CPUS)
-$(VIEWS_DIR)/oxlip_rdp_%.lib $(VIEWS_DIR)/oxlip_rdp_%.spef: $(VIEW_DB) $(VIEWS_WORK)/model.sdc flow/views.tcl
-	$(call view_run,timing_$*,VIEW=timing CORNER=$* VIEW_SDC=$(abspath $(VIEWS_WORK)/model.sdc))
+$(VIEWS_DIR)/oxlip_rdp_%.lib $(VIEWS_DIR)/oxlip_rdp_%.spef: $(VIEW_DB) $(VIEWS_WORK)/model_func.sdc constraints/func.sdc flow/views.tcl
+	$(call view_run,timing_$*,VIEW=timing CORNER=$* MODE=func VIEW_SDC=$(abspath $(VIEWS_WORK)/model_func.sdc) PORT_SDC=$(abspath constraints/func.sdc))
+
+# The shift models are timed on the parasitics of the functional run.
+SHIFT_MODELS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/oxlip_rdp_$(corner)_shift.lib)
+$(SHIFT_MODELS): PNR_THREADS = $(VIEWS_THREADS)
+$(SHIFT_MODELS): PNR_CPUS = $(VIEWS_CPUS)
+$(SHIFT_MODELS): $(VIEWS_DIR)/oxlip_rdp_%_shift.lib: $(VIEWS_DIR)/oxlip_rdp_%.spef $(VIEWS_WORK)/model_shift.sdc constraints/shift.sdc
+	$(call view_run,timing_$*_shift,VIEW=timing CORNER=$* MODE=shift VIEW_SDC=$(abspath $(VIEWS_WORK)/model_shift.sdc) PORT_SDC=$(abspath constraints/shift.sdc))
 
 # constraints by mode, as read on the routed block
 $(VIEWS_DIR)/oxlip_rdp_%.sdc: PNR_THREADS = $(VIEWS_THREADS)
@@ -69,5 +78,136 @@ $(VIEWS_DIR)/oxlip_rdp.gds: $(VIEW_GDS)
 	cp $< $@
 
 # pin order of each edge, for the neighbours
-$(VIEWS_DIR)/pins_south.csv $(VIEWS_DIR)/pins_north.csv $(VIEWS_DIR)/pins_west.csv $(VIEWS_DIR)/pins_east.csv $(VIEWS_DIR)/pins_power.csv &: $(VIEW_DEF) scripts/pins.py
+$(PIN_FILES) &: $(VIEW_DEF) scripts/pins.py
 	$(PYTHON) scripts/pins.py $< $(VIEWS_DIR)
+
+# The committed copies in views/ go to chip integration with the release, and
+# sign-off holds them equal to the ones just built.
+pin-order: $(PIN_FILES)
+	mkdir -p views
+	cp $(PIN_FILES) views/
+
+# The pin script must refuse a layout whose ring_out_data[3] stands one pin
+# pitch off the height of ring_in_data[3].
+PINS_FAULT_DIR = build/views-check/pins_fault
+pins-check-fault: $(VIEW_DEF)
+	mkdir -p $(PINS_FAULT_DIR)
+	$(PYTHON) tests/views/move_pin.py $< $(PINS_FAULT_DIR)/final.def 'ring_out_data[3]' 0 0.144
+	if $(PYTHON) scripts/pins.py $(PINS_FAULT_DIR)/final.def $(PINS_FAULT_DIR) > $(PINS_FAULT_DIR)/pins.log 2>&1; then \
+	  echo "pins-check-fault: the pin script passed a moved pin"; exit 1; fi
+	grep 'FAULT ring_out_data\[3\] stands at 16.380 um' $(PINS_FAULT_DIR)/pins.log
+	rm $(PINS_FAULT_DIR)/final.def
+
+# The views against the layout: the abstract against the final DEF, the GDS
+# and netlist against the layout's own and the abstract's outline and pins, each
+# timing model against the block's own port slacks at its corner, and each
+# mode's constraints read back on the final netlist. The block's slacks are
+# timed on the parasitics of the last sign-off run (SIGNOFF_TIMING) and held
+# to its report. The figures go to runs/views.txt.
+VIEWS_CHECK_DIR = build/views-check
+SIGNOFF_TIMING ?= build/signoff/whole
+VIEWS_TOLERANCE_PS = 5
+VIEW_SDC_CHECKS = $(foreach mode,$(VIEW_MODES),$(VIEWS_CHECK_DIR)/sdc_$(mode).log)
+model_tables = $(foreach name,model_own own model block,$(VIEWS_CHECK_DIR)/$(name)_$(1)_$(2).tsv)
+VIEW_MODEL_CHECKS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call model_tables,$(mode),$(corner))))
+upper = $(shell echo $(1) | tr a-z A-Z)
+comma = ,
+space = $(eval) $(eval)
+
+.PHONY: views-check views-check-fault strip
+OWN_CHECKS += views-check
+
+views-check: $(VIEWS_DIR)/oxlip_rdp.lef $(VIEWS_DIR)/oxlip_rdp.gds $(VIEWS_DIR)/oxlip_rdp.v $(VIEW_DEF) $(VIEW_MODEL_CHECKS) $(VIEW_SDC_CHECKS) scripts/check_views.py
+	$(PYTHON) scripts/check_views.py check --lef $(VIEWS_DIR)/oxlip_rdp.lef --def $(VIEW_DEF) \
+	  --copies $(VIEWS_DIR)/oxlip_rdp.gds $(VIEW_GDS) $(VIEWS_DIR)/oxlip_rdp.v $(VIEW_NETLIST) \
+	  --signoff $(SIGNOFF_TIMING) --tolerance $(VIEWS_TOLERANCE_PS) \
+	  $(foreach mode,$(VIEW_MODES),--sdc $(mode)=constraints/$(mode).sdc) \
+	  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),--model $(mode)-$(corner)=$(subst $(space),$(comma),$(strip $(call model_tables,$(mode),$(corner)))))) \
+	  $(foreach mode,$(VIEW_MODES),--sdc-log $(mode)=$(VIEWS_CHECK_DIR)/sdc_$(mode).log) \
+	  --pending signoff/pending --out $(RUNS_DIR)/views.txt
+
+$(VIEWS_CHECK_DIR)/model_top.v: $(VIEWS_DIR)/oxlip_rdp_ss.lib scripts/check_views.py
+	mkdir -p $(VIEWS_CHECK_DIR)
+	$(PYTHON) scripts/check_views.py wrapper $< $@
+
+# block_timing CORNER NAME MODE SDC SPEF, model_timing CORNER NAME MODE
+block_timing = env PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(call upper,$(1)) BLOCK_DB=$(VIEW_DB) BLOCK_SDC=$(4) \
+	  BLOCK_SPEF=$(5) REFERENCE=$(VIEWS_CHECK_DIR)/reference_$(2)_$(3)_$(1).tsv SLACKS=$(VIEWS_CHECK_DIR)/$(2)_$(3)_$(1).tsv \
+	  $(call pnr_run,scripts/views_block.tcl,$(VIEWS_CHECK_DIR)/$(2)_$(3)_$(1).log)
+model_timing = env PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(call upper,$(1)) MODEL_LIB=$(call strip_model,$(1),$(3)) \
+	  WRAPPER=$(VIEWS_CHECK_DIR)/model_top.v MODEL_SDC=$(VIEWS_CHECK_DIR)/$(2)_$(3)_$(1).sdc SLACKS=$(VIEWS_CHECK_DIR)/$(2)_$(3)_$(1).tsv \
+	  $(call pnr_run,scripts/views_model.tcl,$(VIEWS_CHECK_DIR)/$(2)_$(3)_$(1).log)
+
+# Rules of one mode, by corner. The block's port slacks and reference
+# arrivals are timed once as the models were written (the views' extraction,
+# no drivers), once as sign-off times the block (its parasitics, the
+# neighbours' drivers). The models are timed under the same budgets, moved
+# to their clock pins with each run's reference arrivals.
+define model_check_rules
+$(VIEWS_CHECK_DIR)/own_$(1)_%.tsv $(VIEWS_CHECK_DIR)/block_$(1)_%.tsv: PNR_THREADS = $(VIEWS_THREADS)
+$(VIEWS_CHECK_DIR)/own_$(1)_%.tsv $(VIEWS_CHECK_DIR)/block_$(1)_%.tsv: PNR_CPUS = $(VIEWS_CPUS)
+$(VIEWS_CHECK_DIR)/model_own_$(1)_%.tsv $(VIEWS_CHECK_DIR)/model_$(1)_%.tsv: PNR_THREADS = 1
+$(VIEWS_CHECK_DIR)/model_own_$(1)_%.tsv $(VIEWS_CHECK_DIR)/model_$(1)_%.tsv: PNR_CPUS = $(VIEWS_CPUS)
+.PRECIOUS: $(VIEWS_CHECK_DIR)/model_$(1)_%.sdc $(VIEWS_CHECK_DIR)/model_own_$(1)_%.sdc
+
+$(VIEWS_CHECK_DIR)/own_$(1)_%.tsv: $(VIEW_DB) $(VIEWS_DIR)/oxlip_rdp_%.spef $(VIEWS_WORK)/model_$(1).sdc scripts/views_block.tcl scripts/port_slacks.tcl
+	mkdir -p $(VIEWS_CHECK_DIR)
+	$$(call block_timing,$$*,own,$(1),$(VIEWS_WORK)/model_$(1).sdc,$(VIEWS_DIR)/oxlip_rdp_$$*.spef)
+
+$(VIEWS_CHECK_DIR)/block_$(1)_%.tsv: $(VIEW_DB) constraints/$(1).sdc scripts/views_block.tcl scripts/port_slacks.tcl $(SIGNOFF_TIMING)/report.json
+	mkdir -p $(VIEWS_CHECK_DIR)
+	$$(call block_timing,$$*,block,$(1),constraints/$(1).sdc,$(SIGNOFF_TIMING)/parasitics/$$(call upper,$$*).spef)
+
+$(VIEWS_CHECK_DIR)/model_own_$(1)_%.sdc: $(VIEWS_WORK)/model_$(1).sdc $(VIEWS_CHECK_DIR)/own_$(1)_%.tsv scripts/check_views.py
+	$(PYTHON) scripts/check_views.py budgets $$< $(VIEWS_CHECK_DIR)/reference_own_$(1)_$$*.tsv $$@
+
+$(VIEWS_CHECK_DIR)/model_$(1)_%.sdc: constraints/$(1).sdc $(VIEWS_CHECK_DIR)/block_$(1)_%.tsv scripts/check_views.py
+	$(PYTHON) scripts/check_views.py budgets $$< $(VIEWS_CHECK_DIR)/reference_block_$(1)_$$*.tsv $$@
+
+$(VIEWS_CHECK_DIR)/model_own_$(1)_%.tsv: $(VIEWS_DIR)/oxlip_rdp_%.lib $(SHIFT_MODELS) $(VIEWS_CHECK_DIR)/model_top.v $(VIEWS_CHECK_DIR)/model_own_$(1)_%.sdc scripts/views_model.tcl scripts/port_slacks.tcl
+	$$(call model_timing,$$*,model_own,$(1))
+
+$(VIEWS_CHECK_DIR)/model_$(1)_%.tsv: $(VIEWS_DIR)/oxlip_rdp_%.lib $(SHIFT_MODELS) $(VIEWS_CHECK_DIR)/model_top.v $(VIEWS_CHECK_DIR)/model_$(1)_%.sdc scripts/views_model.tcl scripts/port_slacks.tcl
+	$$(call model_timing,$$*,model,$(1))
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call model_check_rules,$(mode))))
+
+# constraints by mode on the final netlist
+$(VIEWS_CHECK_DIR)/sdc_%.log: PNR_THREADS = $(VIEWS_THREADS)
+$(VIEWS_CHECK_DIR)/sdc_%.log: PNR_CPUS = $(VIEWS_CPUS)
+$(VIEWS_CHECK_DIR)/sdc_%.log: $(VIEWS_DIR)/oxlip_rdp_%.sdc $(VIEWS_DIR)/oxlip_rdp.v scripts/views_sdc.tcl
+	mkdir -p $(VIEWS_CHECK_DIR)
+	env PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(VIEWS_DIR)/oxlip_rdp.v VIEW_SDC=$< \
+	  $(call pnr_run,scripts/views_sdc.tcl,$@.tmp)
+	mv $@.tmp $@
+
+# The check must refuse an abstract whose ring_in_data[3] stands one track off
+# the layout's.
+VIEWS_FAULT_DIR = $(VIEWS_CHECK_DIR)/fault
+views-check-fault: $(VIEWS_DIR)/oxlip_rdp.lef $(VIEW_DEF)
+	mkdir -p $(VIEWS_FAULT_DIR)
+	$(PYTHON) tests/views/move_pin.py $< $(VIEWS_FAULT_DIR)/oxlip_rdp.lef 'ring_in_data[3]' 0 0.144
+	if $(PYTHON) scripts/check_views.py check --lef $(VIEWS_FAULT_DIR)/oxlip_rdp.lef --def $(VIEW_DEF) \
+	  --signoff $(SIGNOFF_TIMING) --out $(VIEWS_FAULT_DIR)/views.txt > $(VIEWS_FAULT_DIR)/check.log 2>&1; then \
+	  echo "views-check-fault: the check passed a moved pin"; exit 1; fi
+	grep 'FAULT pin ring_in_data\[3\]: shapes differ' $(VIEWS_FAULT_DIR)/views.txt
+
+# two abutted slices, joined ring_out to ring_in and scan_out to scan_in,
+# timed with the models at each corner in each mode; the figures go to runs/strip.txt
+STRIP_LOGS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK_DIR)/strip_$(mode)_$(corner).log))
+strip_model = $(VIEWS_DIR)/oxlip_rdp_$(1)$(if $(filter shift,$(2)),_shift).lib
+
+strip: $(STRIP_LOGS)
+	grep -h '^strip: ' $^ > $(RUNS_DIR)/strip.txt
+	cat $(RUNS_DIR)/strip.txt
+	! grep -E '^strip: \S+ \S+ \S+ \S+ -' $(RUNS_DIR)/strip.txt
+
+$(VIEWS_CHECK_DIR)/strip_%.log: PNR_THREADS = 1
+$(VIEWS_CHECK_DIR)/strip_%.log: PNR_CPUS = $(VIEWS_CPUS)
+$(VIEWS_CHECK_DIR)/strip_%.log: $(VIEWS) tests/integration/strip.v tests/integration/strip.tcl views/pins_east.csv views/pins_west.csv
+	mkdir -p $(VIEWS_CHECK_DIR)
+	env PLATFORM_DIR=$(PLATFORM_DIR) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	  MODEL_LIB=$(call strip_model,$(word 2,$(subst _, ,$*)),$(word 1,$(subst _, ,$*))) \
+	  PINS_EAST=views/pins_east.csv PINS_WEST=views/pins_west.csv \
+	  $(call pnr_run,tests/integration/strip.tcl,$@.tmp)
+	mv $@.tmp $@

@@ -65,6 +65,10 @@ Open:
   specification's power estimates.
 - The clock tree is the tree builder's own from the south-middle entry,
   not a hand-placed trunk.
+- The timing models' clock-to-output arcs read up to 18.5 ps (SS) and
+  12.7 ps (FF) more slack than the block at the stream outputs, so the
+  views check stands open (`runs/views.rst`); the integration notes give
+  the margin that the cube controller keeps.
 
 ## Using the repository
 
@@ -84,7 +88,9 @@ checkout; build results go under `build/`.
 | `make scan-flush`, `make xprop` | scan chain flush and four-state reset tests |
 | `make equiv-synth`, `make equiv-final` | the synthesized and the final netlist proved equal to the RTL |
 | `make clone-check-test` | the clone check on a netlist with one clone's D pin moved, where it must fail |
-| `make views` | LEF, Liberty at SS and FF, SPEF, SDC by mode, pin order files |
+| `make views` | LEF, Liberty at SS and FF by mode, SPEF, SDC by mode, pin order files |
+| `make pin-order` | copies the pin order files into `views/`, which sign-off holds equal to the built ones |
+| `make views-check`, `make strip` | the views against the layout, and two abutted slices timed with the models |
 | `make signoff` | the whole sign-off run |
 
 ## Documents
