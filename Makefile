@@ -66,8 +66,10 @@ model-test:
 	$(PYTHON) -m unittest discover -s model/tests
 
 # sign-off
+# SIGNOFF_ARGS takes --record after a change that moves the figures.
+SIGNOFF_ARGS ?=
 signoff: $(SIGNOFF_FILES)
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/whole
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/whole
 	$(if $(OWN_CHECKS),$(MAKE) --no-print-directory $(OWN_CHECKS))
 
 early: $(PLACED_DESIGN)

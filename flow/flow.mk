@@ -38,8 +38,10 @@ PLACE_SETTINGS = \
 CLONE_SETTINGS = \
   CLONE_MAX_LOADS=20 \
   CLONE_PATTERN=^u_(corr|acc)[./]|^u_rfft[./]u_stage7[./]
-# From the tree on, repairs keep 30 ps of setup and 10 ps of hold in hand for
-# what sign-off reads worse than the router (about 40 ps of setup, 8 of hold).
+# From the tree to routing, repairs keep 30 ps of setup and 10 ps of hold in
+# hand for what sign-off reads worse than the router's estimates (about 40 ps
+# of setup, 8 of hold). The ECO stage times the extracted layout, which reads
+# within a few ps of sign-off, so it keeps 30 ps of setup and 5 of hold.
 CTS_SETTINGS = \
   CTS_MAX_SKEW=25 \
   CTS_CLUSTER_DIAMETER=40 \
@@ -53,7 +55,7 @@ ROUTE_SETTINGS = \
   HOLD_MARGIN=10
 ECO_SETTINGS = \
   SETUP_MARGIN=30 \
-  HOLD_MARGIN=10
+  HOLD_MARGIN=5
 
 PNR_COMMON = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(abspath $(PNR_DIR)) SDC=$(abspath $(PNR_SDC)) SHIFT_SDC=$(abspath $(PNR_SHIFT_SDC)) \
   PNR_HOOKS=$(abspath $(PNR_HOOKS)) NETLIST=$(abspath $(PNR_NETLIST))
@@ -174,6 +176,15 @@ clock-report: $(PNR_DIR)/final.def
 	    REPORT=$(RUNS_DIR)/clock_$$corner.txt PORT_SKEW_PS=30 openroad -no_init -no_splash -exit scripts/clock_report.tcl \
 	    > $(PNR_DIR)/clock_$$corner.log 2>&1 || { tail -5 $(PNR_DIR)/clock_$$corner.log; cat $(RUNS_DIR)/clock_$$corner.txt; exit 1; }; \
 	done
+
+# The ten worst setup and five worst hold paths of each mode and corner, each corner in a run of its own.
+.PHONY: worst-paths
+worst-paths: $(PNR_DIR)/final.def
+	for mode in func shift; do for corner in SS FF; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DEF=$< REPORT_SPEF=$(PNR_DIR)/final.spef REPORT_SDC=constraints/$$mode.sdc CORNER=$$corner \
+	    REPORT=$(RUNS_DIR)/paths_$${mode}_$$corner.txt openroad -no_init -no_splash -exit scripts/worst_paths.tcl \
+	    > $(PNR_DIR)/paths_$${mode}_$$corner.log 2>&1 || { tail -5 $(PNR_DIR)/paths_$${mode}_$$corner.log; exit 1; }; \
+	done; done
 
 # picture of the routed layout
 layout-picture: $(RUNS_DIR)/layout.png
