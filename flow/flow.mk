@@ -201,3 +201,27 @@ CLONE_LIST = $(PNR_DIR)/clones.tsv
 FLOORPLAN_CHECK = floorplan-check
 
 include flow/views.mk
+
+# DRC on further windows: sign-off's deck with other draws of its windows, one run a seed, and the
+# windows and marker classes of those runs and the last whole run.
+DRC_SEEDS = 1 2 3 4 5 6
+DRC_JOBS = 5
+DRC_RUNS = $(foreach seed,$(DRC_SEEDS),build/signoff/drc_seed_$(seed))
+.PHONY: drc-seeds drc-windows drc-windows-fault
+drc-seeds: $(SIGNOFF_FILES)
+	for seed in $(DRC_SEEDS); do \
+	  signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed -j $(DRC_JOBS) --out build/signoff/drc_seed_$$seed \
+	    > build/signoff/drc_seed_$$seed.log 2>&1 || { tail -5 build/signoff/drc_seed_$$seed.log; exit 1; }; \
+	done
+
+drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py --out $(RUNS_DIR)/drc_windows.txt build/signoff/whole $(DRC_RUNS)
+
+# A run whose report counts one judged marker must be refused.
+DRC_FAULT_RUN ?= build/signoff/whole
+drc-windows-fault:
+	rm -rf build/drc-fault && mkdir -p build/drc-fault
+	ln -s $(abspath $(DRC_FAULT_RUN)/drc) build/drc-fault/drc
+	$(PYTHON) -c "import json; r = json.load(open('$(DRC_FAULT_RUN)/report.json')); \
+	  r['checks']['drc']['figures']['drc_violations']['value'] = 1; json.dump(r, open('build/drc-fault/report.json', 'w'))"
+	! $(PYTHON_EXE) scripts/drc_windows.py --out build/drc-fault/windows.txt build/drc-fault
