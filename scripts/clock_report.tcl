@@ -1,5 +1,6 @@
 # Clock insertion delay and skew per clock at one corner, on the routed layout with its parasitics
 # Environment: PLATFORM_DIR, REPORT_DEF, REPORT_SPEF, REPORT_SDC, CORNER (SS or FF), REPORT, PORT_SKEW_PS
+# With REPORT_SPEF empty, as for the tree stage, wires are estimated from placement as the flow does.
 # Writes, for each clock, the insertion delay at its registers and at the SRAM clock pins (least, mean and
 # most, each midway between early and late), the skew, and the registers on port paths against the mean.
 # Exits 1 where a port register lies further from its clock's mean than PORT_SKEW_PS.
@@ -28,7 +29,13 @@ read_def $::env(REPORT_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(REPORT_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(REPORT_SPEF)
+if {$::env(REPORT_SPEF) ne ""} {
+  read_spef $::env(REPORT_SPEF)
+} else {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 proc arrival {pin} {
   set early [get_property $pin arrival_min_rise]
