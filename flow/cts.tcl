@@ -66,6 +66,7 @@ proc span_of {x} {
 # registers, so that a gate hangs on the tap of the span that its registers lie in
 set span_sinks [lrepeat [llength $span_names] {}]
 set gate_nets {}
+set gate_places {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if {[regexp {^ICG} [[$inst getMaster] getName]]} {
@@ -85,6 +86,7 @@ foreach iterm [$clock_net getITerms] {
     set x [microns [expr {$sum_x / $registers}]]
     set y [microns [expr {$sum_y / $registers}]]
     set gated 1
+    lappend gate_places [list $inst $x $y]
   } else {
     lassign [$iterm getAvgXY] found x y
     set x [microns $x]
@@ -139,6 +141,21 @@ proc clear_of_macros {x y} {
   return [list $x $y]
 }
 
+# The placer leaves some clock gates near their enable logic, up to 70 um from their registers, and the
+# tree below such a gate then takes a level more than its neighbours. A gate further than 30 um from the
+# mean place of its registers moves there: its enable pays that wire once, where its clock would pay it
+# at every edge through the deepest branch of the tree.
+foreach place $gate_places {
+  lassign $place inst x y
+  lassign [$inst getLocation] gate_x gate_y
+  set distance [expr {abs([microns $gate_x] - $x) + abs([microns $gate_y] - $y)}]
+  if {$distance > 30.0} {
+    lassign [clear_of_macros $x $y] x y
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    puts [format "cts: clock gate %s moved %.1f um to (%.1f, %.1f)" [$inst getName] $distance $x $y]
+  }
+}
+
 # trunk_buffer NAME CELL X Y INPUT_NET: one buffer of the trunk, placed, and its output net
 proc trunk_buffer {name cell x y input} {
   set master [[ord::get_db] findMaster $cell]
@@ -154,6 +171,7 @@ proc trunk_buffer {name cell x y input} {
   }
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
   $inst setPlacementStatus PLACED
+  set_dont_touch [get_cells $name]
   lappend ::trunk_cells $name
   return $net
 }
@@ -207,9 +225,6 @@ foreach {side spans} {west {0 1} centre {2} east {3 4}} {
   }
 }
 detailed_placement
-foreach name $trunk_cells {
-  set_dont_touch [get_cells $name]
-}
 
 # The trunk's wires go on the upper clock layers, which have two thirds of M5's resistance.
 set trunk_nets [lmap name $trunk_cells {[[[$block findInst $name] findITerm Y] getNet] getName}]
@@ -228,6 +243,88 @@ clock_tree_synthesis -clk_nets $gate_nets {*}$tree_options
 # The taps' trees then see each gate with its own tree's delay and balance the two.
 set tree_nets [concat [lmap net [dict values $tap_nets] {$net getName}] ring_clk]
 clock_tree_synthesis -clk_nets $tree_nets {*}$tree_options
+
+# The taps' trees end at different depths, so each tap is evened out against the latest. A BUFx4 ahead of a
+# tap adds about 26 ps at SS: a tap gets as many as bring its registers nearest to the latest tap's mean,
+# and one more in a second round if it is still over 13 ps early.
+proc tap_of_register {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match clock_tap_* [$inst getName]]} {
+      return [$inst getName]
+    }
+    set input ""
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL" && [[$term getMTerm] getName] in {A CLK}} {
+        set input [$term getNet]
+      }
+    }
+    if {$input eq ""} {
+      return ""
+    }
+    set net $input
+  }
+  return ""
+}
+
+proc tap_arrivals {} {
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [$::block findITerm [get_full_name $pin]]
+    set time [get_property $pin arrival_max_rise]
+    if {$iterm eq "NULL" || $time eq ""} {
+      continue
+    }
+    set tap [tap_of_register $iterm]
+    if {$tap ne ""} {
+      dict lappend arrivals $tap $time
+    }
+  }
+  set means {}
+  dict for {tap times} $arrivals {
+    dict set means $tap [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  return $means
+}
+
+set delay_step 26.0
+set target ""
+for {set round 1} {$round <= 2} {incr round} {
+  set means [tap_arrivals]
+  if {$target eq ""} {
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+  }
+  set added 0
+  dict for {tap mean} $means {
+    set lag [expr {$target - $mean}]
+    set count [expr {$round == 1 ? int($lag / $delay_step + 0.5) : ($lag > $delay_step / 2 ? 1 : 0)}]
+    puts [format "cts: round %d, %s registers at %.1f ps, %.1f ps early, %d delay buffers" $round $tap $mean $lag $count]
+    for {set index 1} {$index <= $count} {incr index} {
+      set tap_inst [$block findInst $tap]
+      set input [[$tap_inst findITerm A] getNet]
+      unset_dont_touch [get_cells $tap]
+      [$tap_inst findITerm A] disconnect
+      lassign [$tap_inst getLocation] x y
+      set delay_net [trunk_buffer ${tap}_delay_${round}_$index BUFx4_ASAP7_75t_L [microns $x] [microns $y] $input]
+      [$tap_inst findITerm A] connect $delay_net
+      set_dont_touch [get_cells $tap]
+      incr added
+    }
+  }
+  if {$added == 0} {
+    break
+  }
+  detailed_placement
+}
 
 # tap_above NET: the tap net that a leaf net hangs from, "gated" behind a clock gate, or "" for none
 set tap_names [lmap net [dict values $tap_nets] {$net getName}]
