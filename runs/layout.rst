@@ -23,6 +23,8 @@ run what changed                      stage      WNS ps    TNS ps    hold ps    
 6   M8 and M9 at 10.8 um             GDS        +29.6 (a) 0         +7.2 (a)   0        0    12,938
 7   frame number RTL (S5)            GDS        +6.1 (a)  0         +6.8 (a)   0        0    12,910
 8   scan_en pins re-hung in the ECO  GDS        see below 0         see below  0        0    see below
+9   clk trunk to five taps (not      routed     +43.5 (a) 0         +5.9 (a)   0        0    see below
+    kept)
 === ================================ ========== ========= ========= ========== ======== ==== ============
 
 (a) sign-off's figure, worst over the func and shift modes at SS, TT and FF.
@@ -226,3 +228,15 @@ Run 8 adds the ECO step that re-hangs such pins on the nearest leaf (10
 pins moved). Sign-off's slack and electrical checks on run 8 passed, 36 of
 36 and 13 of 13; its whole-run figures are in the README and
 ``runs/signoff.csv``.
+
+Run 9: clk trunk trial (not kept)
+---------------------------------
+
+Run 9 replaced the tree stage of run 8 with a designed trunk from the clk pin
+to one tap in each span, on run 8's placed database, and went through
+``make eco``. Its routed clk tree was no shorter (319.0 ps mean at SS against
+317.3 ps) and had more skew (49.5 ps against 31.9 ps), so ``flow/cts.tcl``
+stays as it was. Sign-off's slack check alone was run (+43.5 ps of setup at
+SS, +5.9 ps of hold at FF). The router put 120 um2 more cells than run 8.
+The record of the trial is ``runs/clock_trunk.rst``.
+
