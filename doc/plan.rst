@@ -374,6 +374,30 @@ Clock gates (``oxlip_icg``) stand at each stage of both FFTs, at each lane,
 at each engine stage and on the drain path. Their test enable is
 ``scan_en``. Every gate enable is ORed with its domain's reset.
 
+Clock tree
+~~~~~~~~~~
+
+Nine in ten ``clk`` registers sit behind the 51 clock gates, and the two
+ends of the strip hold nearly six in ten. The largest gated nets are the
+2,048-register delay lines at the first stage of each FFT, one at the west
+end and one spread over group 2 and the east end. Below one gate such a net
+needs four buffer levels, and at SS each level costs 30 to 35 ps while
+100 um of wire costs 10 to 20. The depth of the tree is therefore set by the
+gated nets, not by the distance from the pin.
+
+So the tree builder builds the whole ``clk`` tree from the pin, with its
+gated branches balanced against the rest, and ends at about 317 ps at SS.
+The SRAM clock pins are taken off before the tree. Each then gets its own
+BUFx12 from the net that drives the nearest ungated leaf, so that an SRAM is
+clocked with the registers around it, about 17 ps after them. ``ring_clk``
+has its own small tree from the west pin.
+
+A trunk from the pin to one tap in each span (west end, each macro group,
+east end), with the builder only below the taps, was tried and not kept. It
+reached its taps through three cells at 113 to 151 ps, so the tree ended no
+earlier, and the five separately balanced parts raised the routed skew from
+32 to 50 ps. The run records describe that trial (Clock trunk trial).
+
 Resets
 ------
 
