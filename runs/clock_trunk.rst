@@ -43,7 +43,8 @@ two taps (the west end and group 0, group 2 and the east end). Group 1 has a
 branch buffer of its own, so that every tap is three cells from the pin. Each
 tap stands at the mean place of its span's registers, moved below a macro
 where that place lies on one, and is sized by its registers (BUFx16f above
-4,000, BUFx12 above 2,000, BUFx8 below). Each SRAM clock pin hangs on its
+4,000, BUFx12 above 2,000, BUFx8 below). The trunk's nets were given M6 and
+M7. Each SRAM clock pin hangs on its
 own BUFx12 from the parent of the nearest ungated leaf below its span's tap.
 
 Four trials were run at the tree stage, each fixing what the one before
@@ -145,6 +146,8 @@ well. The setup gain of the tree stage (-9.9 against -29.0 ps) did not
 survive routing: the router read 51 ps less setup after global route, and
 the ECO then closed both layouts to the same slack.
 
+Sign-off's slack and clocks checks both passed on trial 4, with its port
+registers within 15.2 ps of the mean at SS (at most 35.5 ps allowed).
 Sign-off read +43.5 ps of setup at SS on trial 4, against +6.1 ps on run 8.
 Run 8's worst path runs from ``u_corr.access_code[0]`` to
 ``u_corr.spec_rdata[10]`` through a spectrum macro's typical-only view, and

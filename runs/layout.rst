@@ -236,7 +236,7 @@ Run 9 replaced the tree stage of run 8 with a designed trunk from the clk pin
 to one tap in each span, on run 8's placed database, and went through
 ``make eco``. Its routed clk tree was no shorter (319.0 ps mean at SS against
 317.3 ps) and had more skew (49.5 ps against 31.9 ps), so ``flow/cts.tcl``
-stays as it was. Sign-off's slack check alone was run (+43.5 ps of setup at
-SS, +5.9 ps of hold at FF). The router put 120 um2 more cells than run 8.
+stays as it was. Only sign-off's slack and clocks checks were run, and both
+passed (+43.5 ps of setup at SS, +5.9 ps of hold at FF). The router put 120 um2 more cells than run 8.
 The record of the trial is ``runs/clock_trunk.rst``.
 
