@@ -13,11 +13,11 @@ the ports do is specified in the interface specification, and the inside of
 the block in the specification.
 
 Measured figures come from the final layout (``make gds``, which writes
-``build/pnr/final.def``). It holds 95,391 cells and the 16 memory macros,
+``build/pnr/final.def``). It holds 95,563 cells and the 16 memory macros,
 built from the netlist of 83,965 synthesized cells (the frozen RTL with the
 one change since the freeze). ``make views``, ``make views-check``,
 ``make strip``, ``make layout-checks`` and ``make scan-flush`` read the
-figures from it. The power and static drop figures come from sign-off run 5
+figures from it. The power and static drop figures come from sign-off run 6
 and are estimates (see Supplies).
 
 Outline
@@ -131,10 +131,10 @@ are those of the final layout of the release.
 clock     corner registers, ps           memory clock pins, ps   skew      port registers
                  (least, mean, most)     (least, mean, most)               from the mean
 ========= ====== ======================= ======================= ========= ==============
-clk       SS     [final layout]          [final layout]          [final]   [final]
-clk       FF     [final layout]          [final layout]          [final]   [final]
-ring_clk  SS     [final layout]          none                    [final]   [final]
-ring_clk  FF     [final layout]          none                    [final]   [final]
+clk       SS     306.8, 317.3, 338.8     319.2, 334.0, 347.0     31.9 ps   10.4 ps
+clk       FF     174.7, 183.9, 192.7     184.4, 191.4, 197.5     18.0 ps   6.9 ps
+ring_clk  SS     224.2, 230.3, 231.1     none                    6.9 ps    6.1 ps
+ring_clk  FF     132.8, 139.5, 140.1     none                    7.3 ps    6.7 ps
 ========= ====== ======================= ======================= ========= ==============
 
 The timing models carry the same tree as a clock tree path from the clock
@@ -298,7 +298,7 @@ block and of the top's grid add, so we share the 3 % between them.
 part                                                share     at 0.7 V measured
 =================================================== ========= ======== ====================
 block, from its M9 pins to any cell or macro pin    2.0 %     14 mV    10.2 mV (1.45 %),
-                                                                       sign-off run 5
+                                                                       sign-off run 6
 top, from the bumps to every M9 strap of a slice    1.0 %     7 mV
 =================================================== ========= ======== ====================
 
@@ -307,16 +307,16 @@ sustained workload at once. Each slice draws the current of its sign-off
 power figure:
 
 =================================== ==========================
-figure                              estimate, sign-off run 5
+figure                              estimate, sign-off run 6
 =================================== ==========================
-power of one slice, TT              154.6 mW
+power of one slice, TT              154.7 mW
 of which the 16 memory macros       134.9 mW
-of which the logic                  19.7 mW
+of which the logic                  19.8 mW
 current of one slice at 0.7 V       221 mA
 current of the strip (8 slices)     1.77 A
 =================================== ==========================
 
-Sign-off run 5 read the power under the sustained workload at the typical
+Sign-off run 6 read the power under the sustained workload at the typical
 corner. The memory macros have typical-only views and carry the
 specification's estimated power, so the power and the currents are
 estimates. Sign-off measures the block's own drop with the supplies fed at

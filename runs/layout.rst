@@ -25,6 +25,7 @@ run what changed                      stage      WNS ps    TNS ps    hold ps    
 8   scan_en pins re-hung in the ECO  GDS        see below 0         see below  0        0    see below
 9   clk trunk to five taps (not      routed     +43.5 (a) 0         +5.9 (a)   0        0    see below
     kept)
+10  ECO repairs on extracted wires   GDS        +40.9 (a) 0         +6.1 (a)   0        0    13,194
 === ================================ ========== ========= ========= ========== ======== ==== ============
 
 (a) sign-off's figure, worst over the func and shift modes at SS, TT and FF.
@@ -239,4 +240,27 @@ to one tap in each span, on run 8's placed database, and went through
 stays as it was. Only sign-off's slack and clocks checks were run, and both
 passed (+43.5 ps of setup at SS, +5.9 ps of hold at FF). The router put 120 um2 more cells than run 8.
 The record of the trial is ``runs/clock_trunk.rst``.
+
+Run 10: the ECO stage times the extracted layout
+------------------------------------------------
+
+The ECO stage of runs 1 to 9 extracted the routed layout, but without
+``-for_timing`` the extraction went only to ``write_spef``, and its repairs
+were timed on the router's estimates. Those read the long select nets of the
+register access and the drain 30 to 40 ps better than the extraction, and
+the repair left weak repeaters on them (``runs/paths.rst``). Run 10 hands the
+extraction to the timer and repairs with ``repair_routed_timing``, which
+routes and extracts again after each round. It keeps 30 ps of setup and 5 ps
+of hold; the extracted run 8 layout read within a few ps of sign-off, so
+the earlier 10 ps of hold would only have added buffers (a trial at 10 ps
+put in 2,443 and left sign-off's worst hold where it was).
+
+Run 10 starts from run 8's tree and routing, and only the ECO stage changed.
+The extraction read +35.3 ps of setup and +7.0 ps of hold before it, so the
+stage made no setup repair and put 357 hold buffers on the accumulator
+banks' write-data inputs. The router ended with no violation and the layout
+holds 95,563 cells and 16 macros. Sign-off's slack and electrical checks
+read +40.9 ps of setup and +6.1 ps of hold; the whole run is
+``runs/signoff_run6.rst``. The same layout came out of the clean checkout of
+sign-off run 6, with an identical final DEF (SHA-256 ``cb9ea749...``).
 

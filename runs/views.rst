@@ -1,6 +1,14 @@
 Hand-off views against the final layout
 =======================================
 
+The views and their check were built again on layout run 10, the layout of
+sign-off run 6, by ``make signoff`` in its clean checkout; ``views.txt``
+below holds those figures. There the models read up to 14.8 ps (SS) and
+10.4 ps (FF) more slack than the timing run that wrote them, and up to
+12.4 ps more than the block at the stream ports; the ring inputs differ by
+up to 28.3 ps and keep over 2.2 ns. The text below was written for layout
+run 8 and its sign-off slack run, and the causes are the same.
+
 We built the views of the final layout of layout run 8 (``build/pnr``,
 ``final.def`` with SHA-256 ``9e0fcb738995f272...``) and checked each one
 against that layout. The block's own timing comes from the sign-off run

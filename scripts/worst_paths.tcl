@@ -29,7 +29,7 @@ read_spef $::env(REPORT_SPEF)
 
 # ten setup and five hold paths, each from its own endpoint
 set report [open $::env(REPORT) w]
-puts $report "# [file tail $::env(REPORT_SDC)] at $corner: start, end, slack (ps)"
+puts $report "# written by scripts/worst_paths.tcl: [file tail $::env(REPORT_SDC)] at $corner, start, end, slack (ps)"
 foreach {side count} {max 10 min 5} {
   puts $report [expr {$side eq "max" ? "setup" : "hold"}]
   foreach path [lrange [find_timing_paths -path_delay $side -group_path_count $count -sort_by_slack] 0 [expr {$count - 1}]] {

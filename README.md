@@ -10,65 +10,80 @@ subtraction and the 64-point Doppler FFT. It is one flat ASAP7 macro,
 
 <img src="runs/layout.png" width="640" alt="routed layout of oxlip_rdp">
 
-**Status: signed off.** Sign-off run 5 (`runs/signoff_run5.rst`) gave
-SIGNOFF PASS, 28 checks passed, on the layout and bench of commit b3b8017,
-with `signoff/pending` empty. The RTL was frozen at commit 6e67a45 with a
-latency of 151 sample periods; one change has been made since, for review
-case S5 (commit 052e6d5), and the latency is unchanged. The figures below
-come from run 5 and from the project's own checks on the same layout
-(`make layout-checks`).
+**Status: signed off.** Sign-off run 6 (`runs/signoff_run6.rst`) ran
+`make signoff` from a clean checkout of commit 2a0f7c9 with `build/` empty.
+It gave SIGNOFF PASS, 29 checks passed, with the locked latency and
+die-area goals, and recorded its figures in `runs/signoff.csv`. The RTL
+was frozen at commit 6e67a45 with a latency of 151 sample periods; one
+change has been made since, for review case S5 (commit 052e6d5). The
+figures below come from run 6 and from the project's own checks on the same
+layout (layout run 10, `runs/layout.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, OCV 5 %, both modes | 709 ps, setup slack >= 0 | +6.1 ps | sign-off run 5 |
-| hold at SS, TT and FF | >= 0 | +6.8 ps at FF | sign-off run 5 |
-| latency, last sample to last accumulator write | <= 160 sample periods | 151 (frozen) | sign-off run 5, bench and gate simulation |
-| throughput at 8 lanes | 1000 samples per kilocycle | 1000 | sign-off run 5, bench |
-| static IR drop per rail | <= 3 % | 1.45 % (10.2 mV) | sign-off run 5 (estimate) |
-| SLVT share | <= 32 % of cells | 24.7 % | `runs/vt_share.txt` |
+| core clock at SS, OCV 5 %, both modes | 709 ps, setup slack >= 0 | +40.9 ps | sign-off run 6 |
+| hold at SS, TT and FF | >= 0 | +6.1 ps at FF | sign-off run 6 |
+| latency, last sample to last accumulator write | 151 sample periods (held at RTL freeze) | 151 | sign-off run 6, bench on RTL and gate simulation of the final netlist |
+| throughput at 8 lanes | 1000 samples per kilocycle | 1000 | sign-off run 6, bench |
+| static IR drop per rail | <= 3 % | 1.45 % (10.2 mV) | sign-off run 6 (estimate) |
+| SLVT share | <= 32 % of cells | 27.2 % | `runs/vt_share.txt` |
 | correlation-register fanout | <= 24 loads | 20 | `runs/register_fanout.txt` |
 | port registers from mean clock arrival | <= 30 ps | 10.4 ps at SS | `runs/clock_SS.txt` |
-| utilisation against the outline | 62 % at the start | 62.0 % start, 64.5 % final | floorplan stage, sign-off run 5 |
-| outline | 4:1, set at RTL freeze | die 445.824 x 114.480 um (51,038 um2) | `doc/plan.rst`, Outline |
+| utilisation against the outline | 62 % at the start | 62.0 % start; 64.1 % final (12,963 um2 of cells and 18,218 um2 of macros on a 48,636 um2 core) | floorplan stage, sign-off run 6 |
+| die area | <= 51,038 um2, set at RTL freeze | 445.824 x 114.480 um (51,038 um2) | sign-off run 6 |
 | signals M1-M7, power M8-M9 | | met | sign-off routing, floorplan check |
-| DRC | no marker beyond a stock block's | none (108 of 540 windows) | sign-off run 5 |
-| LVS, routing, equivalence, RTL match, gate simulation | pass | pass | sign-off run 5 |
-| coverage | 90 % lines and branches | 99.7 %, 99.4 % | sign-off run 5 |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | sign-off run 5 |
-| power at TT on the workload | | 154.6 mW (estimate) | sign-off run 5 |
-| instances | about 85,000 | 95,391 cells and 16 macros | final layout, `doc/plan.rst` |
+| DRC | no marker beyond a stock block's | none, in the windows of `runs/drc_windows.txt` | sign-off run 6 and DRC seed runs |
+| LVS, routing, equivalence, RTL match, gate simulation | pass | pass | sign-off run 6 |
+| equivalence of the final netlist (own proof) | EQUIVALENT | EQUIVALENT | `make equiv-final`, CI |
+| coverage | 90 % lines and branches | 99.7 %, 99.4 % | sign-off run 6 |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | sign-off run 6 |
+| power at TT on the workload | | 154.7 mW (estimate) | sign-off run 6 |
+| instances | about 85,000 | 83,965 synthesized cells and 16 macros | `make synth` |
+| instances after layout | | 95,563 cells and 16 macros (below) | layout run 10 |
+
+The layout adds the clock tree, repair and hold buffers to the synthesized
+netlist. Of the 95,563 placed cells, 82,652 come from synthesis (some were
+resized or merged by repair), 4,962 are hold buffers, 5,673 are repair
+buffers and remapped gates, 1,158 are clock tree buffers, 828 drive the
+scan enable and 290 buffer the ports.
 
 ## What is closed and what is open
 
-Closed: the whole sign-off of the block at its targets (run 5); the RTL
-freeze with its latency and outline; the review cases R1-R4, L1-L9, B1-B4
-and S1-S5 (`doc/design_review.rst`), each with its test; the hand-off views
-built from the final layout (`make views`); the project's own checks (scan
-flush, four-state reset test, layout results, floorplan, SLVT share,
-register fanout, clock report); the equivalence proof of the final netlist
-against the RTL in CI (`make equiv-final`, `runs/equivalence.rst`). That
-proof reads a copy of the netlist with the 21 register clones merged into
-their registers, after a check that each clone takes its register's inputs.
+Closed: the whole sign-off of the block at its targets from a clean
+checkout (run 6); the RTL freeze with its latency and outline; the review
+cases R1-R4, L1-L9, B1-B4 and S1-S5 (`doc/design_review.rst`), each with its
+test; the equivalence proof of the final netlist against the RTL in CI
+(`make equiv-final`, `runs/equivalence.rst`), which reads a copy of the
+netlist with the 21 register clones merged into their registers, after a
+check that each clone takes its register's inputs; the hand-off views built
+from the final layout (`make views`) and the pin order files held by
+sign-off; the project's own checks (scan flush, four-state reset test,
+layout results, floorplan, SLVT share, register fanout, clock report).
 
 Open:
+- The timing models' clock-to-output arcs read up to 14.8 ps (SS) and
+  10.4 ps (FF) more slack than the timing run that wrote them, and the
+  models read up to 12.4 ps more than the block on sign-off's parasitics at
+  the stream ports (`runs/views.txt`, layout run 10). The model writer
+  takes the launch clock midway between its early and late arrival. The
+  views check therefore stands open in `signoff/pending`
+  (`runs/views.rst`), and the integration notes give the margin that the
+  cube controller keeps.
 - Two mutants survive (the bars are met). Both are equivalent at the
   ports: a write-finish qualifier in `u_acc` and the reset value of the
   first FFT stage's valid.
-- Setup at SS has 6.1 ps in hand, on the spectrum read path of the
-  register access; hold at FF has 6.8 ps.
-- The bench's bound of 4 cycles from an output stall to `col_tready` low
-  is read from the RTL; the specification states no such bound.
-- The final layout holds 95,391 cells, about 13 % over the 85,000
-  instances named, at the planned eight lanes (`doc/plan.rst`, RTL freeze).
-- DRC is judged on the 108 of 540 windows that sign-off samples. Timing,
-  power and drop of the memory macros rest on typical-only views and the
-  specification's power estimates.
-- The clock tree is the tree builder's own from the south-middle entry,
-  not a hand-placed trunk.
-- The timing models' clock-to-output arcs read up to 18.5 ps (SS) and
-  12.7 ps (FF) more slack than the block at the stream outputs, so the
-  views check stands open (`runs/views.rst`); the integration notes give
-  the margin that the cube controller keeps.
+- Hold at FF has 6.1 ps in hand, at the accumulator banks' write-data
+  pins.
+- The layout holds 95,563 cells, 12 % over the 85,000 instances named; the
+  synthesized netlist holds 83,965.
+- DRC is judged on the windows that sign-off and the seed runs drew
+  (`runs/drc_windows.txt`), not on the whole die. Timing, power and drop of
+  the memory macros rest on typical-only views and the specification's
+  power estimates.
+- The clock tree is the tree builder's own from the south-middle entry. A
+  designed trunk to one tap a span was tried and not kept: its routed skew
+  was 49.5 ps against 31.9 ps, with no shorter insertion
+  (`runs/clock_trunk.rst`).
 
 ## Using the repository
 
