@@ -1,0 +1,87 @@
+Oxlip-RDP release 1.0
+=====================
+
+Release 1.0 is the block ``oxlip_rdp`` at the commit tagged ``v1.0``. Its
+RTL, constraints, flow and sign-off configuration are those of commit
+e060e2c; the tagged commit adds only these notes, the README and run
+records. Chip integration takes the views that ``make views`` builds from a
+checkout of the tag, and the pin order files committed under ``views/``.
+
+Release run
+-----------
+
+``signoff run signoff/oxlip_rdp.toml --release`` ran on the final layout
+(layout run 10) of a clean checkout of commit e060e2c, with the release
+bars applied, and with ``signoff/pending`` holding only the project's own
+row for the views check. It gave::
+
+   SIGNOFF PASS oxlip_rdp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+It passed the record check too: every main figure lay within 2 % of
+``runs/signoff.csv``, which sign-off run 6 wrote. The run is recorded in
+``runs/signoff_release.rst``.
+
+The same layout passed sign-off run 6, the whole run of ``make signoff``
+from a clean checkout of commit 2a0f7c9 with ``build/`` empty
+(``runs/signoff_run6.rst``). Between the two commits only documents, run
+records and the worst-path script changed, and the clean checkout of
+e060e2c rebuilt nothing.
+
+Figures
+-------
+
+========================================= ======================= ============================================
+figure                                    value                   run
+========================================= ======================= ============================================
+setup slack at SS, func and shift         +40.9 ps                release run, sign-off run 6
+hold slack at FF                          +6.1 ps                 release run, sign-off run 6
+latency on the RTL                        151 sample periods      bench of the release run and of run 6
+latency on the final netlist              151 sample periods      gate simulation of run 6 (``gatesim``)
+throughput at 8 lanes                     1000 per kilocycle      bench
+static IR drop, worst rail                1.45 % (10.2 mV)        sign-off run 6 (estimate)
+power at TT on the workload               154.7 mW                sign-off run 6 (estimate)
+die                                       445.824 x 114.480 um    sign-off run 6
+cells after layout                        95,563 and 16 macros    layout run 10 (``runs/vt_share.txt``)
+SLVT share                                27.2 %                  layout run 10
+coverage, lines and branches              99.7 %, 99.4 %          sign-off run 6
+mutants, all and control                  30 of 30, 18 of 20      sign-off run 6
+equivalence of the final netlist          EQUIVALENT              ``make equiv-final`` (``runs/equivalence.rst``)
+scan flush, eight chains                  pass                    own check after sign-off run 6
+views against the layout                  open (see below)        ``make views-check`` after sign-off run 6
+========================================= ======================= ============================================
+
+The latency is checked cycle-exact in two places. The bench on the RTL
+prints ``FIGURE latency_sample_periods 151`` from its workload run, and
+sign-off's goal holds it at exactly 151. Sign-off's gate simulation runs
+the same bench on the final netlist from three random start states and from
+all ones; each run of ``test=workload`` reported 192 periods with latency
+151 and passed.
+
+Open
+----
+
+* The views check (``signoff/pending``, ``views-check``). The timing
+  models' clock-to-output arcs read up to 14.8 ps (SS) and 10.4 ps (FF) more
+  slack than the timing run that wrote them, because the model writer takes
+  the launch clock midway between its early and late arrival, and the
+  models read up to 12.4 ps more than the block at the stream ports. The
+  integration notes give the margin that the cube controller keeps.
+* Hold at FF has 6.1 ps in hand, at the write-data pins of the accumulator
+  banks.
+* The layout holds 95,563 cells, 12 % over the 85,000 instances named; the
+  synthesized netlist holds 83,965.
+* The clock tree is the tree builder's own. A designed trunk was tried and
+  not kept (``runs/clock_trunk.rst``).
+
+Not checked
+-----------
+
+* DRC outside the windows that the release run, sign-off run 6 and the seed
+  runs drew (``runs/drc_windows.txt``).
+* The insides of the 16 memory macros. They are black boxes taken as their
+  LEF pins in DRC and LVS, and their timing, power and drop rest on
+  typical-only views and the specification's power estimates.
+* Gate-level simulation with delays. The gate simulation has no cell
+  delays; timing rests on static timing.
+* Equivalence in scan shift, since both proofs hold ``scan_en`` at 0. The
+  scan flush test covers the chains.

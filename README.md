@@ -10,19 +10,23 @@ subtraction and the 64-point Doppler FFT. It is one flat ASAP7 macro,
 
 <img src="runs/layout.png" width="640" alt="routed layout of oxlip_rdp">
 
-**Status: signed off.** Sign-off run 6 (`runs/signoff_run6.rst`) ran
-`make signoff` from a clean checkout of commit 2a0f7c9 with `build/` empty.
-It gave SIGNOFF PASS, 29 checks passed, with the locked latency and
-die-area goals, and recorded its figures in `runs/signoff.csv`. The RTL
-was frozen at commit 6e67a45 with a latency of 151 sample periods; one
-change has been made since, for review case S5 (commit 052e6d5). The
-figures below come from run 6 and from the project's own checks on the same
-layout (layout run 10, `runs/layout.rst`).
+**Status: release 1.0, signed off.** The design is at release 1.0 (tag
+`v1.0`, release notes in `doc/release.rst`). The release run,
+`signoff run signoff/oxlip_rdp.toml --release` on the final layout of a
+clean checkout of commit e060e2c, gave SIGNOFF PASS with 30 checks passed,
+including the record check against `runs/signoff.csv`. Sign-off run 6
+(`runs/signoff_run6.rst`) had run `make signoff` from a clean checkout of
+commit 2a0f7c9 with `build/` empty and passed 29 checks on the same layout
+(layout run 10, `runs/layout.rst`). The figures below come from those two
+runs and from the project's own checks on that layout. The RTL was frozen
+at commit 6e67a45 with a latency of 151 sample periods; one change has been
+made since, for review case S5 (commit 052e6d5). The tools that the project
+needs are described in `tools/README.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, OCV 5 %, both modes | 709 ps, setup slack >= 0 | +40.9 ps | sign-off run 6 |
-| hold at SS, TT and FF | >= 0 | +6.1 ps at FF | sign-off run 6 |
+| core clock at SS, OCV 5 %, both modes | 709 ps, setup slack >= 0 | +40.9 ps | release run, sign-off run 6 |
+| hold at SS, TT and FF | >= 0 | +6.1 ps at FF | release run, sign-off run 6 |
 | latency, last sample to last accumulator write | 151 sample periods (held at RTL freeze) | 151 | sign-off run 6, bench on RTL and gate simulation of the final netlist |
 | throughput at 8 lanes | 1000 samples per kilocycle | 1000 | sign-off run 6, bench |
 | static IR drop per rail | <= 3 % | 1.45 % (10.2 mV) | sign-off run 6 (estimate) |
@@ -108,6 +112,25 @@ checkout; build results go under `build/`.
 | `make views-check`, `make strip` | the views against the layout, and two abutted slices timed with the models |
 | `make signoff` | the whole sign-off run |
 
+## Continuous integration
+
+`.ci/run` installs make and NumPy, then runs `make ci` with an empty home.
+The steps run in two lanes side by side: the flow and the steps that read
+its results on cores 0-7, and the function checks and the model on the
+cores above. Each step counts as one test. On a clean checkout of commit
+e060e2c with `build/` empty, on this 15-core machine with nothing else
+running, the whole of `.ci/run` took 15.5 minutes:
+
+| lane | step | what it runs | minutes | ended at |
+|---|---|---|---|---|
+| 2 | `ci-signoff` | sign-off's lock, design, bench, coverage and mutants checks | 9.1 | 9.1 |
+| 1 | `ci-flow` | synthesis and the layout flow to the final netlist | 9.5 | 9.5 |
+| 1 | `ci-flow-results` | the layout's wiring, supply, router and slack results | 0.0 | 9.5 |
+| 2 | `ci-model` | the model's unit tests and the test vectors | 0.9 | 10.1 |
+| 1 | `ci-early` | sign-off's early check of the placed design | 4.5 | 14.0 |
+| 1 | `ci-floorplan` | the floorplan check | 0.1 | 14.1 |
+| 1 | `ci-equiv` | the clone check and its bad case, and the equivalence proof of the final netlist | 1.2 | 15.4 |
+
 ## Documents
 
 - `doc/plan.rst`: the specification (units, number formats, pipeline and
@@ -115,4 +138,5 @@ checkout; build results go under `build/`.
 - `doc/interface.rst`: ports, streams, ring packets, registers and resets.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/integration.rst`: notes for the chip integrator.
+- `doc/release.rst`: the release notes of release 1.0.
 - `runs/`: layout runs (`layout.rst`), sign-off records and own checks.
