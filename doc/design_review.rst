@@ -180,9 +180,9 @@ it. Bench runs are named by their plusargs (``test=NAME``).
      - The interface specification forbids the consumer to make either
        ``tready`` wait for progress on ``col_`` or on the other output, and
        asks it to reserve a frame's space before its drain.
-     - ``test=stalls`` (``col_tready`` falls within 4 cycles while
-       ``rp_`` is stalled, a bound read from the RTL, and columns flow
-       again after the stall)
+     - ``test=stalls`` (``col_tready`` is low from the fourth edge of an
+       ``rp_`` stall and columns flow again within 2048 cycles after it,
+       as the interface specification states)
    * - S4
      - With a toggle handshake, a ring reset alone would clear the ring
        half's toggle, and the core half would take the change as a new
