@@ -76,8 +76,9 @@ Open
 Not checked
 -----------
 
-* DRC outside the windows that the release run, sign-off run 6 and the seed
-  runs drew (``runs/drc_windows.txt``).
+* DRC outside the 329 of 540 windows (60.9 %) that sign-off run 6, the
+  release run and six seed runs drew (``runs/drc_seeds.rst``). Those found
+  markers only in the 13 rules that stock blocks break too.
 * The insides of the 16 memory macros. They are black boxes taken as their
   LEF pins in DRC and LVS, and their timing, power and drop rest on
   typical-only views and the specification's power estimates.

@@ -26,6 +26,6 @@ and ``test=workload`` reported 192 periods with latency 151 from every
 start state.
 
 What this run did not check is as for run 6: DRC outside its 108 windows
-(the same draw as run 6; the seed runs are in ``runs/drc_windows.txt``), the
+(the same draw as run 6; the seed runs are in ``runs/drc_seeds.rst``), the
 memory macros' own layouts, and the macros' timing, power and drop beyond
 their typical-only views and the specification's estimates.

@@ -58,7 +58,7 @@ chains and the four-state reset test. The views check ended open, as listed
 in ``signoff/pending`` (``runs/views.rst``).
 
 What this run did not check: DRC on the other 432 windows of the die (the
-seed runs are in ``runs/drc_windows.txt``); the memory macros' own layouts
+seed runs are in ``runs/drc_seeds.rst``); the memory macros' own layouts
 (black boxes taken as their LEF pins); timing, power and drop inside the
 macros beyond their typical-only views and the specification's power
 estimates, so those figures are estimates. The ``rtl`` check rests 1,671

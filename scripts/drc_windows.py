@@ -10,7 +10,8 @@ the die's grid of windows (at most 10 um, even over the die) that holds, with
 the cut's margin, at least 90 % of the cut's small shapes and cell
 instances, since each cut also keeps whole every long shape that reaches it
 and a tap. The report
-gives each run's windows, those new to it, the windows covered so far, and
+gives each run's windows by column and line from the south-west corner,
+those new to it, the windows covered so far, and
 the markers by rule. It exits 1 where a run's drc check did not pass, where
 sign-off judged a marker, where a rule shows up that no earlier run of the
 list had, or where a file is missing or a window can't be placed.
@@ -128,6 +129,7 @@ def main():
         covered |= windows
         lines.append(f"{folder}: {len(windows)} windows, {len(new)} new, {len(covered)} of {total} covered "
                      f"({100.0 * len(covered) / total:.1f} %), {sum(rules.values())} markers in {len(rules)} rules")
+        lines.append("    windows (column.line): " + " ".join(f"{column}.{line}" for column, line in sorted(windows)))
         for rule, count in sorted(rules.items(), key=lambda item: -item[1]):
             lines.append(f"    {rule:24s} {count:7d}")
         if known_rules is not None and set(rules) - known_rules:

@@ -36,7 +36,7 @@ needs are described in `tools/README.rst`.
 | utilisation against the outline | 62 % at the start | 62.0 % start; 64.1 % final (12,963 um2 of cells and 18,218 um2 of macros on a 48,636 um2 core) | floorplan stage, sign-off run 6 |
 | die area | <= 51,038 um2, set at RTL freeze | 445.824 x 114.480 um (51,038 um2) | sign-off run 6 |
 | signals M1-M7, power M8-M9 | | met | sign-off routing, floorplan check |
-| DRC | no marker beyond a stock block's | none, in the windows of `runs/drc_windows.txt` | sign-off run 6 and DRC seed runs |
+| DRC | no marker beyond a stock block's | none, in 329 of the die's 540 windows (60.9 %) | sign-off run 6 and six seed runs, `runs/drc_seeds.rst` |
 | LVS, routing, equivalence, RTL match, gate simulation | pass | pass | sign-off run 6 |
 | equivalence of the final netlist (own proof) | EQUIVALENT | EQUIVALENT | `make equiv-final`, CI |
 | coverage | 90 % lines and branches | 99.7 %, 99.4 % | sign-off run 6 |
@@ -80,8 +80,8 @@ Open:
   pins.
 - The layout holds 95,563 cells, 12 % over the 85,000 instances named; the
   synthesized netlist holds 83,965.
-- DRC is judged on the windows that sign-off and the seed runs drew
-  (`runs/drc_windows.txt`), not on the whole die. Timing, power and drop of
+- DRC is judged on the 329 of 540 windows (60.9 %) that sign-off and six
+  seed runs drew (`runs/drc_seeds.rst`), not on the whole die. Timing, power and drop of
   the memory macros rest on typical-only views and the specification's
   power estimates.
 - The clock tree is the tree builder's own from the south-middle entry. A
