@@ -420,15 +420,16 @@ pin-to-pin length on each joint (0.24 um of M4, 0.045 fF, from the pin order
 files). Both slices take ``clk`` and ``ring_clk`` from one BUFx4 driver with
 no skew between them, so the top's own skew between neighbours comes off
 these figures. The functional models time the functional mode and the shift
-models the shift mode. ``runs/strip.txt`` has the figures.
+models the shift mode. ``runs/strip.txt`` has the figures, from the
+models of layout run 10.
 
 ====== ====== ============= ============= ============= =============
 mode   corner ring setup    ring hold     scan setup    scan hold
 ====== ====== ============= ============= ============= =============
-func   SS     4037.8 ps     383.0 ps      377.5 ps      not timed
-func   FF     4480.1 ps     209.5 ps      523.4 ps      not timed
-shift  SS     4037.8 ps     383.0 ps      4668.5 ps     164.2 ps
-shift  FF     4480.1 ps     209.5 ps      4814.4 ps     75.8 ps
+func   SS     4106.5 ps     357.6 ps      377.3 ps      not timed
+func   FF     4492.5 ps     199.6 ps      523.3 ps      not timed
+shift  SS     4106.5 ps     357.6 ps      4668.3 ps     164.2 ps
+shift  FF     4492.5 ps     199.6 ps      4814.3 ps     75.8 ps
 ====== ====== ============= ============= ============= =============
 
 In functional mode the scan joint is a ``clk`` path into the scan input,
