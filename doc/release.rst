@@ -4,8 +4,9 @@ Oxlip-RDP release 1.0
 Release 1.0 is the block ``oxlip_rdp`` at the commit tagged ``v1.0``. Its
 RTL, constraints, flow and sign-off configuration are those of commit
 e060e2c; the tagged commit adds only these notes, the README, the design
-review table's wording, the wording of the views check's pending row, run
-records and a line of the DRC window script's report. Chip integration takes the views that ``make views`` builds from a
+review table's wording, the wording of the views check's pending row, the
+two-slice figures of the integration notes, run records and a line of the
+DRC window script's report. Chip integration takes the views that ``make views`` builds from a
 checkout of the tag, and the pin order files committed under ``views/``.
 
 Release run
