@@ -22,7 +22,7 @@ puts "cts: [dict size $macro_clocks] macro clock pins held off the tree"
 
 set buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $buffers -root_buf BUFx12_ASAP7_75t_L \
-  -max_skew $::env(CTS_MAX_SKEW) \
+  {*}[router_step tree_options] \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
 

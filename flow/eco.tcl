@@ -5,10 +5,10 @@ set ::clock_tree_built 1
 set block [ord::get_db_block]
 
 # timing on extracted wires
-# Without -for_timing the extraction only goes to write_spef, and the timer
-# keeps the router's estimates, which read up to 40 ps better than sign-off.
+# The extraction must reach the timer; without that the timer keeps the
+# router's estimates, which read up to 40 ps better than sign-off.
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $rules
+router_step timing_extraction $rules
 report_stage 5_eco_before
 
 # Repairs touch only failing paths; their nets are routed again incrementally.
@@ -67,10 +67,8 @@ detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(RESULTS_DIR)/5_eco_drc.rpt -verbose 1
 
-# repairs on the extraction, each round routed and extracted again
-repair_routed_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $rules] \
-  -route_args [list -output_drc $::env(RESULTS_DIR)/5_eco_drc.rpt]
+# the router's repair on extracted wires, each round routed and extracted again
+router_step routed_repair $rules $::env(RESULTS_DIR)/5_eco_drc.rpt
 hook eco
 
 # fill and supplies
@@ -91,15 +89,15 @@ write_def $::env(RESULTS_DIR)/final.def
 write_verilog $::env(RESULTS_DIR)/final.v
 write_sdc $::env(RESULTS_DIR)/final.sdc
 
-extract_parasitics -for_timing -ext_model_file $rules
+router_step timing_extraction $rules
 report_stage 5_eco
 extract_parasitics -ext_model_file $rules
 write_spef $::env(RESULTS_DIR)/final.spef
 
 # results that CI holds against the pending list
 set results [open $::env(RESULTS_DIR)/final_results.tmp w]
-detailed_route -check_only -output_drc $::env(RESULTS_DIR)/final_drc.rpt
-puts $results "wiring_faults [check_wiring]"
+router_step route_check $::env(RESULTS_DIR)/final_drc.rpt
+puts $results "wiring_faults [router_step wiring_faults]"
 
 set unconnected 0
 foreach inst [$block getInsts] {

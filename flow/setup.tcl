@@ -100,6 +100,15 @@ proc hook {stage} {
     pnr_hook $stage
   }
 }
+
+# Steps that only the router's own commands or options can make come from the
+# same file, and the flow stops where it defines none.
+proc router_step {step args} {
+  if {[info commands pnr_step] eq ""} {
+    error "flow: step $step needs the router's hook file (PNR_HOOKS)"
+  }
+  return [pnr_step $step {*}$args]
+}
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)
 }

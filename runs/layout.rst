@@ -17,7 +17,7 @@ run what changed                      stage      WNS ps    TNS ps    hold ps    
 1   first pass of the real netlist   routed     -30.5 (a) -60.5 (a) -61.2 (a)  0        0    12,764
 2   macro clock buffers, both modes, routed     +10.9 (a) 0         +7.5 (a)   0        0    12,872
     port buffers, margins
-3   ``set_signoff_aim`` tried         routed     -213.7    n/a       +0.6       0        0    n/a
+3   router's sign-off aim tried      routed     -213.7    n/a       +0.6       0        0    n/a
 4   scan_en tree built by location   routed     +34.9 (a) 0         +6.8 (a)   0        0    12,908
 5   stack pads, empty macro cells    GDS        +22.1 (a) 0         +1.8 (a)   0        0    12,878
 6   M8 and M9 at 10.8 um             GDS        +29.6 (a) 0         +7.2 (a)   0        0    12,938
@@ -244,13 +244,14 @@ The record of the trial is ``runs/clock_trunk.rst``.
 Run 10: the ECO stage times the extracted layout
 ------------------------------------------------
 
-The ECO stage of runs 1 to 9 extracted the routed layout, but without
-``-for_timing`` the extraction went only to ``write_spef``, and its repairs
+The ECO stage of runs 1 to 9 extracted the routed layout, but the extraction
+went only to the SPEF file and never reached the timer, and its repairs
 were timed on the router's estimates. Those read the long select nets of the
 register access and the drain 30 to 40 ps better than the extraction, and
 the repair left weak repeaters on them (``runs/paths.rst``). Run 10 hands the
-extraction to the timer and repairs with ``repair_routed_timing``, which
-routes and extracts again after each round. It keeps 30 ps of setup and 5 ps
+extraction to the timer and uses the router's repair on extracted wires,
+which routes and extracts again after each round (the router's own
+commands for both steps stand in ``tools/pnr_hooks.tcl``). It keeps 30 ps of setup and 5 ps
 of hold; the extracted run 8 layout read within a few ps of sign-off, so
 the earlier 10 ps of hold would only have added buffers (a trial at 10 ps
 put in 2,443 and left sign-off's worst hold where it was).

@@ -21,8 +21,8 @@ long routed net. Each path held a pair of INVx1 repeaters driving 10 to
 15 fF with slews up to 174 ps, and those repeaters carried the numbers of the
 ECO stage's repair.
 
-The ECO stage ran ``extract_parasitics`` without ``-for_timing``. The
-extraction then went only to ``write_spef``, and the repairs of the ECO
+The ECO stage extracted the routed layout but did not hand the extraction
+to the timer. It went only to the SPEF file, and the repairs of the ECO
 stage were timed on the router's estimates, which read these paths 30 to
 40 ps better than the extracted layout. The repair sized and buffered the
 routed nets for wires it did not see.
@@ -30,9 +30,10 @@ routed nets for wires it did not see.
 Fix
 ---
 
-The ECO stage now hands the extraction to the timer and repairs with
-``repair_routed_timing``, which extracts, repairs, routes and extracts again
-in each round (``flow/eco.tcl``). It keeps 30 ps of setup and 5 ps of hold.
+The ECO stage now hands the extraction to the timer and uses the router's
+repair on extracted wires, which extracts, repairs, routes and extracts
+again in each round (``flow/eco.tcl``, with the router's own commands in
+``tools/pnr_hooks.tcl``). It keeps 30 ps of setup and 5 ps of hold.
 On run 10 the extracted layout read +35.3 ps of setup before the ECO, so no
 setup repair was needed, and the stage put 357 hold buffers on the memory
 write-data inputs. The register access, padding and drain paths have left the

@@ -1,4 +1,6 @@
-# laypnr's own settings for the layout stages; the flow calls pnr_hook at each stage
+# laypnr's own settings and steps for the layout stages. The flow calls
+# pnr_hook at each stage, and pnr_step where a step needs laypnr's own
+# commands or options.
 
 proc pnr_hook {stage} {
   switch $stage {
@@ -18,4 +20,38 @@ proc pnr_hook {stage} {
       repair_clock_tree -max_skew $::env(CTS_MAX_SKEW)
     }
   }
+}
+
+proc pnr_step {step args} {
+  switch $step {
+    tree_options {
+      # laypnr's tree builder spends skew on timing unless -max_skew bounds it.
+      return [list -max_skew $::env(CTS_MAX_SKEW)]
+    }
+    timing_extraction {
+      # -for_timing hands the extraction to the timer at once, without write_spef and read_spef.
+      lassign $args rules
+      extract_parasitics -for_timing -ext_model_file $rules
+    }
+    routed_repair {
+      # Repairs timing and limits on extracted wires, routes and extracts again, and undoes bad rounds.
+      lassign $args rules drc_report
+      repair_routed_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
+        -extract_args [list -ext_model_file $rules] \
+        -route_args [list -output_drc $drc_report]
+    }
+    route_check {
+      # The router's rule check on the finished wiring, without routing.
+      lassign $args drc_report
+      detailed_route -check_only -output_drc $drc_report
+    }
+    wiring_faults {
+      # opens, dead ends, rings and joints by metal alone
+      return [check_wiring]
+    }
+    default {
+      error "pnr_step: no step $step"
+    }
+  }
+  return ""
 }
