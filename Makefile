@@ -54,6 +54,7 @@ FLOORPLAN_CHECK ?= floorplan-check-missing
 SIGNOFF_FILES = $(SYNTH_NETLIST) build/pnr/final.def build/pnr/final.gds $(PIN_FILES)
 
 include tools/scan.mk
+include flow/power.mk
 
 # model
 vectors:
