@@ -52,15 +52,17 @@ $(VIEWS_WORK)/model_%.sdc: constraints/%.sdc
 
 $(VIEWS_DIR)/oxlip_rdp_%.lib $(VIEWS_DIR)/oxlip_rdp_%.spef: PNR_THREADS = $(VIEWS_THREADS)
 $(VIEWS_DIR)/oxlip_rdp_%.lib $(VIEWS_DIR)/oxlip_rdp_%.spef: PNR_CPUS = $(VIEWS_CPUS)
-$(VIEWS_DIR)/oxlip_rdp_%.lib $(VIEWS_DIR)/oxlip_rdp_%.spef: $(VIEW_DB) $(VIEWS_WORK)/model_func.sdc constraints/func.sdc flow/views.tcl
+$(VIEWS_DIR)/oxlip_rdp_%.lib $(VIEWS_DIR)/oxlip_rdp_%.spef: $(VIEW_DB) $(VIEWS_WORK)/model_func.sdc constraints/func.sdc flow/views.tcl scripts/derate_model.py
 	$(call view_run,timing_$*,VIEW=timing CORNER=$* MODE=func VIEW_SDC=$(abspath $(VIEWS_WORK)/model_func.sdc) PORT_SDC=$(abspath constraints/func.sdc))
+	$(PYTHON) scripts/derate_model.py $(VIEWS_WORK)/oxlip_rdp_$*.raw.lib $(VIEWS_WORK)/model_func.sdc $(VIEWS_DIR)/oxlip_rdp_$*.lib
 
 # The shift models are timed on the parasitics of the functional run.
 SHIFT_MODELS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/oxlip_rdp_$(corner)_shift.lib)
 $(SHIFT_MODELS): PNR_THREADS = $(VIEWS_THREADS)
 $(SHIFT_MODELS): PNR_CPUS = $(VIEWS_CPUS)
-$(SHIFT_MODELS): $(VIEWS_DIR)/oxlip_rdp_%_shift.lib: $(VIEWS_DIR)/oxlip_rdp_%.spef $(VIEWS_WORK)/model_shift.sdc constraints/shift.sdc
+$(SHIFT_MODELS): $(VIEWS_DIR)/oxlip_rdp_%_shift.lib: $(VIEWS_DIR)/oxlip_rdp_%.spef $(VIEWS_WORK)/model_shift.sdc constraints/shift.sdc scripts/derate_model.py
 	$(call view_run,timing_$*_shift,VIEW=timing CORNER=$* MODE=shift VIEW_SDC=$(abspath $(VIEWS_WORK)/model_shift.sdc) PORT_SDC=$(abspath constraints/shift.sdc))
+	$(PYTHON) scripts/derate_model.py $(VIEWS_WORK)/oxlip_rdp_$*_shift.raw.lib $(VIEWS_WORK)/model_shift.sdc $@
 
 # constraints by mode, as read on the routed block
 $(VIEWS_DIR)/oxlip_rdp_%.sdc: PNR_THREADS = $(VIEWS_THREADS)

@@ -55,7 +55,9 @@ switch $view {
     report_worst_slack -min
     report_tns
 
-    write_timing_model -library_name $model -cell_name oxlip_rdp $out/$model.lib
+    # The writer leaves the derates off the clock-to-output arcs;
+    # scripts/derate_model.py puts them on (flow/views.mk).
+    write_timing_model -library_name $model -cell_name oxlip_rdp $out/work/$model.raw.lib
 
     # Clock arrival at each clock's reference register, to which the port
     # budgets refer. It is measured once the model is written, with the

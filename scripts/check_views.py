@@ -287,34 +287,47 @@ def read_slacks(path):
         return {row["port"]: row for row in csv.DictReader(stream, delimiter="\t")}
 
 
-def differences(first, second, budgets):
-    """first minus second at every port check with a budget, by interface and check."""
+def differences(first, second, budgets, plain=False):
+    """first minus second at every port check with a budget, by interface and check.
+
+    With plain, second's slacks are taken without the common-path credit,
+    which a model cannot carry, and each entry also keeps first minus
+    second's full slack: how much more slack first reads than the block
+    with its credit, its optimism.
+    """
     groups = {}
     faults = []
     for port in sorted(second):
         if not any(pattern.match(port) for pattern in budgets):
             continue
         for check in ("setup", "hold"):
-            ours = second[port][f"{check}_ps"]
+            column = f"{check}_no_crpr_ps" if plain else f"{check}_ps"
+            if column not in second[port]:
+                faults.append(f"{port} {check}: the block's run has no column {column}")
+                continue
+            ours = second[port][column]
+            full = second[port][f"{check}_ps"]
             theirs = first.get(port, {}).get(f"{check}_ps", "")
             if ours == "" and theirs == "":
                 continue
-            if ours == "" or theirs == "":
+            if ours == "" or theirs == "" or full == "":
                 faults.append(f"{port} {check}: timed in one run only")
                 continue
-            groups.setdefault((interface(port), check), []).append((float(theirs) - float(ours), port, float(theirs), float(ours)))
+            groups.setdefault((interface(port), check), []).append(
+                (float(theirs) - float(ours), port, float(theirs), float(ours), float(theirs) - float(full)))
     return groups, faults
 
 
 def table(title, groups):
     lines = [f"  {title}"]
-    lines.append(f"    {'interface':18s} {'check':6s} {'ports':>5s} {'worst':>9s} {'worst':>9s} {'least':>7s} {'mean':>7s} {'most':>7s}  widest at")
+    lines.append(f"    {'interface':18s} {'check':6s} {'ports':>5s} {'worst':>9s} {'worst':>9s} {'least':>7s} {'mean':>7s} {'most':>7s} "
+                 f"{'optimism':>8s}  widest at")
     for (name, check), entries in sorted(groups.items()):
         spread = [entry[0] for entry in entries]
         widest = max(entries, key=lambda entry: abs(entry[0]))
         lines.append(f"    {name:18s} {check:6s} {len(entries):5d} {min(entry[2] for entry in entries):9.1f} "
                      f"{min(entry[3] for entry in entries):9.1f} {min(spread):7.1f} "
-                     f"{sum(spread) / len(spread):7.1f} {max(spread):7.1f}  {widest[1]}")
+                     f"{sum(spread) / len(spread):7.1f} {max(spread):7.1f} {max(entry[4] for entry in entries):8.1f}  {widest[1]}")
     return lines
 
 
@@ -323,9 +336,18 @@ def wide(groups, tolerance):
                    for entry in entries if abs(entry[0]) > tolerance), reverse=True)
 
 
+def optimistic(groups, tolerance):
+    return sorted(((entry[4], entry[1], check) for (name, check), entries in groups.items()
+                   for entry in entries if entry[4] > tolerance), reverse=True)
+
+
 def check_model(mode, corner, paths, signoff_dir, budgets, tolerance):
     """Each model's port slacks against the block's, in two steps.
 
+    A model is one cell with no clock tree, so it cannot carry the credit
+    for the clock path that launch and capture share: it is held to the
+    block's slack without that credit, within the tolerance both ways, and
+    may read no more than the tolerance above the block's slack with it.
     The model is first held to the timing run that wrote it: the views'
     extraction, no drivers at the ports. That run is then held to the
     block as sign-off times it: sign-off's parasitics and the neighbours'
@@ -341,20 +363,26 @@ def check_model(mode, corner, paths, signoff_dir, budgets, tolerance):
     worst, clocks = signoff_slacks(report)
     model, own, model_on_block, block = (read_slacks(path) for path in paths)
 
-    figures = [f"{tag}: slack differences in ps, by interface; worst slacks of the first and the second run"]
+    figures = [f"{tag}: slack differences in ps, by interface; worst slacks of the first and the second run; "
+               f"a model is held to the block's slack without the common-path credit, and its optimism is its "
+               f"slack less the block's with the credit"]
     steps = (
         ("model against the timing run that wrote it (views' extraction, no drivers)", model, own, True),
         ("that run against the block (sign-off's parasitics, the neighbours' drivers)", own, block, False),
         ("model against the block, both with the neighbours' drivers", model_on_block, block, True),
     )
     for title, first, second, held in steps:
-        groups, missing = differences(first, second, budgets)
+        groups, missing = differences(first, second, budgets, plain=held)
         faults += [f"{tag} {fault}" for fault in missing]
         figures += table(title, groups)
         beyond = wide(groups, tolerance)
         if held and beyond:
             faults.append(f"{tag} {title.split(' (')[0]}: {len(beyond)} port checks differ by more than "
                           f"{tolerance:.0f} ps, the widest {beyond[0][0]:.1f} ps at {beyond[0][1]} {beyond[0][2]}")
+        ahead = optimistic(groups, tolerance)
+        if held and ahead:
+            faults.append(f"{tag} {title.split(' (')[0]}: {len(ahead)} port checks read more than {tolerance:.0f} ps "
+                          f"more slack than the block, the most {ahead[0][0]:.1f} ps at {ahead[0][1]} {ahead[0][2]}")
 
     against_table = []
     for (port, check), slack in worst.items():

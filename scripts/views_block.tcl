@@ -33,6 +33,6 @@ foreach clock {clk ring_clk} {
 close $reference
 
 source [file join [file dirname [info script]] port_slacks.tcl]
-write_port_slacks $::env(SLACKS)
+write_port_slacks $::env(SLACKS) 1
 report_worst_slack -max
 report_worst_slack -min
