@@ -194,6 +194,31 @@ views-check-fault: $(VIEWS_DIR)/oxlip_rdp.lef $(VIEW_DEF)
 	  echo "views-check-fault: the check passed a moved pin"; exit 1; fi
 	grep 'FAULT pin ring_in_data\[3\]: shapes differ' $(VIEWS_FAULT_DIR)/views.txt
 
+# The model script must refuse an SDC whose wires take another derate than
+# the cells, and the check must refuse the writer's own SS model, whose
+# clock-to-output arcs carry no derate.
+.PHONY: views-model-fault
+views-model-fault: $(VIEWS_FAULT_DIR)/model_func_ss.tsv $(VIEWS_CHECK_DIR)/own_func_ss.tsv $(VIEWS_DIR)/oxlip_rdp.lef $(VIEW_DEF)
+	mkdir -p $(VIEWS_FAULT_DIR)
+	sed 's/^set_timing_derate -late 1.05 -net_delay$$/set_timing_derate -late 1.10 -net_delay/' $(VIEWS_WORK)/model_func.sdc > $(VIEWS_FAULT_DIR)/model_func.sdc
+	if $(PYTHON) scripts/derate_model.py $(VIEWS_WORK)/oxlip_rdp_ss.raw.lib $(VIEWS_FAULT_DIR)/model_func.sdc \
+	  $(VIEWS_FAULT_DIR)/oxlip_rdp_ss.lib > $(VIEWS_FAULT_DIR)/derate.log 2>&1; then \
+	  echo "views-model-fault: the model script took unequal derates"; exit 1; fi
+	grep 'FAULT .*late derate 1.05 on cells, 1.1 on wires' $(VIEWS_FAULT_DIR)/derate.log
+	if $(PYTHON) scripts/check_views.py check --lef $(VIEWS_DIR)/oxlip_rdp.lef --def $(VIEW_DEF) --signoff $(SIGNOFF_TIMING) \
+	  --tolerance $(VIEWS_TOLERANCE_PS) --sdc func=constraints/func.sdc \
+	  --model func-ss=$(VIEWS_FAULT_DIR)/model_func_ss.tsv,$(VIEWS_CHECK_DIR)/own_func_ss.tsv,$(VIEWS_CHECK_DIR)/model_func_ss.tsv,$(VIEWS_CHECK_DIR)/block_func_ss.tsv \
+	  --out $(VIEWS_FAULT_DIR)/model_views.txt > $(VIEWS_FAULT_DIR)/model_check.log 2>&1; then \
+	  echo "views-model-fault: the check passed a model without derates"; exit 1; fi
+	grep 'FAULT func SS model against the timing run that wrote it: .* read more than 5 ps more slack' $(VIEWS_FAULT_DIR)/model_views.txt
+
+$(VIEWS_FAULT_DIR)/model_func_ss.tsv: PNR_THREADS = 1
+$(VIEWS_FAULT_DIR)/model_func_ss.tsv: PNR_CPUS = $(VIEWS_CPUS)
+$(VIEWS_FAULT_DIR)/model_func_ss.tsv: $(VIEWS_DIR)/oxlip_rdp_ss.lib $(VIEWS_CHECK_DIR)/model_top.v $(VIEWS_CHECK_DIR)/model_own_func_ss.sdc scripts/views_model.tcl
+	mkdir -p $(VIEWS_FAULT_DIR)
+	env PLATFORM_DIR=$(PLATFORM_DIR) CORNER=SS MODEL_LIB=$(VIEWS_WORK)/oxlip_rdp_ss.raw.lib WRAPPER=$(VIEWS_CHECK_DIR)/model_top.v \
+	  MODEL_SDC=$(VIEWS_CHECK_DIR)/model_own_func_ss.sdc SLACKS=$@ $(call pnr_run,scripts/views_model.tcl,$(VIEWS_FAULT_DIR)/model_func_ss.log)
+
 # two abutted slices, joined ring_out to ring_in and scan_out to scan_in,
 # timed with the models at each corner in each mode; the figures go to runs/strip.txt
 STRIP_LOGS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK_DIR)/strip_$(mode)_$(corner).log))
