@@ -186,12 +186,13 @@ worst-paths: $(PNR_DIR)/final.def
 	    > $(PNR_DIR)/paths_$${mode}_$$corner.log 2>&1 || { tail -5 $(PNR_DIR)/paths_$${mode}_$$corner.log; exit 1; }; \
 	done; done
 
-# picture of the routed layout
+# floorplan picture of the routed layout: macros, cells shaded by unit, pin groups (KLayout's Python module)
+PICTURE_SCRIPTS = scripts/layout_picture.py scripts/defread.py scripts/pins.py
+
 layout-picture: $(RUNS_DIR)/layout.png
 
-$(RUNS_DIR)/layout.png: $(PNR_DIR)/final.def scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) openroad -no_init -no_splash -exit scripts/layout_picture.tcl \
-	  > $(PNR_DIR)/picture.log 2>&1 || { tail -20 $(PNR_DIR)/picture.log; exit 1; }
+$(RUNS_DIR)/layout.png: $(PNR_DIR)/final.def $(PICTURE_SCRIPTS)
+	$(PYTHON_EXE) scripts/layout_picture.py $(PLATFORM_DIR) $< $@
 
 # names that the top Makefile uses
 PLACED_DESIGN = $(PNR_DIR)/2_clone.def
