@@ -8,7 +8,7 @@ transmit codes, coherent accumulation over 32 code periods in twelve
 subtraction and the 64-point Doppler FFT. It is one flat ASAP7 macro,
 `oxlip_rdp`, at 1.41 GHz (709 ps), with 16 SRAMs and about 95,000 cells.
 
-<img src="runs/layout.png" width="640" alt="routed layout of oxlip_rdp">
+<img src="runs/layout.png" alt="floorplan of the routed oxlip_rdp: macros, cells shaded by unit, pin groups">
 
 **Status: release 1.0, signed off.** The design is at release 1.0 (tag
 `v1.0`, release notes in `doc/release.rst`). The release run,
