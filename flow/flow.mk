@@ -202,6 +202,7 @@ CLONE_LIST = $(PNR_DIR)/clones.tsv
 FLOORPLAN_CHECK = floorplan-check
 
 include flow/views.mk
+include flow/spef.mk
 
 # DRC on further windows: sign-off's deck with other draws of its windows, one run a seed, and the
 # windows and marker classes of those runs and the last whole run.

@@ -1,10 +1,12 @@
 # Hand-off views of the routed block under build/views
 #
-# One run per corner writes that corner's functional timing model and SPEF,
-# one more per corner the scan shift model, and one per mode that mode's
-# constraints. The timing models are made from each mode's SDC without its
-# set_driving_cell lines, because a model would otherwise count the
-# neighbour's driving cell into every arc.
+# One run per corner writes that corner's functional timing model, one more
+# per corner the scan shift model, both on the corner's SPEF from
+# flow/spef.mk, and one run per mode that mode's constraints. The timing
+# models are made from each mode's SDC without its set_driving_cell lines,
+# because a model would otherwise count the neighbour's driving cell into
+# every arc, and scripts/derate_model.py puts the mode's derates on their
+# clock-to-output arcs, which the writer leaves underated.
 
 VIEWS_DIR = build/views
 VIEWS_WORK = $(VIEWS_DIR)/work
@@ -45,22 +47,21 @@ $(VIEWS_DIR)/oxlip_rdp.lef: PNR_CPUS = $(VIEWS_CPUS)
 $(VIEWS_DIR)/oxlip_rdp.lef: $(VIEW_DB) flow/views.tcl
 	$(call view_run,abstract,VIEW=abstract CORNER=ss)
 
-# timing models by corner and mode, and parasitics by corner
+# timing models by corner and mode
 $(VIEWS_WORK)/model_%.sdc: constraints/%.sdc
 	mkdir -p $(VIEWS_WORK)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS_DIR)/oxlip_rdp_%.lib $(VIEWS_DIR)/oxlip_rdp_%.spef: PNR_THREADS = $(VIEWS_THREADS)
-$(VIEWS_DIR)/oxlip_rdp_%.lib $(VIEWS_DIR)/oxlip_rdp_%.spef: PNR_CPUS = $(VIEWS_CPUS)
-$(VIEWS_DIR)/oxlip_rdp_%.lib $(VIEWS_DIR)/oxlip_rdp_%.spef: $(VIEW_DB) $(VIEWS_WORK)/model_func.sdc constraints/func.sdc flow/views.tcl scripts/derate_model.py
+$(VIEWS_DIR)/oxlip_rdp_%.lib: PNR_THREADS = $(VIEWS_THREADS)
+$(VIEWS_DIR)/oxlip_rdp_%.lib: PNR_CPUS = $(VIEWS_CPUS)
+$(VIEWS_DIR)/oxlip_rdp_%.lib: $(VIEW_DB) $(VIEWS_DIR)/oxlip_rdp_%.spef $(VIEWS_WORK)/model_func.sdc constraints/func.sdc flow/views.tcl scripts/derate_model.py
 	$(call view_run,timing_$*,VIEW=timing CORNER=$* MODE=func VIEW_SDC=$(abspath $(VIEWS_WORK)/model_func.sdc) PORT_SDC=$(abspath constraints/func.sdc))
 	$(PYTHON) scripts/derate_model.py $(VIEWS_WORK)/oxlip_rdp_$*.raw.lib $(VIEWS_WORK)/model_func.sdc $(VIEWS_DIR)/oxlip_rdp_$*.lib
 
-# The shift models are timed on the parasitics of the functional run.
 SHIFT_MODELS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/oxlip_rdp_$(corner)_shift.lib)
 $(SHIFT_MODELS): PNR_THREADS = $(VIEWS_THREADS)
 $(SHIFT_MODELS): PNR_CPUS = $(VIEWS_CPUS)
-$(SHIFT_MODELS): $(VIEWS_DIR)/oxlip_rdp_%_shift.lib: $(VIEWS_DIR)/oxlip_rdp_%.spef $(VIEWS_WORK)/model_shift.sdc constraints/shift.sdc scripts/derate_model.py
+$(SHIFT_MODELS): $(VIEWS_DIR)/oxlip_rdp_%_shift.lib: $(VIEW_DB) $(VIEWS_DIR)/oxlip_rdp_%.spef $(VIEWS_WORK)/model_shift.sdc constraints/shift.sdc flow/views.tcl scripts/derate_model.py
 	$(call view_run,timing_$*_shift,VIEW=timing CORNER=$* MODE=shift VIEW_SDC=$(abspath $(VIEWS_WORK)/model_shift.sdc) PORT_SDC=$(abspath constraints/shift.sdc))
 	$(PYTHON) scripts/derate_model.py $(VIEWS_WORK)/oxlip_rdp_$*_shift.raw.lib $(VIEWS_WORK)/model_shift.sdc $@
 
@@ -117,7 +118,7 @@ comma = ,
 space = $(eval) $(eval)
 
 .PHONY: views-check views-check-fault strip
-OWN_CHECKS += views-check
+OWN_CHECKS += views-check spef-check
 
 views-check: $(VIEWS_DIR)/oxlip_rdp.lef $(VIEWS_DIR)/oxlip_rdp.gds $(VIEWS_DIR)/oxlip_rdp.v $(VIEW_DEF) $(VIEW_MODEL_CHECKS) $(VIEW_SDC_CHECKS) scripts/check_views.py
 	$(PYTHON) scripts/check_views.py check --lef $(VIEWS_DIR)/oxlip_rdp.lef --def $(VIEW_DEF) \

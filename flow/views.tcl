@@ -34,13 +34,10 @@ switch $view {
 
   timing {
     # parasitics
-    # The kit has one set of extraction rules, so both corners get the same SPEF.
-    # The functional run extracts, and the shift run reads its SPEF.
+    # Both modes read the corner's SPEF, which flow/spef.mk extracts as sign-off does.
     set mode $::env(MODE)
     set spef $out/oxlip_rdp_$corner.spef
     if {$mode eq "func"} {
-      extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-      write_spef $spef
       set model oxlip_rdp_$corner
     } else {
       set model oxlip_rdp_${corner}_$mode
