@@ -341,8 +341,8 @@ oxlip_rdp_ff.lib         timing model at FF, 0.77 V, 0 C, functional mode
 oxlip_rdp_ss_shift.lib   timing model at SS, scan shift mode
 oxlip_rdp_ff_shift.lib   timing model at FF, scan shift mode
 oxlip_rdp.v              final netlist, without supply connections
-oxlip_rdp_ss.spef        parasitics of the routed block
-oxlip_rdp_ff.spef        parasitics of the routed block
+oxlip_rdp_ss.spef        parasitics of the routed block, as sign-off extracts them
+oxlip_rdp_ff.spef        parasitics of the routed block, as sign-off extracts them
 oxlip_rdp_func.sdc       constraints of functional mode, as read on the routed block
 oxlip_rdp_shift.sdc      constraints of scan shift mode, as read on the routed block
 pins_south.csv           pin order toward the front end
@@ -372,9 +372,12 @@ How each view was checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make views-check`` runs ``scripts/check_views.py`` on the views of the
-final layout and writes its figures to ``runs/views.txt``. ``make
-views-check-fault`` and ``make pins-check-fault`` move one pin and expect
-the checks to refuse it. ``runs/views.rst`` records the run.
+final layout and writes its figures to ``runs/views.txt``; ``make
+spef-check`` compares the SPEF files with sign-off's. ``make
+views-check-fault`` and ``make pins-check-fault`` move one pin, ``make
+views-model-fault`` gives the model script and the check an underated
+model, and ``make spef-check-fault`` doubles three via resistances; each
+expects its check to refuse the bad input. ``runs/views.rst`` records the run.
 
 =================== ====================================================== ==============================
 view                check                                                  result on the final layout
@@ -384,31 +387,47 @@ LEF                 size, and every pin's name, direction, layer and       324 s
 pin order files     every signal pin on exactly one edge; east ring and    17 pairs at equal height and
                     scan pins at the height and layer of their west        layer
                     partners; committed copies equal to the built ones
-Liberty, SS and FF, port slacks under each mode's budgets, against the      inputs exact; outputs up to
-both modes          timing run that wrote the model and against the block  18.5 ps (SS) and 12.7 ps (FF)
-                    on sign-off's parasitics                               optimistic, see below
+Liberty, SS and FF, port slacks under each mode's budgets, against the      within 0.5 ps of the run that
+both modes          timing run that wrote the model and against the block  wrote it; within 3 ps of the
+                    on sign-off's parasitics, held within 5 ps of the      block, at most 2.9 ps above it
+                    block without the common-path credit, and at most 5 ps
+                    above it with the credit
 SDC, both modes     read back on the final netlist                         no warning, no unmatched object
-SPEF                used by the models' runs; not compared with sign-off's ring ports up to 27 ps apart in
-                    extraction directly                                    slack, see below
+SPEF                equal to sign-off's extraction of the same layout,     equal at SS and FF
+                    all lines but the date (``make spef-check``)
 GDS, netlist        equal to the final layout's own files; GDS top cell    equal; one top cell on the LEF
                     and outline, netlist ports against the LEF pins        outline; 324 ports agree
 =================== ====================================================== ==============================
 
-The models need a margin at the top. Against the timing run that wrote them,
-every input check agrees to 0.2 ps, in both modes. The clock-to-output arcs
-of ``rp_``, ``dop_``, ``col_tready`` and ``scan_out`` read 9 to 15 ps (SS)
-and 8 to 11 ps (FF) more slack than that run, for setup and for hold. The
-model writer takes the launch register's clock at about the middle of its
-early and late arrivals, about 21 ps away from each at SS, and the block's
-own timing credits 9 to 12 ps of common clock path that a model cannot
-carry. Against
-the block on sign-off's parasitics the outputs read up to 18.5 ps (SS) and
-12.7 ps (FF) optimistic, so the cube controller should keep 19 ps (SS) and
-13 ps (FF) of setup and hold margin on these inputs when it times against
-the models. The views' extraction also differs from sign-off's, most at the
-ring ports: the models' ring port slacks lie up to 32 ps (SS) from the
-block's, against budgets that they meet by more than 2.2 ns for setup and
-150 ps for hold.
+The models need no margin of their own at the top. Against the block as
+sign-off times it (sign-off's parasitics, the neighbours' drivers), every
+port check of every model lies within 3 ps of the block's slack without the
+common-path credit, and no model reads more than 2.9 ps above the block's
+slack with it (``runs/views.rst``, ``runs/views.txt``). A model is one cell
+and cannot carry the credit for the clock path that a port's launch register
+and the block's reference register share. So the models read the ring
+outputs and, in shift, ``scan_out`` 12 to 18 ps below the block: that much
+pessimism is the credit, which only flat timing gives back.
+
+The model writer leaves the derates off the clock-to-output arcs;
+``scripts/derate_model.py`` puts the mode's 5 % on them (late arcs times
+1.05, early arcs times 0.95), so that those arcs carry the derate like the
+rest of the model.
+
+The SPEF files are extracted the way sign-off extracts the block, by
+``scripts/views_spef.tcl`` (``flow/spef.mk``): OpenROAD's extractor on the
+final DEF, the platform's ``rcx_patterns.rules``, and the cut resistances of
+the platform's ``setRC.tcl`` (V1 to V3 17.2 ohm, V4 and V5 11.8 ohm, V6 8.2 ohm
+on the signal nets). The kit has one set of rules, so ``oxlip_rdp_ss.spef``
+and ``oxlip_rdp_ff.spef`` hold the same parasitics, and the corners differ
+only in their Liberty files. ``make spef-check`` holds each one equal to
+sign-off's SPEF of the same layout, all lines but the date. The timing
+models are written on these parasitics, so the block's port slacks in the run
+that writes them differ from sign-off's only by the neighbours' driving cells,
+which that run leaves out: up to 8.8 ps (SS) and 6.8 ps (FF) at a port.
+Before this change the router's own extraction was used. It read 8 % more
+total capacitance than sign-off's and moved the ring ports' slacks by up
+to 31 ps (``runs/parasitics.rst``).
 
 Timing across the abutment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -426,17 +445,16 @@ models of layout run 10.
 ====== ====== ============= ============= ============= =============
 mode   corner ring setup    ring hold     scan setup    scan hold
 ====== ====== ============= ============= ============= =============
-func   SS     4106.5 ps     357.6 ps      377.3 ps      not timed
-func   FF     4492.5 ps     199.6 ps      523.3 ps      not timed
-shift  SS     4106.5 ps     357.6 ps      4668.3 ps     164.2 ps
-shift  FF     4492.5 ps     199.6 ps      4814.3 ps     75.8 ps
+func   SS     4101.7 ps     328.0 ps      355.4 ps      not timed
+func   FF     4491.6 ps     183.6 ps      509.4 ps      not timed
+shift  SS     4101.7 ps     328.0 ps      4646.4 ps     141.7 ps
+shift  FF     4491.6 ps     183.6 ps      4800.4 ps     64.0 ps
 ====== ====== ============= ============= ============= =============
 
 In functional mode the scan joint is a ``clk`` path into the scan input,
-which the block bounds for setup only. The smallest figure, 75.8 ps of scan
+which the block bounds for setup only. The smallest figure, 64.0 ps of scan
 hold at FF, is the margin for the ``clk`` skew between neighbouring slices
-in shift. The shift model reads ``scan_out`` hold up to 9.7 ps optimistic at
-FF (see above), so about 66 ps of it is certain.
+in shift.
 
 Estimates
 ~~~~~~~~~

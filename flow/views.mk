@@ -211,6 +211,7 @@ views-model-fault: $(VIEWS_FAULT_DIR)/model_func_ss.tsv $(VIEWS_CHECK_DIR)/own_f
 	  --model func-ss=$(VIEWS_FAULT_DIR)/model_func_ss.tsv,$(VIEWS_CHECK_DIR)/own_func_ss.tsv,$(VIEWS_CHECK_DIR)/model_func_ss.tsv,$(VIEWS_CHECK_DIR)/block_func_ss.tsv \
 	  --out $(VIEWS_FAULT_DIR)/model_views.txt > $(VIEWS_FAULT_DIR)/model_check.log 2>&1; then \
 	  echo "views-model-fault: the check passed a model without derates"; exit 1; fi
+	grep 'FAULT func SS model against the timing run that wrote it: .* differ by more than 5 ps' $(VIEWS_FAULT_DIR)/model_views.txt
 	grep 'FAULT func SS model against the timing run that wrote it: .* read more than 5 ps more slack' $(VIEWS_FAULT_DIR)/model_views.txt
 
 $(VIEWS_FAULT_DIR)/model_func_ss.tsv: PNR_THREADS = 1

@@ -1,107 +1,193 @@
 Hand-off views against the final layout
 =======================================
 
-The views and their check were built again on layout run 10, the layout of
-sign-off run 6, by ``make signoff`` in its clean checkout; ``views.txt``
-below holds those figures. There the models read up to 14.8 ps (SS) and
-10.4 ps (FF) more slack than the timing run that wrote them, and up to
-12.4 ps more than the block at the stream ports; the ring inputs differ by
-up to 28.3 ps and keep over 2.2 ns. The text below was written for layout
-run 8 and its sign-off slack run, and the causes are the same.
+The views of layout run 10 (``final.def`` SHA-256 ``cb9ea7499f0e4b96...``)
+were built and checked by ``make signoff`` in a clean checkout of commit
+ba1abff with ``build/`` empty (sign-off run 7, ``runs/signoff_run7.rst``).
+``views.txt`` below holds the figures of that run. The check passes with its
+5 ps bar, and ``signoff/pending`` is empty.
 
-We built the views of the final layout of layout run 8 (``build/pnr``,
-``final.def`` with SHA-256 ``9e0fcb738995f272...``) and checked each one
-against that layout. The block's own timing comes from the sign-off run
-``signoff run signoff/oxlip_rdp.toml --only slack,electrical`` on the same
-DEF (setup +6.1 ps at SS, hold +6.8 ps at FF). Its report and parasitics
-were read, not rerun, with ``SIGNOFF_TIMING`` pointing at that run.
+Until release 1.0 the check stood open, for two causes. Both were traced
+and fixed at their cause.
 
-======================================================= ========== ===========================
-command                                                 time       result
-======================================================= ========== ===========================
-``make views``                                          1 min 40 s all views, shift models new
-``make pins``, ``make pin-order``                       2 s        17 abutted pairs agree
-``make views-check``                                    1 min 55 s OPEN (pending), see below
-``make views-check-fault``                              2 s        refused, as it must be
-``make pins-check-fault``                               3 s        refused, as it must be
-``make strip``                                          12 s       every joint met
-``signoff run ... --only rebuilt``                      0 s        PASS, 5 of 5 pin files
-======================================================= ========== ===========================
+======================================================= =========== ===========================
+command (layout run 10, 2026-12-24)                     time        result
+======================================================= =========== ===========================
+``make views``                                          about 5 min all views
+``make views-check``                                    about 3 min PASS, 0 faults
+``make spef-check``                                     2 s         both SPEFs equal sign-off's
+``make views-model-fault``                              1 min       both bad inputs refused
+``make spef-check-fault``                               70 s        refused, as it must be
+``make views-check-fault``, ``make pins-check-fault``   5 s         refused, as they must be
+``make strip``                                          12 s        every joint met
+======================================================= =========== ===========================
 
 The timing runs used two threads on their own two cores (``VIEWS_CPUS``).
 
-Results
--------
+Cause 1: the model writer leaves the derates off its output arcs
+-----------------------------------------------------------------
 
-The LEF matches the DEF exactly: the same 445.824 x 114.480 um outline, and
-all 326 pins with the same direction, layer and shapes (324 signal pins, and
-406 strap shapes on ``VDD`` and ``VSS``). The GDS and the netlist are equal
-to the final layout's own files; the GDS has the one top cell
-``oxlip_rdp`` on the LEF's outline, and the netlist's 324 port bits match the
-LEF's signal pins and their directions. Both constraint files read back on
-the final netlist with no warning and no unmatched object (1,001 lines in
-func, 998 in shift). The figures of every check are below, as the check
-wrote them.
+Against the timing run that wrote them, the models' clock-to-output arcs
+read 9 to 15 ps (SS) and 8 to 11 ps (FF) more slack than the block, for
+setup and hold alike, while every input check agreed to 0.2 ps. The earlier
+record read this as the writer taking the launch clock midway between its
+early and late arrivals. Four runs of the writer on the same layout and SPEF
+(SS, functional mode, two threads each) show the real cause:
+
+============================================== =================================== =====================================
+derates in the writing run                     block's ``rp_tvalid`` arrival, late  model's ``rp_tvalid`` late arc, first
+                                                                                    entry
+============================================== =================================== =====================================
+the mode's own (0.95 early, 1.05 late)         497.6 ps                            440.67 ps
+clock paths 1.05 early and late                497.6 ps                            440.67 ps
+clock paths 0.95 early and late                467.8 ps                            440.67 ps
+all paths 0.90 early, 1.10 late                521.3 ps                            440.67 ps
+============================================== =================================== =====================================
+
+The arcs did not move to the last digit, while the setup and hold checks,
+pulse widths and clock tree paths of the same models did. The writer
+derates those, and writes each clock-to-output arc with no derate at all,
+on the launch clock and the data alike. The block's late arrival at a
+registered output is the sum of its stage delays, each times 1.05, so the
+model's late arc was 1/1.05 of it (486.3 against 510.5 ps at ``rp_tvalid``
+with drivers), and its early arc 1/0.95 of the early arrival (449.9 against
+427.5 ps). Clock paths behind a clock gate or buffer and the data paths to
+the ports hold only standard cells and wires, which carry one derate each
+way, so no macro's 10 % derate enters these arcs.
+
+No option of the writer changes this, and a second session with other
+clock derates cannot either. ``scripts/derate_model.py`` therefore takes the
+writer's model and scales each output's late arc (``cell_rise``,
+``cell_fall``) by the mode's late derate and its early arc by the early
+derate, both read from the mode's SDC. It leaves the transition tables,
+checks and clock tree paths as written. It tells the two arcs of an output
+apart by their delays at every index point that both tables cover, and
+refuses a model where they do not order, an output with other than two arcs
+from its clock, and an SDC whose cells and wires take different derates.
+``make views-model-fault`` shows the last refusal on an SDC with a 1.10 wire
+derate.
+
+A model is one cell with no clock tree, so it cannot carry the credit for
+the clock path that the launch register and the reference register share
+(9 to 21 ps here). The check now times each block run twice, with and
+without that credit (``sta_crpr_enabled``), holds a model within 5 ps of the
+block's slack without the credit, and fails a model that reads more than
+5 ps above the block's slack with it. ``make views-model-fault`` shows the
+check refusing the writer's own SS model on two counts: 348 port checks lie
+more than 5 ps from the block without the credit (the widest 23.8 ps at
+``rp_tdata[30]`` setup), and 17 read more than 5 ps above the block with it
+(the most 8.9 ps at ``ring_out_data[5]`` setup). After the fix every model
+agrees with the run that wrote it within 0.5 ps at every port.
+
+Cause 2: the views' extraction was not sign-off's
+--------------------------------------------------
+
+The views' SPEF came from the router's own extractor. It read 8 % more total
+capacitance than sign-off's extraction of the same layout with the same
+rules and via resistances, and moved the ring ports' slacks by up to 31 ps
+and the stream ports' by up to 18 ps. ``runs/parasitics.rst`` holds the
+trace. ``flow/spef.mk`` now extracts the views' SPEF as sign-off does
+(``scripts/views_spef.tcl``: OpenROAD's extractor, the platform's rules, the
+cut resistances of the platform's ``setRC.tcl``), the models are written on
+it, and ``make spef-check`` holds each corner's SPEF equal to sign-off's but
+for the date line. What is left between the run that writes a model and the
+block as sign-off times it is the neighbours' driving cells, which the
+models leave out on purpose (up to 8.8 ps at SS).
+
+Model against the block, before and after
+-----------------------------------------
+
+Model slack less block slack, in ps, both timed with the neighbours'
+drivers, by port group. Before: release 1.0's models against the block with
+the common-path credit (the check's comparison then). After: the models of
+this release against the block without the credit, and, in the last column,
+the most that a model reads above the block with the credit (its optimism;
+a negative figure is pessimism). Shift mode agrees with functional mode to
+0.1 ps on every group that both have; its scan groups are listed once.
+
+======= ==================== ====== ================= ================= =========
+corner  group                check  before            after             after,
+                                    least to most     least to most     optimism
+======= ==================== ====== ================= ================= =========
+SS      samples              setup  -3.5 to 3.4       2.8 to 2.8        2.8
+SS      samples              hold   -2.2 to 4.2       -1.5 to -1.5      -1.5
+SS      range profiles       setup  -7.3 to 2.0       -2.0 to 2.8       2.8
+SS      range profiles       hold   -0.6 to 6.6       -1.4 to 2.8       -1.4
+SS      returned columns     setup  -10.1 to 4.1      -2.0 to 2.9       2.9
+SS      returned columns     hold   -1.7 to 9.1       -1.5 to 2.5       -1.4
+SS      Doppler output       setup  -5.6 to -1.5      -1.9 to 2.9       2.9
+SS      Doppler output       hold   -1.1 to 4.0       -1.5 to 2.8       -1.5
+SS      ring in              setup  -28.3 to -6.4     2.4 to 2.4        2.4
+SS      ring in              hold   -0.2 to 18.2      -1.1 to -1.1      -1.1
+SS      ring out             setup  -3.2 to 2.8       -1.1 to -0.5      -17.2
+SS      ring out             hold   7.4 to 12.8       1.9 to 2.3        -14.4
+SS      scan in (shift)      setup  -0.1 to 2.6       1.2 to 2.8        2.8
+SS      scan in (shift)      hold   -1.5 to 2.1       -1.4 to 1.2       1.2
+SS      scan out (shift)     setup  -2.9 to 4.8       -1.8 to -0.8      -17.5
+SS      scan out (shift)     hold   -2.0 to 9.4       2.1 to 2.8        -14.6
+FF      samples              setup  -1.6 to 2.5       2.3 to 2.3        2.3
+FF      samples              hold   -2.1 to 1.9       -1.8 to -1.8      -1.8
+FF      range profiles       setup  -0.9 to 10.0      -2.3 to 2.3       2.3
+FF      range profiles       hold   1.6 to 12.4       -1.8 to 2.3       -1.5
+FF      returned columns     setup  -4.7 to 7.6       -2.1 to 2.3       2.3
+FF      returned columns     hold   -1.1 to 10.0      -1.8 to 2.2       -1.6
+FF      Doppler output       setup  -1.2 to 8.4       -2.3 to 2.3       2.3
+FF      Doppler output       hold   0.9 to 10.7       -1.8 to 2.3       -1.5
+FF      ring in              setup  -14.1 to -1.1     2.0 to 2.0        2.0
+FF      ring in              hold   -1.5 to 9.2       -1.5 to -1.5      -1.5
+FF      ring out             setup  -8.2 to -3.0      -1.7 to -1.5      -15.8
+FF      ring out             hold   -4.4 to 1.6       1.7 to 1.9        -12.5
+FF      scan in (shift)      setup  -0.2 to 1.7       0.3 to 2.2        2.2
+FF      scan in (shift)      hold   -1.2 to 0.8       -1.7 to 0.3       0.3
+FF      scan out (shift)     setup  -1.7 to 9.0       -2.3 to -1.7      -5.9
+FF      scan out (shift)     hold   0.6 to 9.8        1.8 to 2.3        -1.5
+======= ==================== ====== ================= ================= =========
+
+Every model now lies within 3 ps of the block without the credit and no
+more than 2.9 ps above it with the credit. The ring outputs and the shift
+models' ``scan_out`` read 12 to 18 ps below the block with its credit: that
+is the common-path credit, which the top gets back only from flat timing.
+
+The block's timing runs reproduce sign-off: at no port that sign-off's
+report lists do they read more than 0.2 ps more slack than the report.
+
+Figures of the check
+--------------------
 
 .. include:: views.txt
    :literal:
 
-The timing models do not meet the check's 5 ps, for two causes, which the
-check separates by timing the block a second time as the models were
-written (the views' own extraction, no drivers at the ports).
+The other views
+---------------
 
-First, the models' clock-to-output arcs are optimistic. Against the timing run
-that wrote them, every input check agrees to 0.2 ps in both modes, but the
-outputs on ``clk`` (the streams and ``scan_out``) read 9 to 15 ps more slack
-at SS and 8 to 11 ps at FF, for setup and hold alike. ``rp_tvalid`` at SS
-shows why. In the block the launch register clocks at 312.6 ps late and
-270.3 ps early, and the port sees the data at
-510.5 ps late and 427.5 ps early, with 9.2 ps of common-path credit
-against the reference register. The model gives 486.3 ps and 449.9 ps::
-
-   block, setup:  312.55 ^ u_xfe.u_rp_skid.out_valid$_DFF_P_/CLK
-                  510.50 ^ rp_tvalid (out)
-                    9.18   clock reconvergence pessimism
-                  138.98   slack (MET)
-   model, setup:  486.26 ^ u_slice/rp_tvalid (oxlip_rdp)
-                  154.05   slack (MET)
-
-The model writer takes the launch clock at about the middle of its early
-and late arrivals, 24 ps under the late data and 22 ps over the early, and a
-model cannot carry the common-path credit. Both corners show it. The writer
-has no option that changes this, so the models stay as written and the
-integration notes give the cube controller a margin of 19 ps at SS and
-13 ps at FF on these inputs, the widest differences against the block on
-sign-off's parasitics (18.5 ps at ``rp_tdata[15]`` hold, 12.7 ps at FF).
-
-Second, the views' extraction differs from sign-off's. Between the timing run
-that wrote the models and the block on sign-off's parasitics, with the
-neighbours' drivers, the slacks of the stream ports move by up to 14 ps and
-those of the ring ports by up to 27 ps (``ring_in_data[7]`` setup at SS). We
-have not traced which nets the two extractions part on. The ring ports meet their
-2.0 ns budgets by more than 2.2 ns for setup and 150 ps for hold.
-
-The block's timing run reproduces sign-off: it never reads more than 0.9 ps
-more slack than sign-off's report at a port that the report lists. The
-report keeps one path an endpoint, so it lists a port only where the port's
-path is the worst at one of its endpoints, and elsewhere shows less slack
-than the port has.
-
-The miss stands in ``signoff/pending`` under ``views-check``, so ``make
-signoff`` runs the check and reports it open.
+The LEF matches the DEF exactly: the same 445.824 x 114.480 um outline, and
+all 326 pins with the same direction, layer and shapes (324 signal pins, and
+406 strap shapes on ``VDD`` and ``VSS``). The GDS and the netlist are equal to
+the final layout's own files; the GDS has the one top cell ``oxlip_rdp`` on
+the LEF's outline, and the netlist's 324 port bits match the LEF's signal
+pins and their directions. Both constraint files read back on the final
+netlist with no warning and no unmatched object (1,001 lines in func, 998 in
+shift).
 
 The bad inputs
 --------------
 
 ``make views-check-fault`` moves ``ring_in_data[3]`` by one track (0.144 um)
-in a copy of the LEF. The check refuses it::
+in a copy of the LEF, and the check refuses it::
 
    FAULT pin ring_in_data[3]: shapes differ between LEF and DEF: M4 (0.0, 16.224) (0.24, 16.248), M4 (0.0, 16.368) (0.24, 16.392)
 
 ``make pins-check-fault`` moves ``ring_out_data[3]`` by the same step in a
-copy of the DEF. The pin script refuses it::
+copy of the DEF, and the pin script refuses it. ``make views-model-fault``
+gives the model script an SDC with a 1.10 wire derate and the check the
+writer's own SS model; both are refused::
 
-   pins: FAULT ring_out_data[3] stands at 16.380 um on M4 on the east edge, ring_in_data[3] at 16.236 um on M4 on the west edge
+   derate_model: FAULT build/views-check/fault/model_func.sdc: late derate 1.05 on cells, 1.1 on wires
+   FAULT func SS model against the timing run that wrote it: 348 port checks differ by more than 5 ps, the widest 23.8 ps at rp_tdata[30] setup
+   FAULT func SS model against the timing run that wrote it: 17 port checks read more than 5 ps more slack than the block, the most 8.9 ps at ring_out_data[5] setup
+
+``make spef-check-fault`` extracts with the V1 to V3 cut resistance doubled,
+and the SPEF comparison refuses it (``runs/parasitics.rst``).
 
 Two slices across the abutment
 ------------------------------
@@ -114,20 +200,17 @@ models the shift mode.
 .. include:: strip.txt
    :literal:
 
-The least slack is 75.8 ps of scan hold at FF in shift, which is what the
-top has for the ``clk`` skew between neighbouring slices. The shift model
-reads ``scan_out`` hold up to 9.7 ps optimistic at FF against the block, so
-about 66 ps of it is certain. In functional
-mode the scan joint has no hold check, because the block bounds its scan
-inputs for setup only.
+The least slack is 64.0 ps of scan hold at FF in shift (75.8 ps with release
+1.0's models, of which the earlier record counted about 66 ps as certain).
+This is what the top has for the ``clk`` skew between neighbouring slices. In
+functional mode the scan joint has no hold check, because the block bounds
+its scan inputs for setup only.
 
 What was not checked
 --------------------
 
 * The ports bounded by ``set_max_delay`` (resets and scan ports in the
   functional mode) have no budget, and are not compared.
-* The SPEF files are not compared with sign-off's extraction net by net;
-  only their effect on the port slacks is measured.
 * The GDS's contents beyond its top cell and outline are judged by
   sign-off's decks, not by this check.
 * Every path through a memory macro rests on its typical-only view with a
