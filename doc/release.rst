@@ -1,7 +1,97 @@
-Oxlip-RDP release 1.0
-=====================
+Oxlip-RDP releases
+==================
 
-Release 1.0 is the block ``oxlip_rdp`` at the commit tagged ``v1.0``. Its
+Each release is named by the commit that chip integration checks out; a tag
+of the same name stands on that commit in the repository where the release
+was made, but a clone need not carry tags.
+
+======= ========================================== ==========================================
+release commit                                     design files as at commit
+======= ========================================== ==========================================
+1.0.1   ba1abff6716411dfbbced52de65140fffc940ec8   ba1abff6716411dfbbced52de65140fffc940ec8
+1.0     2e82029ad5a7c83fb811570ff8e0175ec960f801   e060e2ca52bbff4a276ffca4d4edd1d10efaab6c
+======= ========================================== ==========================================
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is the block ``oxlip_rdp`` at commit
+ba1abff6716411dfbbced52de65140fffc940ec8 (tag ``v1.0.1`` where the release was made), the commit that sign-off
+run 7 and the release run checked out. The commits after it add these
+notes, the README and run records. The layout is
+release 1.0's: the final DEF of layout run 10 came out byte-identical
+(SHA-256 ``cb9ea7499f0e4b96...``), so the block, its GDS and its netlist are
+unchanged. What changed is the hand-off and the flow's tool layer.
+
+What changed
+~~~~~~~~~~~~
+
+* Timing models. The model writer writes the clock-to-output arcs with no
+  derate, on the launch clock and the data alike (four writer runs with
+  other derates left those arcs unchanged to the last digit).
+  ``scripts/derate_model.py`` puts the mode's late and early derates on
+  them. Against the timing run that wrote them, the models' outputs went
+  from up to 14.8 ps (SS) and 10.4 ps (FF) optimistic to within 0.5 ps.
+* Parasitics. The views' SPEF is extracted as sign-off extracts the block
+  (``flow/spef.mk``, ``scripts/views_spef.tcl``), and ``make spef-check``
+  holds it equal to sign-off's but for the date line. The router's own
+  extraction, used before, read 8 % more capacitance and moved the ring
+  ports' slacks by up to 31 ps (``runs/parasitics.rst``).
+* Views check. A model is held within 5 ps of the block's slack without the
+  common-path credit, which a model cannot carry, and may read no more than
+  5 ps above the block's slack with it. Every model now lies within 3 ps,
+  and at most 2.9 ps above (``runs/views.rst``); the check passes, and its
+  row has left ``signoff/pending``, which is empty. The integration notes no
+  longer ask the cube controller for a margin on these inputs.
+* Tool layer. The router's own commands and options (the repair on
+  extracted wires, the extraction handed to the timer, the route and wiring
+  checks, the tree's skew bound) moved from ``flow/`` into
+  ``tools/pnr_hooks.tcl``, behind ``router_step``. ``tools/README.rst``
+  names them; the run records speak of the router's repair on extracted
+  wires.
+* Layout picture. ``runs/layout.png`` shows the floorplan: macros outlined
+  and named, cells shaded by unit, pin groups on their edges, no wires
+  (``scripts/layout_picture.py``).
+* Two slices across the abutment, timed again with the new models: every
+  joint meets, least 64.0 ps of scan hold at FF in shift (``runs/strip.txt``).
+
+Sign-off
+~~~~~~~~
+
+========================================= ======================= ============================================
+figure                                    value                   run
+========================================= ======================= ============================================
+verdict of ``make signoff``, clean        SIGNOFF PASS, 30 passed sign-off run 7 (``runs/signoff_run7.rst``)
+verdict of the release run                SIGNOFF PASS, 30 passed release run 1.0.1 (``runs/signoff_release_101.rst``)
+record check                              20 of 20                sign-off run 7
+``signoff/pending``                       empty                   commit ba1abff, both runs
+setup slack at SS, func and shift         +40.9 ps                sign-off run 7
+hold slack at FF                          +6.1 ps                 sign-off run 7
+power at TT on the workload               154.7 mW                sign-off run 7 (estimate)
+views against the layout                  pass, within 3 ps       ``make views-check`` after sign-off run 7
+SPEF against sign-off's                   equal but the date      ``make spef-check`` after sign-off run 7
+scan flush, eight chains                  pass                    own check after sign-off run 7
+========================================= ======================= ============================================
+
+The other figures of release 1.0 stand, since the layout is the same.
+
+Still open or unchecked
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* Hold at FF has 6.1 ps in hand, at the accumulator banks' write-data pins.
+* The layout holds 95,563 cells, 12 % over the 85,000 instances named.
+* DRC outside the 329 of 540 windows that sign-off and six seed runs drew.
+* The memory macros' timing, power and drop rest on typical-only views and
+  the specification's estimates.
+* The models cannot carry the common-path credit: the ring outputs and the
+  shift models' ``scan_out`` read 12 to 18 ps below the block; only flat
+  timing gives that back.
+
+Release 1.0
+-----------
+
+Release 1.0 is the block ``oxlip_rdp`` at commit
+2e82029ad5a7c83fb811570ff8e0175ec960f801 (tag ``v1.0``). Its
 RTL, constraints, flow and sign-off configuration are those of commit
 e060e2c; the tagged commit adds only these notes, the README, the design
 review table's wording, the wording of the views check's pending row, the
@@ -9,8 +99,8 @@ two-slice figures of the integration notes, run records and a line of the
 DRC window script's report. Chip integration takes the views that ``make views`` builds from a
 checkout of the tag, and the pin order files committed under ``views/``.
 
-Release run
------------
+Release run (1.0)
+~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/oxlip_rdp.toml --release`` ran on the final layout
 (layout run 10) of a clean checkout of commit e060e2c, with the release
@@ -29,8 +119,8 @@ from a clean checkout of commit 2a0f7c9 with ``build/`` empty
 records and the worst-path script changed, and the clean checkout of
 e060e2c rebuilt nothing.
 
-Figures
--------
+Figures (1.0)
+~~~~~~~~~~~~~
 
 ========================================= ======================= ============================================
 figure                                    value                   run
@@ -59,8 +149,8 @@ the same bench on the final netlist from three random start states and from
 all ones; each run of ``test=workload`` reported 192 periods with latency
 151 and passed.
 
-Open
-----
+Open (1.0)
+~~~~~~~~~~
 
 * The views check (``signoff/pending``, ``views-check``). The timing
   models' clock-to-output arcs read up to 14.8 ps (SS) and 10.4 ps (FF) more
@@ -75,8 +165,8 @@ Open
 * The clock tree is the tree builder's own. A designed trunk was tried and
   not kept (``runs/clock_trunk.rst``).
 
-Not checked
------------
+Not checked (1.0)
+~~~~~~~~~~~~~~~~~
 
 * DRC outside the 329 of 540 windows (60.9 %) that sign-off run 6, the
   release run and six seed runs drew (``runs/drc_seeds.rst``). Those found

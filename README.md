@@ -10,38 +10,44 @@ subtraction and the 64-point Doppler FFT. It is one flat ASAP7 macro,
 
 <img src="runs/layout.png" alt="floorplan of the routed oxlip_rdp: macros, cells shaded by unit, pin groups">
 
-**Status: release 1.0, signed off.** The design is at release 1.0 (tag
-`v1.0`, release notes in `doc/release.rst`). The release run,
-`signoff run signoff/oxlip_rdp.toml --release` on the final layout of a
-clean checkout of commit e060e2c, gave SIGNOFF PASS with 30 checks passed,
-including the record check against `runs/signoff.csv`. Sign-off run 6
-(`runs/signoff_run6.rst`) had run `make signoff` from a clean checkout of
-commit 2a0f7c9 with `build/` empty and passed 29 checks on the same layout
-(layout run 10, `runs/layout.rst`). The figures below come from those two
-runs and from the project's own checks on that layout. The RTL was frozen
-at commit 6e67a45 with a latency of 151 sample periods; one change has been
-made since, for review case S5 (commit 052e6d5). The tools that the project
-needs are described in `tools/README.rst`.
+**Status: release 1.0.1, signed off.** Release 1.0.1 is commit
+ba1abff6716411dfbbced52de65140fffc940ec8 (tag `v1.0.1` where it was made); the commits after it on
+`main` change only documents and run records until release 1.1 (release
+notes in `doc/release.rst`, which also names release 1.0 by its commit).
+`make signoff` from a clean checkout of that commit with `build/` empty
+(sign-off run 7, `runs/signoff_run7.rst`) gave SIGNOFF PASS, 30 checks
+passed, with `signoff/pending` empty and the project's own checks passing,
+the views check included. The release run,
+`signoff run signoff/oxlip_rdp.toml --release` on that layout, gave SIGNOFF
+PASS, 30 checks passed, the record check included
+(`runs/signoff_release_101.rst`). The layout is layout run 10
+(`runs/layout.rst`), the same as release 1.0's, byte for byte. The figures
+below come from sign-off run 7 and from the project's own checks on that
+layout. The RTL was frozen at commit 6e67a45 with a latency of 151 sample
+periods; one change has been made since, for review case S5 (commit
+052e6d5). The tools that the project needs are described in
+`tools/README.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, OCV 5 %, both modes | 709 ps, setup slack >= 0 | +40.9 ps | release run, sign-off run 6 |
-| hold at SS, TT and FF | >= 0 | +6.1 ps at FF | release run, sign-off run 6 |
-| latency, last sample to last accumulator write | 151 sample periods (held at RTL freeze) | 151 | sign-off run 6, bench on RTL and gate simulation of the final netlist |
-| throughput at 8 lanes | 1000 samples per kilocycle | 1000 | sign-off run 6, bench |
-| static IR drop per rail | <= 3 % | 1.45 % (10.2 mV) | sign-off run 6 (estimate) |
+| core clock at SS, OCV 5 %, both modes | 709 ps, setup slack >= 0 | +40.9 ps | sign-off run 7 |
+| hold at SS, TT and FF | >= 0 | +6.1 ps at FF | sign-off run 7 |
+| latency, last sample to last accumulator write | 151 sample periods (held at RTL freeze) | 151 | sign-off run 7, bench on RTL and gate simulation of the final netlist |
+| throughput at 8 lanes | 1000 samples per kilocycle | 1000 | sign-off run 7, bench |
+| static IR drop per rail | <= 3 % | 1.45 % (10.2 mV) | sign-off run 7 (estimate) |
 | SLVT share | <= 32 % of cells | 27.2 % | `runs/vt_share.txt` |
 | correlation-register fanout | <= 24 loads | 20 | `runs/register_fanout.txt` |
 | port registers from mean clock arrival | <= 30 ps | 10.4 ps at SS | `runs/clock_SS.txt` |
-| utilisation against the outline | 62 % at the start | 62.0 % start; 64.1 % final (12,963 um2 of cells and 18,218 um2 of macros on a 48,636 um2 core) | floorplan stage, sign-off run 6 |
-| die area | <= 51,038 um2, set at RTL freeze | 445.824 x 114.480 um (51,038 um2) | sign-off run 6 |
+| utilisation against the outline | 62 % at the start | 62.0 % start; 64.1 % final (12,963 um2 of cells and 18,218 um2 of macros on a 48,636 um2 core) | floorplan stage, sign-off run 7 |
+| die area | <= 51,038 um2, set at RTL freeze | 445.824 x 114.480 um (51,038 um2) | sign-off run 7 |
 | signals M1-M7, power M8-M9 | | met | sign-off routing, floorplan check |
 | DRC | no marker beyond a stock block's | none, in 329 of the die's 540 windows (60.9 %) | sign-off run 6 and six seed runs, `runs/drc_seeds.rst` |
-| LVS, routing, equivalence, RTL match, gate simulation | pass | pass | sign-off run 6 |
+| LVS, routing, equivalence, RTL match, gate simulation | pass | pass | sign-off run 7 |
 | equivalence of the final netlist (own proof) | EQUIVALENT | EQUIVALENT | `make equiv-final`, CI |
-| coverage | 90 % lines and branches | 99.7 %, 99.4 % | sign-off run 6 |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | sign-off run 6 |
-| power at TT on the workload | | 154.7 mW (estimate) | sign-off run 6 |
+| hand-off views against the layout | models within 5 ps of the block | within 3 ps, at most 2.9 ps above it; SPEF equal to sign-off's | `make views-check`, `make spef-check` after sign-off run 7 |
+| coverage | 90 % lines and branches | 99.7 %, 99.4 % | sign-off run 7 |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | sign-off run 7 |
+| power at TT on the workload | | 154.7 mW (estimate) | sign-off run 7 |
 | instances | about 85,000 | 83,965 synthesized cells and 16 macros | `make synth` |
 | instances after layout | | 95,563 cells and 16 macros (below) | layout run 10 |
 
@@ -54,25 +60,18 @@ scan enable and 290 buffer the ports.
 ## What is closed and what is open
 
 Closed: the whole sign-off of the block at its targets from a clean
-checkout (run 6); the RTL freeze with its latency and outline; the review
+checkout (run 7), with `signoff/pending` empty; the RTL freeze with its latency and outline; the review
 cases R1-R4, L1-L9, B1-B4 and S1-S5 (`doc/design_review.rst`), each with its
 test; the equivalence proof of the final netlist against the RTL in CI
 (`make equiv-final`, `runs/equivalence.rst`), which reads a copy of the
 netlist with the 21 register clones merged into their registers, after a
 check that each clone takes its register's inputs; the hand-off views built
-from the final layout (`make views`) and the pin order files held by
-sign-off; the project's own checks (scan flush, four-state reset test,
+from the final layout (`make views`), checked against it with the 5 ps bar
+(timing models derated on their output arcs, SPEF extracted as sign-off
+extracts, `runs/views.rst`), and the pin order files held by sign-off; the project's own checks (scan flush, four-state reset test,
 layout results, floorplan, SLVT share, register fanout, clock report).
 
 Open:
-- The timing models' clock-to-output arcs read up to 14.8 ps (SS) and
-  10.4 ps (FF) more slack than the timing run that wrote them, and the
-  models read up to 12.4 ps more than the block on sign-off's parasitics at
-  the stream ports (`runs/views.txt`, layout run 10). The model writer
-  takes the launch clock midway between its early and late arrival. The
-  views check therefore stands open in `signoff/pending`
-  (`runs/views.rst`), and the integration notes give the margin that the
-  cube controller keeps.
 - Two mutants survive (the bars are met). Both are equivalent at the
   ports: a write-finish qualifier in `u_acc` and the reset value of the
   first FFT stage's valid.
@@ -138,5 +137,5 @@ running, the whole of `.ci/run` took 15.5 minutes:
 - `doc/interface.rst`: ports, streams, ring packets, registers and resets.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/integration.rst`: notes for the chip integrator.
-- `doc/release.rst`: the release notes of release 1.0.
+- `doc/release.rst`: the release notes of releases 1.0 and 1.0.1, each named by its commit.
 - `runs/`: layout runs (`layout.rst`), sign-off records and own checks.
