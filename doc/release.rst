@@ -18,7 +18,8 @@ Release 1.0.1
 Release 1.0.1 is the block ``oxlip_rdp`` at commit
 ba1abff6716411dfbbced52de65140fffc940ec8 (tag ``v1.0.1`` where the release was made), the commit that sign-off
 run 7 and the release run checked out. The commits after it add these
-notes, the README and run records. The layout is
+notes, the README, run records, and a second expected refusal in the
+``views-model-fault`` target. The layout is
 release 1.0's: the final DEF of layout run 10 came out byte-identical
 (SHA-256 ``cb9ea7499f0e4b96...``), so the block, its GDS and its netlist are
 unchanged. What changed is the hand-off and the flow's tool layer.

@@ -12,7 +12,8 @@ subtraction and the 64-point Doppler FFT. It is one flat ASAP7 macro,
 
 **Status: release 1.0.1, signed off.** Release 1.0.1 is commit
 ba1abff6716411dfbbced52de65140fffc940ec8 (tag `v1.0.1` where it was made); the commits after it on
-`main` change only documents and run records until release 1.1 (release
+`main` change only documents, run records and one line of the views'
+fault target until release 1.1 (release
 notes in `doc/release.rst`, which also names release 1.0 by its commit).
 `make signoff` from a clean checkout of that commit with `build/` empty
 (sign-off run 7, `runs/signoff_run7.rst`) gave SIGNOFF PASS, 30 checks
