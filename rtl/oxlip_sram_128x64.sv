@@ -8,8 +8,18 @@ module oxlip_sram_128x64 (
   output logic [63:0] read_data
 );
 
-  fakeram7_128x64 u_macro (
+  // clocked only in cycles that access the macro, as the accumulator banks
+  logic macro_clk;
+
+  oxlip_icg u_gate (
     .clk(clk),
+    .enable(enable),
+    .test_enable(1'b0),
+    .gated_clk(macro_clk)
+  );
+
+  fakeram7_128x64 u_macro (
+    .clk(macro_clk),
     .ce_in(enable),
     .we_in(write),
     .addr_in(address),

@@ -8,8 +8,20 @@ module oxlip_sram_256x128 (
   output logic [127:0] read_data
 );
 
-  fakeram_256x128 u_macro (
+  // The macro charges its clock pin on every edge, so it is clocked only in
+  // cycles that read or write it. Its test enable stays low, because the
+  // macro holds no scan state and shift needs no edge at its pin.
+  logic macro_clk;
+
+  oxlip_icg u_gate (
     .clk(clk),
+    .enable(enable),
+    .test_enable(1'b0),
+    .gated_clk(macro_clk)
+  );
+
+  fakeram_256x128 u_macro (
+    .clk(macro_clk),
     .ce_in(enable),
     .we_in(write),
     .addr_in(address),
