@@ -1,24 +1,33 @@
-# Clock trees for clk and ring_clk, with the SRAM clock pins on the register tree
+# Clock trees for clk and ring_clk, with the gated SRAM clocks on the register tree
 
 source [file dirname [info script]]/setup.tcl
 hook cts
 set block [ord::get_db_block]
 
-# The tree builder would put the macros on a tree of their own, early against their registers, so their
-# clock pins are taken off the clock net here and joined to the register tree after it is built.
-set macro_clocks {}
+# Each SRAM clock pin has its own clock gate in the RTL, enabled in the cycles that access that port. The
+# tree builder would balance those gates with the registers and clock the macros late against the registers
+# that launch their inputs, so the gates are taken off the clock net here and joined to the tree after it is
+# built.
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![$inst isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {clk rclk wclk}} {
-      dict set macro_clocks $iterm [$iterm getNet]
-      $iterm disconnect
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni {clk rclk wclk}} {
+      continue
     }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
+      error "cts: [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+    }
+    set gate [$driver getInst]
+    set gate_clock [$gate findITerm CLK]
+    dict set macro_gates $gate [list $iterm [$gate_clock getNet]]
+    $gate_clock disconnect
   }
 }
-puts "cts: [dict size $macro_clocks] macro clock pins held off the tree"
+puts "cts: [dict size $macro_gates] macro clock gates held off the tree"
 
 set buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $buffers -root_buf BUFx12_ASAP7_75t_L \
@@ -73,11 +82,38 @@ foreach net [$block getNets] {
   lappend leaves [list $net [clock_root $net] [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]]
 }
 
-# Each macro clock pin gets a buffer of its own, driven from the same net as the nearest ungated leaf buffer of
-# its clock, so that the macro is clocked with its neighbouring registers and their leaf keeps its load. The
-# buffer is stronger than a leaf's: it drives the macro's 25 fF clock pin at the far end of the pin edge.
+# Each macro clock gate is placed beside its macro's clock pin and drives a buffer of its own at the pin,
+# which is stronger than a leaf's: it drives the macro's 25 fF clock pin at the far end of the pin edge. The
+# gate takes its clock from the path to the nearest ungated leaf, one level above that leaf at first.
+proc tree_path {net} {
+  set path {}
+  for {set depth 0} {$depth < 64} {incr depth} {
+    lappend path $net
+    if {[llength [$net getBTerms]] > 0} {
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set input ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "" || [regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net $input
+  }
+  return $path
+}
+
 set macro_buffers 0
-dict for {iterm source_net} $macro_clocks {
+set macro_clocks {}
+dict for {gate entry} $macro_gates {
+  lassign $entry iterm source_net
   set clock_port [[lindex [$source_net getBTerms] 0] getName]
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
@@ -97,30 +133,131 @@ dict for {iterm source_net} $macro_clocks {
     error "cts: no leaf of $clock_port for [[$iterm getInst] getName]"
   }
   set leaf_buffer [[$best getFirstOutput] getInst]
-  set parent ""
+  set leaf_input ""
   foreach input [$leaf_buffer getITerms] {
     if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-      set parent [$input getNet]
+      set leaf_input [$input getNet]
     }
   }
+  set path [tree_path $leaf_input]
+
   incr macro_buffers
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)] "clock_macro_buffer_$macro_buffers"]
   set macro_net [odb::dbNet_create $block "clock_macro_net_$macro_buffers"]
   $macro_net setSigType CLOCK
+  set gated_net [$iterm getNet]
+  $gated_net setSigType CLOCK
   foreach term [$buffer getITerms] {
     if {[$term isInputSignal]} {
-      $term connect $parent
+      $term connect $gated_net
     } elseif {[$term isOutputSignal]} {
       $term connect $macro_net
     }
   }
+  $iterm disconnect
   $iterm connect $macro_net
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s/%s on its own buffer beside %s, %.1f um from that leaf's sinks" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$leaf_buffer getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  $gate setLocation $pin_x $pin_y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] connect [lindex $path 0]
+  dict set macro_clocks $gate [list $iterm $path 0]
 }
+
+# The macro clock aims at no later than CTS_MACRO_LEAD before the earliest register that launches one of the
+# macro's inputs. A macro clocked with its registers needs hold buffers at its inputs (50 ps hold against
+# about 30 ps from clock to output at FF), while an earlier macro clock costs no setup: the inputs come from
+# registers beside the macro, and the read paths, which start at the macro, gain what it moves.
+proc pin_of {iterm} {
+  return [get_pins [get_full_name [sta::db_inst_to_sta [$iterm getInst]]]/[[$iterm getMTerm] getName]]
+}
+
+proc net_arrival {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0.0
+  }
+  return [get_property [pin_of $driver] arrival_max_rise]
+}
+
+proc launch_arrival {iterm} {
+  set macro [$iterm getInst]
+  set port [string index [[$iterm getMTerm] getName] 0]
+  set inputs {}
+  foreach term [$macro getITerms] {
+    set name [[$term getMTerm] getName]
+    if {![$term isInputSignal] || [$term getNet] eq "NULL" || $name in {clk rclk wclk}} {
+      continue
+    }
+    # each port of the register file has its own clock, and its pins begin with the clock's letter
+    if {$port ne "c" && [string index $name 0] ne $port} {
+      continue
+    }
+    lappend inputs [pin_of $term]
+  }
+  set earliest ""
+  foreach cell [get_fanin -to $inputs -startpoints_only -only_cells] {
+    if {[get_full_name $cell] eq "" || ![string match SDF* [get_property $cell ref_name]]} {
+      continue
+    }
+    set time [get_property [get_pins [get_full_name $cell]/CLK] arrival_max_rise]
+    if {$time ne "" && ($earliest eq "" || $time < $earliest)} {
+      set earliest $time
+    }
+  }
+  return $earliest
+}
+
+proc report_macro_clocks {stage} {
+  dict for {gate entry} $::macro_clocks {
+    lassign $entry iterm path level
+    set macro_time [get_property [pin_of $iterm] arrival_max_rise]
+    set launch_time [launch_arrival $iterm]
+    if {$launch_time eq ""} {
+      set launch_time NaN
+    }
+    puts [format "cts: %s %s/%s at %.1f ps, earliest launching register at %.1f ps, gate %d levels above its leaf" \
+      $stage [[$iterm getInst] getName] [[$iterm getMTerm] getName] $macro_time $launch_time [expr {$level + 1}]]
+  }
+}
+
+# Each round hangs every gate on the lowest net of its path that meets the aim, with the delay through gate
+# and buffer measured at the net it hangs on, and times again. A gate moves down only in the first two rounds,
+# so that the last moves are up and none ends late. The lead of 15 ps keeps the aim when routing moves the
+# tree by a few ps.
+set lead 15
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set moved 0
+  dict for {gate entry} $macro_clocks {
+    lassign $entry iterm path level
+    set launch_time [launch_arrival $iterm]
+    if {$launch_time eq ""} {
+      continue
+    }
+    set target [expr {$launch_time - $lead}]
+    set through [expr {[get_property [pin_of $iterm] arrival_max_rise] - [net_arrival [lindex $path $level]]}]
+    set next [expr {[llength $path] - 1}]
+    for {set candidate 0} {$candidate < [llength $path]} {incr candidate} {
+      if {[net_arrival [lindex $path $candidate]] + $through <= $target} {
+        set next $candidate
+        break
+      }
+    }
+    if {$next == $level || ($next < $level && $round >= 2)} {
+      continue
+    }
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect [lindex $path $next]
+    dict set macro_clocks $gate [list $iterm $path $next]
+    incr moved
+  }
+  if {$moved == 0} {
+    break
+  }
+}
+estimate_parasitics -placement
+report_macro_clocks hung
 detailed_placement
 
 # port budgets now count from the mean arrival of the built tree
@@ -135,6 +272,7 @@ detailed_placement
 check_placement
 
 estimate_parasitics -placement
+report_macro_clocks repaired
 report_clock_skew > $::env(RESULTS_DIR)/3_cts.skew
 report_stage 3_cts
 save_stage 3_cts
