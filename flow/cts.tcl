@@ -35,6 +35,15 @@ clock_tree_synthesis -buf_list $buffers -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
 
+# port budgets now count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# The tree is evened out before the macro gates hang on it. Repair counts every clock pin in the skew, so the
+# macros, clocked early on purpose, would have it bend the register tree toward them.
+hook cts_built
+
 # leaf nets of the tree: the clock port that each comes from, or "gated" behind a clock gate
 proc clock_root {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -164,10 +173,10 @@ dict for {gate entry} $macro_gates {
   dict set macro_clocks $gate [list $iterm $path 0]
 }
 
-# The macro clock aims at no later than CTS_MACRO_LEAD before the earliest register that launches one of the
-# macro's inputs. A macro clocked with its registers needs hold buffers at its inputs (50 ps hold against
-# about 30 ps from clock to output at FF), while an earlier macro clock costs no setup: the inputs come from
-# registers beside the macro, and the read paths, which start at the macro, gain what it moves.
+# Each macro clock aims at a lead on the earliest register that launches one of the macro's inputs. A macro
+# clocked with those registers needs hold buffers at its inputs (50 ps of hold against about 30 ps from clock
+# to output at FF). An early macro clock costs setup only on the short paths into the macro, and the read
+# paths, which start at the macro and hold its 218 ps from clock to output, gain what it moves.
 proc pin_of {iterm} {
   return [get_pins [get_full_name [sta::db_inst_to_sta [$iterm getInst]]]/[[$iterm getMTerm] getName]]
 }
@@ -259,12 +268,7 @@ for {set round 0} {$round < 4} {incr round} {
 estimate_parasitics -placement
 report_macro_clocks hung
 detailed_placement
-
-# port budgets now count from the mean arrival of the built tree
-set ::clock_tree_built 1
-read_constraints
 estimate_parasitics -placement
-hook cts_built
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
