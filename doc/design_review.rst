@@ -7,7 +7,8 @@ through it and reported only faults that they could show. A second reading of
 the plan against the requirements added five cases (S1 to S5). Each row gives the
 failing case, its severity (S serious, M moderate), the fix now in the
 specification and the RTL, and the bench run or sign-off check that covers
-it. Bench runs are named by their plusargs (``test=NAME``).
+it. Bench runs are named by their plusargs (``test=NAME``). Case M1 came
+from the review of the gated memory clocks (release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -204,3 +205,20 @@ it. Bench runs are named by their plusargs (``test=NAME``).
        or not, from 0 after a core reset or when ``ready`` rises. The number
        travels with the period tag to the drain.
      - ``test=drop_late``, ``test=framing``; model unit tests
+   * - M1
+     - With each macro clocked only when enabled, a reader that took a
+       macro's output in the cycle after an idle edge would get the previous
+       word, and an enable that settles after the gate's clock edge would
+       drop the access. The gate and its buffer also put about 50 ps in
+       front of the macro pin, so a bank hung where it was before would be
+       clocked about 65 ps after its write-data registers and need more
+       hold buffers at its inputs.
+     - M
+     - The gate's enable is the macro's own enable, made from registers of
+       the cycle before, and every reader takes the output only after an
+       enabled edge. Each gate hangs on the clock tree at the lowest level
+       that clocks its macro at least 15 ps before the earliest register
+       that launches the macro's inputs.
+     - ``make bench`` (all runs, latency 151); the acc, corr and xfe unit
+       benches; ``make equiv-synth``; sign-off slack, hold at the macro
+       inputs at FF (run records, Gated memory clocks)

@@ -374,6 +374,31 @@ Clock gates (``oxlip_icg``) stand at each stage of both FFTs, at each lane,
 at each engine stage and on the drain path. Their test enable is
 ``scan_en``. Every gate enable is ORed with its domain's reset.
 
+Memory clocks
+~~~~~~~~~~~~~
+
+Each SRAM wrapper has a clock gate in front of the macro's clock pin. The
+spillover file has two clock pins (``rclk`` and ``wclk``), so its wrapper has
+one gate for each port. A gate's enable is the macro's own enable for that
+cycle (``ce_in``, ``ren_in`` or ``wen_in``), which still drives the macro pin
+too. The macros' Liberty charges 1.345 pJ at the clock pin on every edge,
+enabled or not, while the workload accesses a bank in 5 to 12 % of cycles, a
+spectrum macro in 20 % and each port of the spillover file in under 1 %.
+
+Every enable comes from registers clocked at the edge before, and the gate's
+latch is open while ``clk`` is low, so the gate passes exactly the edges at
+which the macro samples its enable high. The macro never sees an idle edge,
+so its output holds the last word read until the next access. Every reader
+takes the output only in the cycle after an enabled edge: the bank read
+select and the drain port's valid in ``u_acc``, ``read_active`` and the
+spectrum access in ``u_corr``, and ``read_done`` in ``u_spill``. No read is
+therefore lost or taken stale.
+
+Two things set these gates apart from the others. Their test enable is tied
+low, because a macro holds no scan state and shift needs no edge at its pin.
+Their enable is not ORed with the reset, because a macro has no reset and no
+write may reach it during one (interface specification, Resets).
+
 Clock tree
 ~~~~~~~~~~
 
@@ -387,10 +412,28 @@ gated nets, not by the distance from the pin.
 
 So the tree builder builds the whole ``clk`` tree from the pin, with its
 gated branches balanced against the rest, and ends at about 317 ps at SS.
-The SRAM clock pins are taken off before the tree. Each then gets its own
-BUFx12 from the net that drives the nearest ungated leaf, so that an SRAM is
-clocked with the registers around it, about 17 ps after them. ``ring_clk``
-has its own small tree from the west pin.
+``ring_clk`` has its own small tree from the west pin.
+
+The 17 memory clock gates are taken off the clock net before the tree is
+built, and the tree is evened out without them. The repair of the tree counts
+every clock pin in its skew, so macros clocked early on purpose would bend
+the register tree toward them. Each gate is then placed at its macro's clock
+pin and drives a BUFx12 of its own there, which gives the 25 fF pin a sharp
+edge at the far end of the pin edge. The gate takes its clock from the path
+of tree nets that leads to the nearest ungated leaf.
+
+The level on that path is chosen by timing. The gate and its buffer add
+about 50 ps at SS, so a gate hung one level above the leaf would clock a
+bank about 65 ps after the registers that launch its write data. The
+macro's hold time is 50 ps, against about 30 ps from clock to output of
+those registers at FF, so every input bit would need hold buffers. Each gate
+therefore hangs on the lowest net of the path that clocks its macro at
+least 15 ps before the earliest register launching one of its inputs. The
+15 ps covers what routing moves the tree. An early macro clock costs setup
+only on the short paths into the macro, and the read paths, which start at
+the macro and carry its 218 ps from clock to output, gain what it moves.
+One level of the tree is worth 30 to 40 ps, so the leads come out between
+about 10 and 75 ps.
 
 A trunk from the pin to one tap in each span (west end, each macro group,
 east end), with the builder only below the taps, was tried and not kept. It
