@@ -70,3 +70,53 @@ At the tree stage the macro clocks arrived 14 to 77 ps before their earliest
 launching register, and the stage read -29.3 ps of setup (run 10's tree
 stage: -29.0 ps) and +10.0 ps of hold with 2,413 hold buffers (run 10's:
 2,885).
+
+Sign-off on run 1
+-----------------
+
+``signoff run signoff/oxlip_rdp.toml --only slack,electrical,power --out
+/var/cache/oxlip/memclk/so1`` on run 1's final DEF wrote its timing before
+this record was closed. Its worst slacks, from ``timing/*/*/sta.tsv``:
+
+=========== ========== ==========
+mode, corner setup ps  hold ps
+=========== ========== ==========
+func SS     +36.8      -1.0
+func TT     +144.3     +0.6
+func FF     +175.5     -1.5
+shift SS    +1746.1    -1.0
+=========== ========== ==========
+
+The worst setup path is ``u_acc.u_group[0].u_datapath.old_sum[48]`` to
+``sum[61]``, in the accumulator's add. The three hold failures are all on
+input ports (``dop_tready`` to ``u_xfe.u_dop_skid.out_valid``, +0 ps of
+input delay, and ``col_tuser[0]`` to ``u_xfe.u_col.col_error``), whose
+capture clocks came late with the wider tree of run 1. The worst hold at a
+macro input is +2.9 ps, at ``u_acc.u_set_3.u_bank_2.u_macro/wd_in[65]``.
+Run 2 keeps the register tree as the repair evens it, which is the fix for
+these ports.
+
+Before and after
+----------------
+
+============================ ======================= ===================================
+figure                       layout run 10           gated memory clocks
+============================ ======================= ===================================
+workload power               154.7 mW (sign-off 6)   not read (see below)
+hold buffers                 4,962                   3,953 (run 1, final netlist)
+setup, func SS               +40.9 ps (sign-off 6)   +36.8 ps (run 1, so1)
+hold, func FF                +6.1 ps (sign-off 6)    -1.5 ps (run 1, so1, input ports)
+clk skew at SS               31.9 ps                 69.2 ps (run 1, clock report)
+latency                      151                     151 (``make bench``)
+============================ ======================= ===================================
+
+Not run or not read
+-------------------
+
+* The power check of ``so1`` had not ended when this record was written, so
+  no workload power is given. The saving expected from the power record is
+  about 58 mW of Liberty clock pin power.
+* Run 2 was routing when this record was written. Its routed figures and a
+  sign-off run on it are still to come.
+* The cell count of the final layouts, the electrical check, the clocks,
+  IR drop and equivalence of the final netlist were not read.
