@@ -71,6 +71,12 @@ detailed_route -output_drc $::env(RESULTS_DIR)/5_eco_drc.rpt -verbose 1
 router_step routed_repair $rules $::env(RESULTS_DIR)/5_eco_drc.rpt
 hook eco
 
+# threshold voltage recovery: SLVT cells to LVT where setup slack allows, on the extracted wires
+source [file dirname [info script]]/vt_swap.tcl
+router_step timing_extraction $rules
+set swapped [vt_swap_recover $::env(VT_SWAP_MARGIN) {200 150 120 100 80 60}]
+puts "eco: $swapped cells from SLVT to LVT"
+
 # fill and supplies
 # Each Vt needs its own fillers, so that implants stay continuous along the rows.
 set fillers {}

@@ -55,7 +55,8 @@ ROUTE_SETTINGS = \
   HOLD_MARGIN=10
 ECO_SETTINGS = \
   SETUP_MARGIN=30 \
-  HOLD_MARGIN=5
+  HOLD_MARGIN=5 \
+  VT_SWAP_MARGIN=40
 
 PNR_COMMON = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(abspath $(PNR_DIR)) SDC=$(abspath $(PNR_SDC)) SHIFT_SDC=$(abspath $(PNR_SHIFT_SDC)) \
   PNR_HOOKS=$(abspath $(PNR_HOOKS)) NETLIST=$(abspath $(PNR_NETLIST))
@@ -122,7 +123,7 @@ $(PNR_DIR)/4_route.odb: $(STAMPS)/4_route.stamp
 
 # fixes on the routed database, fill, final DEF, netlist and parasitics
 $(STAMPS)/5_eco.stamp: $(PNR_DIR)/4_route.odb FORCE
-	@$(STAMP) $@ $(call settings,$(ECO_SETTINGS)) $(PNR_LIBRARY) flow/eco.tcl $(PNR_DIR)/4_route.odb $(PNR_SDC) $(PNR_SHIFT_SDC)
+	@$(STAMP) $@ $(call settings,$(ECO_SETTINGS)) $(PNR_LIBRARY) flow/eco.tcl flow/vt_swap.tcl $(PNR_DIR)/4_route.odb $(PNR_SDC) $(PNR_SHIFT_SDC)
 
 $(PNR_DIR)/final.def: $(STAMPS)/5_eco.stamp
 	$(call pnr_stage,5_eco,flow/eco.tcl,$(PNR_DIR)/4_route.odb,$(ECO_SETTINGS) CLOCK_TREE_BUILT=1)
