@@ -78,7 +78,36 @@ dict for {name inst} $flops {
 }
 set followed [dict values $followers]
 
-# units: {x y domain names}
+# clock gate of a flop: the gate whose output reaches its clock pin through buffers, or the clock port
+proc clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "scan: no clock reaches [$inst getName]"
+    }
+    set driver_inst [$driver getInst]
+    if {[regexp {^ICG} [[$driver_inst getMaster] getName]]} {
+      return [$driver_inst getName]
+    }
+    set input ""
+    foreach iterm [$driver_inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq ""} {
+      error "scan: the clock of [$inst getName] stops at [$driver_inst getName]"
+    }
+    set net $input
+  }
+  error "scan: the clock of [$inst getName] passes more than 64 cells"
+}
+
+# units: {x y domain gate names}
 set units {}
 dict for {name inst} $flops {
   if {$name in $followed} {
@@ -92,53 +121,151 @@ dict for {name inst} $flops {
   }
   lassign [location $inst] x y
   set domain [expr {[dict exists $ring_flops $name] ? "ring" : "core"}]
-  lappend units [list $x $y $domain $members]
+  lappend units [list $x $y $domain [clock_gate $inst] $members]
 }
 puts "scan: [dict size $flops] flops, [llength $first_stages] synchroniser first stages"
 
-# Core flops go into seven bands of equal count by height, each stitched west to east in columns
-# that alternate upward and downward. The ring flops form chain 7.
+# Chain order
+# A link from a flop on one clock gate or tree leaf to one on another needs hold buffers wherever the
+# second clock arrives later, so the chains keep to one gate at a time and move through each gate's flops
+# along a Hilbert curve, which keeps neighbours in the chain within a few microns of each other, where the
+# tree builder puts them on one leaf. Each chain still starts in the west end and ends in the east end,
+# beside its scan ports. The three spans along the strip (west end, macro groups, east end) are each
+# ordered gate by gate from west to east and cut into seven pieces of equal flop count, and core chain k
+# takes piece k of every span. The ring flops form chain 7.
 set core_chains 7
-set column_width [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
-set core_units [lsort -integer -index 1 [lsearch -all -inline -index 2 $units core]]
-set ring_units [lsearch -all -inline -index 2 $units ring]
-set core_count 0
-foreach unit $core_units {
-  incr core_count [llength [lindex $unit 3]]
-}
+set dbu [$block getDbUnitsPerMicron]
 
-set bands {}
-set band {}
-set band_count 0
-set taken 0
-foreach unit $core_units {
-  lappend band $unit
-  incr band_count [llength [lindex $unit 3]]
-  incr taken [llength [lindex $unit 3]]
-  if {$taken >= $core_count * ([llength $bands] + 1) / $core_chains && [llength $bands] < $core_chains - 1} {
-    lappend bands $band
-    set band {}
-  }
-}
-lappend bands $band
-lappend bands $ring_units
-
-proc serpentine {units column_width} {
-  set ordered {}
-  set columns {}
-  foreach unit $units {
-    dict lappend columns [expr {[lindex $unit 0] / $column_width}] $unit
-  }
-  set upward 1
-  foreach column [lsort -integer [dict keys $columns]] {
-    set members [lsort -integer -index 1 [dict get $columns $column]]
-    if {!$upward} {
-      set members [lreverse $members]
+# index of a point on a Hilbert curve of 2^order cells a side
+proc hilbert_index {x y order} {
+  set last [expr {(1 << $order) - 1}]
+  set index 0
+  for {set side [expr {1 << ($order - 1)}]} {$side > 0} {set side [expr {$side >> 1}]} {
+    set right [expr {($x & $side) > 0}]
+    set upper [expr {($y & $side) > 0}]
+    incr index [expr {$side * $side * ((3 * $right) ^ $upper)}]
+    if {!$upper} {
+      if {$right} {
+        set x [expr {$last - $x}]
+        set y [expr {$last - $y}]
+      }
+      lassign [list $y $x] x y
     }
-    lappend ordered {*}$members
-    set upward [expr {!$upward}]
+  }
+  return $index
+}
+
+# Units of one gate along a row of squares as tall as their bounding box, west to east, each square
+# crossed by a Hilbert curve from its south-west to its south-east corner on a grid of half a micron.
+proc curve_order {units dbu} {
+  set xs [lmap unit $units {lindex $unit 0}]
+  set ys [lmap unit $units {lindex $unit 1}]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set side [expr {max([tcl::mathfunc::max {*}$ys] - $y0 + 1, 2 * $dbu)}]
+  set order 1
+  while {(1 << $order) * $dbu / 2 < $side} {
+    incr order
+  }
+  set cells [expr {1 << $order}]
+  set cell [expr {double($side) / $cells}]
+  set keyed {}
+  foreach unit $units {
+    set square [expr {([lindex $unit 0] - $x0) / $side}]
+    set column [expr {min(int(([lindex $unit 0] - $x0 - $square * $side) / $cell), $cells - 1)}]
+    set row [expr {min(int(([lindex $unit 1] - $y0) / $cell), $cells - 1)}]
+    lappend keyed [list [expr {$square * $cells * $cells + [hilbert_index $column $row $order]}] $unit]
+  }
+  return [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+}
+
+proc distance {from to} {
+  return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
+# Units of one span, gate by gate in the order of the gates' mean x. Each gate's curve is run from the
+# end nearer to where the previous gate's curve stopped.
+proc span_order {units dbu} {
+  set by_gate {}
+  foreach unit $units {
+    dict lappend by_gate [lindex $unit 3] $unit
+  }
+  set gates {}
+  dict for {gate members} $by_gate {
+    set sum 0
+    foreach unit $members {
+      incr sum [lindex $unit 0]
+    }
+    lappend gates [list [expr {double($sum) / [llength $members]}] $gate]
+  }
+  set ordered {}
+  foreach entry [lsort -real -index 0 $gates] {
+    set path [curve_order [dict get $by_gate [lindex $entry 1]] $dbu]
+    if {[llength $ordered] > 0 && [distance [lindex $ordered end] [lindex $path end]] < [distance [lindex $ordered end] [lindex $path 0]]} {
+      set path [lreverse $path]
+    }
+    lappend ordered {*}$path
   }
   return $ordered
+}
+
+# an ordered list of units cut into pieces of equal flop count, at unit boundaries
+proc cut {units pieces} {
+  set total 0
+  foreach unit $units {
+    incr total [llength [lindex $unit 4]]
+  }
+  set result {}
+  set piece {}
+  set taken 0
+  foreach unit $units {
+    lappend piece $unit
+    incr taken [llength [lindex $unit 4]]
+    if {$taken >= $total * ([llength $result] + 1) / $pieces && [llength $result] < $pieces - 1} {
+      lappend result $piece
+      set piece {}
+    }
+  }
+  lappend result $piece
+  return $result
+}
+
+set span_units {}
+foreach unit [lsearch -all -inline -index 2 $units core] {
+  set x [expr {double([lindex $unit 0]) / $dbu}]
+  dict lappend span_units [expr {($x >= $west_end) + ($x >= $east_start)}] $unit
+}
+set chains [lrepeat $core_chains {}]
+foreach span {0 1 2} {
+  set pieces [cut [span_order [dict get $span_units $span] $dbu] $core_chains]
+  for {set chain 0} {$chain < $core_chains} {incr chain} {
+    lset chains $chain [concat [lindex $chains $chain] [lindex $pieces $chain]]
+  }
+}
+lappend chains [curve_order [lsearch -all -inline -index 2 $units ring] $dbu]
+
+# Links longer than 40 um get a buffer beside the launching flop and one more every 40 um. Without
+# them, repair takes a long link off a flop's functional output with clock inverters, which the chain
+# checks do not follow. The buffers are kept out of later repairs.
+set link_span [expr {40 * $dbu}]
+set link_buffers 0
+proc link_net {net from to} {
+  lassign [location $from] x0 y0
+  lassign [location $to] x1 y1
+  set count [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / $::link_span}]
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $::block [$::db findMaster BUFx2_ASAP7_75t_L] "scan_link_buffer_$::link_buffers"]
+    set output [odb::dbNet_create $::block "scan_link_net_$::link_buffers"]
+    incr ::link_buffers
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set share [expr {double($index) / $count}]
+    $buffer setLocation [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    set net $output
+  }
+  return $net
 }
 
 # output net of a flop, made where QN drives nothing yet
@@ -154,11 +281,10 @@ proc output_net {inst} {
 
 set chain_file [open $::env(RESULTS_DIR)/scan_chains_stitched.txt w]
 puts $chain_file "# chain index and clock, then one flop a line from scan_in to scan_out; each hop inverts (SI from QN)"
-for {set chain 0} {$chain < [llength $bands]} {incr chain} {
-  set ordered [serpentine [lindex $bands $chain] $column_width]
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set chain_flops {}
-  foreach unit $ordered {
-    lappend chain_flops {*}[lindex $unit 3]
+  foreach unit [lindex $chains $chain] {
+    lappend chain_flops {*}[lindex $unit 4]
   }
   if {[llength $chain_flops] == 0} {
     error "scan: chain $chain is empty"
@@ -169,8 +295,13 @@ for {set chain 0} {$chain < [llength $bands]} {incr chain} {
 
   # scan_in to the first flop, QN to SI along the chain
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set previous ""
   foreach name $chain_flops {
     set inst [dict get $flops $name]
+    if {$previous ne ""} {
+      set net [link_net $net $previous $inst]
+    }
+    set previous $inst
     set si [$inst findITerm SI]
     if {[$si getNet] ne "NULL"} {
       $si disconnect
@@ -215,6 +346,7 @@ for {set chain 0} {$chain < [llength $bands]} {incr chain} {
   puts "scan: chain $chain on $clock, [llength $chain_flops] flops"
 }
 close $chain_file
+puts "scan: $link_buffers buffers on links longer than 40 um"
 
 # scan_en tree
 # The timer holds scan_en constant in both modes, so repair never sizes its net. The tree is built here by
@@ -271,7 +403,6 @@ foreach iterm [$enable_net getITerms] {
     lappend enable_pins $iterm
   }
 }
-set dbu [$block getDbUnitsPerMicron]
 set level 0
 set drivers [build_level [chunks [by_location $enable_pins [expr {4 * $dbu}]] 24] BUFx6f_ASAP7_75t_L scan_en_buffer $level]
 while {[llength $drivers] > 1} {
