@@ -126,13 +126,11 @@ dict for {name inst} $flops {
 puts "scan: [dict size $flops] flops, [llength $first_stages] synchroniser first stages"
 
 # Chain order
-# A link from a flop on one clock gate or tree leaf to one on another needs hold buffers wherever the
-# second clock arrives later, so the chains keep to one gate at a time and move through each gate's flops
-# along a Hilbert curve, which keeps neighbours in the chain within a few microns of each other, where the
-# tree builder puts them on one leaf. Each chain still starts in the west end and ends in the east end,
-# beside its scan ports. The three spans along the strip (west end, macro groups, east end) are each
-# ordered gate by gate from west to east and cut into seven pieces of equal flop count, and core chain k
-# takes piece k of every span. The ring flops form chain 7.
+# A scan link between two clock gates, or two leaves of the tree, keeps little of the common clock path
+# and needs hold buffers. So each span of the strip (west end, macro groups, east end) is taken gate by
+# gate, each gate's flops along a Hilbert curve, and cut into seven pieces of equal flop count. Core
+# chain k takes piece k of every span, so it still runs from its scan_in pin in the west to its scan_out
+# pin in the east. The ring flops form chain 7.
 set core_chains 7
 set dbu [$block getDbUnitsPerMicron]
 
