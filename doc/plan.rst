@@ -417,6 +417,37 @@ Every flop is a scan flop. The chains are stitched by placement: seven on
 (chain 7 is the ring chain). No chain ends on a synchroniser's first stage.
 Shift runs at 200 MHz on both clocks with ``scan_en`` high.
 
+The order of each chain follows the clock tree, because a link between two
+flops on different branches needs hold buffers. A scan link is QN straight to
+SI, and the timer credits back only the common part of the launch and
+capture clock paths, so the early and late derates of the rest count
+against the link. At FF two flops on one leaf buffer keep about 23 ps of
+that credit, two leaves of one gate about 17 ps, and two gates 4 to 13 ps.
+
+The chains are therefore stitched gate by gate. The strip is taken in three
+spans: the west end, the macro groups and the east end. In each span the
+flops are grouped by the clock gate that drives them (the ungated ``clk``
+flops form one group), and the groups are taken in the order of their mean
+x. Each group is crossed along a Hilbert curve, which keeps neighbours in a
+chain about a micron apart, where the tree builder tends to put them on one
+leaf. Each span is then cut into seven pieces of equal flop count, and core
+chain k is piece k of the west end, then of the macro groups, then of the
+east end. A chain so starts near its ``scan_in`` pin on the west edge, ends
+near its ``scan_out`` pin on the east edge and changes gate 4 to 17 times.
+The seven core chains differ by at most a few flops (2,425 to 2,432 with
+the clones). A synchroniser is stitched as one unit, first stage first.
+
+A link longer than 40 um, mostly where a chain passes from one span or gate
+to the next, gets a BUFx2 beside its launching flop and one more every
+40 um. These buffers are kept out of later repairs. Otherwise repair can
+take a long link off a flop's output behind a clock inverter, which the
+chain checks do not follow.
+
+The leaves themselves are built after the stitching, so links between two
+leaves of one gate remain, about 5,300 of 17,100. Most of those that need a
+hold buffer lie in the large delay-line gates, whose flops have fast
+outputs and deep trees.
+
 Modes
 -----
 
