@@ -253,7 +253,12 @@ in run A share a leaf in run B, so a tree built during stitching would not
 foretell the final leaves either. An order taken after the tree, leaf by
 leaf within each gate, would bring the delay-line crossings near their 344
 leaves. That needs a restitching step in the tree stage, which is not part
-of this change.
+of this change. As an estimate only, from run B's tree and the buffer rates
+above (nearly one in two delay-line crossings, 7 % of the others): ordered
+leaf by leaf, run B would have 330 delay-line crossings and 472 others, and
+about 200 buffers on scan links instead of 1,432. That would bring the
+layout to about 2,070 hold buffers and 93,000 cells, under the buffer target
+and still about 300 cells over the cell target.
 
 The other hold buffers rose by 278 in run B (macro inputs +163, other gate
 inputs +140, register D pins -25). Since the flow repeats itself exactly,
