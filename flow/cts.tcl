@@ -91,9 +91,24 @@ foreach net [$block getNets] {
   lappend leaves [list $net [clock_root $net] [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]]
 }
 
-# Each macro clock gate is placed beside its macro's clock pin and drives a buffer of its own at the pin,
-# which is stronger than a leaf's: it drives the macro's 25 fF clock pin at the far end of the pin edge. The
-# gate takes its clock from the path to the nearest ungated leaf, one level above that leaf at first.
+# Each macro clock gate drives a buffer of its own, which is stronger than a leaf's: it drives the macro's
+# 25 fF clock pin and the wire to it. The gate takes its clock from the path to the nearest ungated leaf, one
+# level above that leaf at first. Gate and buffer stand beside the driver of the tree net that they hang on,
+# so that the tree net carries only the gate's clock pin and a short wire, and the buffer drives the long
+# wire to the macro. Placed at the macro's pin, the gates put that wire on the tree: on layout run 11 six
+# gates on one BUFx6f net (43 fF, 101 ps slew) made its registers up to 52 ps later than the mean.
+proc place_at_tap {gate buffer net pin_x pin_y} {
+  set x $pin_x
+  set y $pin_y
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [[$driver getInst] getLocation] x y
+  }
+  foreach inst [list $gate $buffer] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+}
 proc tree_path {net} {
   set path {}
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -121,6 +136,7 @@ proc tree_path {net} {
 
 set macro_buffers 0
 set macro_clocks {}
+set macro_pins {}
 dict for {gate entry} $macro_gates {
   lassign $entry iterm source_net
   set clock_port [[lindex [$source_net getBTerms] 0] getName]
@@ -165,12 +181,10 @@ dict for {gate entry} $macro_gates {
   }
   $iterm disconnect
   $iterm connect $macro_net
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  $gate setLocation $pin_x $pin_y
-  $gate setPlacementStatus PLACED
   [$gate findITerm CLK] connect [lindex $path 0]
+  place_at_tap $gate $buffer [lindex $path 0] $pin_x $pin_y
   dict set macro_clocks $gate [list $iterm $path 0]
+  dict set macro_pins $gate [list $buffer $pin_x $pin_y]
 }
 
 # Each macro clock aims at a lead on the earliest register that launches one of the macro's inputs. A macro
@@ -258,6 +272,8 @@ for {set round 0} {$round < 4} {incr round} {
     }
     [$gate findITerm CLK] disconnect
     [$gate findITerm CLK] connect [lindex $path $next]
+    lassign [dict get $macro_pins $gate] buffer pin_x pin_y
+    place_at_tap $gate $buffer [lindex $path $next] $pin_x $pin_y
     dict set macro_clocks $gate [list $iterm $path $next]
     incr moved
   }
