@@ -417,14 +417,20 @@ gated branches balanced against the rest, and ends at about 317 ps at SS.
 The 17 memory clock gates are taken off the clock net before the tree is
 built, and the tree is evened out without them. The repair of the tree counts
 every clock pin in its skew, so macros clocked early on purpose would bend
-the register tree toward them. Each gate is then placed at its macro's clock
-pin and drives a BUFx12 of its own there, which gives the 25 fF pin a sharp
-edge at the far end of the pin edge. The gate takes its clock from the path
-of tree nets that leads to the nearest ungated leaf.
+the register tree toward them. Each gate drives a BUFx12 of its own, which
+drives the wire to the macro and the 25 fF clock pin at the far end of the
+pin edge. The gate takes its clock from the path of tree nets that leads to
+the nearest ungated leaf. Gate and buffer stand beside the driver of the tree
+net that they hang on, so that the tree net carries only the gate's clock
+pin and a short wire. Placed at the macro pins instead (layout run 11), six
+gates put their wires on one BUFx6f net (43 fF, 101 ps slew), and the
+registers below it came 52 ps after the mean clock arrival, over the port
+registers' 30 ps.
 
-The level on that path is chosen by timing. The gate and its buffer add
-about 50 ps at SS, so a gate hung one level above the leaf would clock a
-bank about 65 ps after the registers that launch its write data. The
+The level on that path is chosen by timing. The gate, its buffer and the
+wire to the macro add 50 ps or more at SS, so a gate hung one level above the
+leaf would clock a bank about 65 ps after the registers that launch its
+write data. The
 macro's hold time is 50 ps, against about 30 ps from clock to output of
 those registers at FF, so every input bit would need hold buffers. Each gate
 therefore hangs on the lowest net of the path that clocks its macro at
@@ -432,8 +438,9 @@ least 15 ps before the earliest register launching one of its inputs. The
 15 ps covers what routing moves the tree. An early macro clock costs setup
 only on the short paths into the macro, and the read paths, which start at
 the macro and carry its 218 ps from clock to output, gain what it moves.
-One level of the tree is worth 30 to 40 ps, so the leads come out between
-about 10 and 75 ps.
+One level of the tree is worth 30 to 40 ps, and the wire from the tap to
+the macro differs from level to level, so the leads come out between about
+2 and 140 ps at the tree stage of layout run 12.
 
 A trunk from the pin to one tap in each span (west end, each macro group,
 east end), with the builder only below the taps, was tried and not kept. It
