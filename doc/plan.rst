@@ -374,6 +374,31 @@ Clock gates (``oxlip_icg``) stand at each stage of both FFTs, at each lane,
 at each engine stage and on the drain path. Their test enable is
 ``scan_en``. Every gate enable is ORed with its domain's reset.
 
+Memory clocks
+~~~~~~~~~~~~~
+
+Each SRAM wrapper has a clock gate in front of the macro's clock pin. The
+spillover file has two clock pins (``rclk`` and ``wclk``), so its wrapper has
+one gate for each port. A gate's enable is the macro's own enable for that
+cycle (``ce_in``, ``ren_in`` or ``wen_in``), which still drives the macro pin
+too. The macros' Liberty charges 1.345 pJ at the clock pin on every edge,
+enabled or not, while the workload accesses a bank in 5 to 12 % of cycles, a
+spectrum macro in 20 % and each port of the spillover file in under 1 %.
+
+Every enable comes from registers clocked at the edge before, and the gate's
+latch is open while ``clk`` is low, so the gate passes exactly the edges at
+which the macro samples its enable high. The macro never sees an idle edge,
+so its output holds the last word read until the next access. Every reader
+takes the output only in the cycle after an enabled edge: the bank read
+select and the drain port's valid in ``u_acc``, ``read_active`` and the
+spectrum access in ``u_corr``, and ``read_done`` in ``u_spill``. No read is
+therefore lost or taken stale.
+
+Two things set these gates apart from the others. Their test enable is tied
+low, because a macro holds no scan state and shift needs no edge at its pin.
+Their enable is not ORed with the reset, because a macro has no reset and no
+write may reach it during one (interface specification, Resets).
+
 Clock tree
 ~~~~~~~~~~
 
@@ -387,10 +412,35 @@ gated nets, not by the distance from the pin.
 
 So the tree builder builds the whole ``clk`` tree from the pin, with its
 gated branches balanced against the rest, and ends at about 317 ps at SS.
-The SRAM clock pins are taken off before the tree. Each then gets its own
-BUFx12 from the net that drives the nearest ungated leaf, so that an SRAM is
-clocked with the registers around it, about 17 ps after them. ``ring_clk``
-has its own small tree from the west pin.
+``ring_clk`` has its own small tree from the west pin.
+
+The 17 memory clock gates are taken off the clock net before the tree is
+built, and the tree is evened out without them. The repair of the tree counts
+every clock pin in its skew, so macros clocked early on purpose would bend
+the register tree toward them. Each gate drives a BUFx12 of its own, which
+drives the wire to the macro and the 25 fF clock pin at the far end of the
+pin edge. The gate takes its clock from the path of tree nets that leads to
+the nearest ungated leaf. Gate and buffer stand beside the driver of the tree
+net that they hang on, so that the tree net carries only the gate's clock
+pin and a short wire. Placed at the macro pins instead (layout run 11), six
+gates put their wires on one BUFx6f net (43 fF, 101 ps slew), and the
+registers below it came 52 ps after the mean clock arrival, over the port
+registers' 30 ps.
+
+The level on that path is chosen by timing. The gate, its buffer and the
+wire to the macro add 50 ps or more at SS, so a gate hung one level above the
+leaf would clock a bank about 65 ps after the registers that launch its
+write data. The
+macro's hold time is 50 ps, against about 30 ps from clock to output of
+those registers at FF, so every input bit would need hold buffers. Each gate
+therefore hangs on the lowest net of the path that clocks its macro at
+least 15 ps before the earliest register launching one of its inputs. The
+15 ps covers what routing moves the tree. An early macro clock costs setup
+only on the short paths into the macro, and the read paths, which start at
+the macro and carry its 218 ps from clock to output, gain what it moves.
+One level of the tree is worth 30 to 40 ps, and the wire from the tap to
+the macro differs from level to level, so the leads come out between about
+2 and 140 ps at the tree stage of layout run 12.
 
 A trunk from the pin to one tap in each span (west end, each macro group,
 east end), with the builder only below the taps, was tried and not kept. It
@@ -416,6 +466,37 @@ Every flop is a scan flop. The chains are stitched by placement: seven on
 ``clk`` and one on ``ring_clk``, on ``scan_in[7:0]`` and ``scan_out[7:0]``
 (chain 7 is the ring chain). No chain ends on a synchroniser's first stage.
 Shift runs at 200 MHz on both clocks with ``scan_en`` high.
+
+The order of each chain follows the clock tree, because a link between two
+flops on different branches needs hold buffers. A scan link is QN straight to
+SI, and the timer credits back only the common part of the launch and
+capture clock paths, so the early and late derates of the rest count
+against the link. At FF two flops on one leaf buffer keep about 23 ps of
+that credit, two leaves of one gate about 17 ps, and two gates 4 to 13 ps.
+
+The chains are therefore stitched gate by gate. The strip is taken in three
+spans: the west end, the macro groups and the east end. In each span the
+flops are grouped by the clock gate that drives them (the ungated ``clk``
+flops form one group), and the groups are taken in the order of their mean
+x. Each group is crossed along a Hilbert curve, which keeps neighbours in a
+chain about a micron apart, where the tree builder tends to put them on one
+leaf. Each span is then cut into seven pieces of equal flop count, and core
+chain k is piece k of the west end, then of the macro groups, then of the
+east end. A chain so starts near its ``scan_in`` pin on the west edge, ends
+near its ``scan_out`` pin on the east edge and changes gate 4 to 17 times.
+The seven core chains differ by at most a few flops (2,425 to 2,432 with
+the clones). A synchroniser is stitched as one unit, first stage first.
+
+A link longer than 40 um, mostly where a chain passes from one span or gate
+to the next, gets a BUFx2 beside its launching flop and one more every
+40 um. These buffers are kept out of later repairs. Otherwise repair can
+take a long link off a flop's output behind a clock inverter, which the
+chain checks do not follow.
+
+The leaves themselves are built after the stitching, so links between two
+leaves of one gate remain, about 5,300 of 17,100. Most of those that need a
+hold buffer lie in the large delay-line gates, whose flops have fast
+outputs and deep trees.
 
 Modes
 -----
