@@ -12,7 +12,7 @@ Cell area leaves out the 18,218 um2 of macros. All timing that touches a
 macro rests on its typical-only view and is an estimate.
 
 === ================================ ========== ========= ========= ========== ======== ==== ============
-run what changed                      stage      WNS ps    TNS ps    hold ps    overflow DRC  cell area um2
+run what changed                     stage      WNS ps    TNS ps    hold ps    overflow DRC  cell area um2
 === ================================ ========== ========= ========= ========== ======== ==== ============
 1   first pass of the real netlist   routed     -30.5 (a) -60.5 (a) -61.2 (a)  0        0    12,764
 2   macro clock buffers, both modes, routed     +10.9 (a) 0         +7.5 (a)   0        0    12,872
@@ -26,6 +26,9 @@ run what changed                      stage      WNS ps    TNS ps    hold ps    
 9   clk trunk to five taps (not      routed     +43.5 (a) 0         +5.9 (a)   0        0    see below
     kept)
 10  ECO repairs on extracted wires   GDS        +40.9 (a) 0         +6.1 (a)   0        0    13,194
+11  gated macro clocks, scan order   GDS        +38.2 (a) 0         +8.2 (a)   0        0    see below
+    by clock gate, Vt recovery
+12  macro clock gates at their tap   GDS        +37.8 (a) 0         +5.4 (a)   0        0    RUN12_AREA
 === ================================ ========== ========= ========= ========== ======== ==== ============
 
 (a) sign-off's figure, worst over the func and shift modes at SS, TT and FF.
@@ -265,3 +268,45 @@ read +40.9 ps of setup and +6.1 ps of hold; the whole run is
 ``runs/signoff_run6.rst``. The same layout came out of the clean checkout of
 sign-off run 6, with an identical final DEF (SHA-256 ``cb9ea749...``).
 
+
+Runs 11 and 12: power and area recovery
+---------------------------------------
+
+Release 1.1 recovers power and cells at the same function, outline and pins
+(``runs/power_recovery.rst`` has the before and after tables). Three changes
+went in together, each tried on its own first at four threads
+(``runs/memclk.rst``, ``runs/scan_hold.rst``):
+
+* Each memory macro's clock passes a clock gate enabled by the macro's own
+  enable (RTL, review case M1). The tree holds the 17 gates off while it is
+  built and repaired, then hangs each on the path to the nearest ungated
+  leaf, at the lowest level that clocks the macro at least 15 ps before the
+  earliest register that launches its inputs.
+* The scan chains are stitched gate by gate along Hilbert curves in each
+  span, so that a chain link rarely joins two clock gates (1,787 links
+  between gates in run 10, 70 after).
+* The ECO stage swaps SLVT cells to LVT where setup slack on the extracted
+  wires stays above 40 ps (``flow/vt_swap.tcl``).
+
+Run 11 (eight threads, cores 0 to 7) had 92,031 cells, 2,477 hold buffers
+and 11.7 % SLVT, and sign-off's slack and power checks (``--only
+slack,electrical,power``) read +38.2 ps of setup, +8.2 ps of hold and
+95.97 mW. But the clock report failed: ``u_smp_in.sample_valid`` was clocked
+52.2 ps after the mean (limit 30) and the ``clk`` skew was 67.2 ps at SS.
+The timing path showed the cause: the register's leaf hung below
+``clkbuf_3_2__f_clk``, a BUFx6f whose net carried six macro clock gates,
+43 fF and 101 ps of slew. Each gate stood at its macro's clock pin, so its
+clock pin put the whole wire from the tree to the macro on that tree net.
+
+Run 12 places each gate and its BUFx12 beside the driver of the tree net
+that it hangs on, so the tree net carries only the gate's pin and a short
+wire, and the buffer drives the long wire to the macro. The ``clk`` skew fell
+to 38.2 ps at SS, and the port registers to 25.0 ps (SS) and 13.4 ps (FF)
+from the mean. The macro clocks now lead the registers that launch their
+inputs by 2 to 140 ps at the tree stage. Run 12 holds 91,799 cells (2,329
+hold buffers, 5,100 repair buffers, 1,008 clock buffers, 160 scan link
+buffers) and 11.8 % SLVT; the ECO stage swapped 13,979 cells to LVT.
+Sign-off's slack and power checks read +37.8 ps of setup at SS, +5.4 ps of
+hold at FF and 96.0 mW, and the final netlist was proved EQUIVALENT to the
+RTL (``make equiv-final``, 3 minutes 40 seconds). The whole sign-off run on
+this layout is ``runs/signoff_run8.rst``.

@@ -78,14 +78,14 @@ Sign-off on run 1
 /var/cache/oxlip/memclk/so1`` on run 1's final DEF wrote its timing before
 this record was closed. Its worst slacks, from ``timing/*/*/sta.tsv``:
 
-=========== ========== ==========
-mode, corner setup ps  hold ps
-=========== ========== ==========
-func SS     +36.8      -1.0
-func TT     +144.3     +0.6
-func FF     +175.5     -1.5
-shift SS    +1746.1    -1.0
-=========== ========== ==========
+============ ========== ==========
+mode, corner setup ps   hold ps
+============ ========== ==========
+func SS      +36.8      -1.0
+func TT      +144.3     +0.6
+func FF      +175.5     -1.5
+shift SS     +1746.1    -1.0
+============ ========== ==========
 
 The worst setup path is ``u_acc.u_group[0].u_datapath.old_sum[48]`` to
 ``sum[61]``, in the accumulator's add. The three hold failures are all on

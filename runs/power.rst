@@ -1,6 +1,9 @@
 Workload power before power work
 ================================
 
+This is the record of layout run 10 (releases 1.0 and 1.0.1). The work it
+planned, and the figures of release 1.1, are in ``runs/power_recovery.rst``.
+
 Sign-off puts the sustained workload at 154.7 mW at TT. This record breaks
 that figure down by unit and by kind, counts how often each macro and each
 clock gate is enabled, and lists the fixes worth making, largest first. No

@@ -25,6 +25,7 @@ ADDED = [
     ("repair buffers and remapped gates", re.compile(r"^(rebuffer\d+|remap\d+|load_slew\d+)$")),
     ("clock buffers", re.compile(r"^(clkbuf_\S+|clock_macro_buffer_\d+)$")),
     ("scan enable and scan out drivers", re.compile(r"^(scan_en_buffer_\S+|scan_out_buffer_\d+)$")),
+    ("scan link buffers", re.compile(r"^scan_link_buffer_\d+$")),
     ("port buffers", re.compile(r"^(input|output)\d+$")),
     ("top-level synthesized gates", re.compile(r"^_\d+_$")),
 ]
