@@ -13,11 +13,11 @@ the ports do is specified in the interface specification, and the inside of
 the block in the specification.
 
 Measured figures come from the final layout (``make gds``, which writes
-``build/pnr/final.def``). It holds 95,563 cells and the 16 memory macros,
-built from the netlist of 83,965 synthesized cells (the frozen RTL with the
-one change since the freeze). ``make views``, ``make views-check``,
+``build/pnr/final.def``). It holds 91,799 cells and the 16 memory macros,
+built from the netlist of 83,115 synthesized cells (the frozen RTL with the
+two changes since the freeze, S5 and M1). ``make views``, ``make views-check``,
 ``make strip``, ``make layout-checks`` and ``make scan-flush`` read the
-figures from it. The power and static drop figures come from sign-off run 6
+figures from it. The power and static drop figures come from sign-off run 8
 and are estimates (see Supplies).
 
 Outline
@@ -131,10 +131,10 @@ are those of the final layout of the release.
 clock     corner registers, ps           memory clock pins, ps   skew      port registers
                  (least, mean, most)     (least, mean, most)               from the mean
 ========= ====== ======================= ======================= ========= ==============
-clk       SS     306.8, 317.3, 338.8     319.2, 334.0, 347.0     31.9 ps   10.4 ps
-clk       FF     174.7, 183.9, 192.7     184.4, 191.4, 197.5     18.0 ps   6.9 ps
-ring_clk  SS     224.2, 230.3, 231.1     none                    6.9 ps    6.1 ps
-ring_clk  FF     132.8, 139.5, 140.1     none                    7.3 ps    6.7 ps
+clk       SS     305.1, 318.2, 343.3     165.3, 234.5, 297.3     38.2 ps   25.0 ps
+clk       FF     176.6, 186.2, 199.6     102.4, 144.4, 175.4     23.0 ps   13.4 ps
+ring_clk  SS     216.0, 223.1, 224.2     none                    8.2 ps    7.1 ps
+ring_clk  FF     127.7, 134.6, 135.5     none                    7.8 ps    6.9 ps
 ========= ====== ======================= ======================= ========= ==============
 
 The timing models carry the same tree as a clock tree path from the clock
@@ -142,7 +142,11 @@ pin (``min_clock_tree_path`` and ``max_clock_tree_path``), taken without a
 driver at the pin. With the neighbours' BUFx4 driver the top sees the
 arrival of the table above.
 
-``clk`` reaches 17,003 registers and ``ring_clk`` 106. The port budgets
+``clk`` reaches 17,009 registers and ``ring_clk`` 106. The memory clock
+pins come 21 to 153 ps (SS) before the registers' mean on purpose: each
+macro's clock gate hangs on the tree so that it clocks the macro at least
+15 ps before the earliest register that launches its inputs, which saves
+hold buffers at the macro inputs (``doc/plan.rst``, Clock tree). The port budgets
 assume that the registers on port paths lie within 30 ps of their clock's
 mean arrival (design review, B1), and ``make layout-checks`` fails beyond
 that.
@@ -297,8 +301,8 @@ block and of the top's grid add, so we share the 3 % between them.
 =================================================== ========= ======== ====================
 part                                                share     at 0.7 V measured
 =================================================== ========= ======== ====================
-block, from its M9 pins to any cell or macro pin    2.0 %     14 mV    10.2 mV (1.45 %),
-                                                                       sign-off run 6
+block, from its M9 pins to any cell or macro pin    2.0 %     14 mV    4.58 mV (0.65 %),
+                                                                       sign-off run 8
 top, from the bumps to every M9 strap of a slice    1.0 %     7 mV
 =================================================== ========= ======== ====================
 
@@ -307,16 +311,16 @@ sustained workload at once. Each slice draws the current of its sign-off
 power figure:
 
 =================================== ==========================
-figure                              estimate, sign-off run 6
+figure                              estimate, sign-off run 8
 =================================== ==========================
-power of one slice, TT              154.7 mW
-of which the 16 memory macros       134.9 mW
-of which the logic                  19.8 mW
-current of one slice at 0.7 V       221 mA
-current of the strip (8 slices)     1.77 A
+power of one slice, TT              96.0 mW
+of which the 16 memory macros       77.3 mW
+of which the logic                  18.7 mW
+current of one slice at 0.7 V       137 mA
+current of the strip (8 slices)     1.10 A
 =================================== ==========================
 
-Sign-off run 6 read the power under the sustained workload at the typical
+Sign-off run 8 read the power under the sustained workload at the typical
 corner. The memory macros have typical-only views and carry the
 specification's estimated power, so the power and the currents are
 estimates. Sign-off measures the block's own drop with the supplies fed at
@@ -401,9 +405,9 @@ GDS, netlist        equal to the final layout's own files; GDS top cell    equal
 
 The models need no margin of their own at the top. Against the block as
 sign-off times it (sign-off's parasitics, the neighbours' drivers), every
-port check of every model lies within 3 ps of the block's slack without the
-common-path credit, and no model reads more than 2.9 ps above the block's
-slack with it (``runs/views.rst``, ``runs/views.txt``). A model is one cell
+port check of every model lies within 4.0 ps of the block's slack without
+the common-path credit, and no model reads more than 4.0 ps above the
+block's slack with it (``runs/views.rst``, ``runs/views.txt``). A model is one cell
 and cannot carry the credit for the clock path that a port's launch register
 and the block's reference register share. So the models read the ring
 outputs and, in shift, ``scan_out`` 12 to 18 ps below the block: that much
@@ -440,19 +444,19 @@ files). Both slices take ``clk`` and ``ring_clk`` from one BUFx4 driver with
 no skew between them, so the top's own skew between neighbours comes off
 these figures. The functional models time the functional mode and the shift
 models the shift mode. ``runs/strip.txt`` has the figures, from the
-models of layout run 10.
+models of layout run 12.
 
 ====== ====== ============= ============= ============= =============
 mode   corner ring setup    ring hold     scan setup    scan hold
 ====== ====== ============= ============= ============= =============
-func   SS     4101.7 ps     328.0 ps      355.4 ps      not timed
-func   FF     4491.6 ps     183.6 ps      509.4 ps      not timed
-shift  SS     4101.7 ps     328.0 ps      4646.4 ps     141.7 ps
-shift  FF     4491.6 ps     183.6 ps      4800.4 ps     64.0 ps
+func   SS     4136.4 ps     317.7 ps      252.6 ps      not timed
+func   FF     4517.7 ps     174.1 ps      461.3 ps      not timed
+shift  SS     4136.4 ps     317.7 ps      4543.6 ps     138.4 ps
+shift  FF     4517.7 ps     174.1 ps      4752.3 ps     65.2 ps
 ====== ====== ============= ============= ============= =============
 
 In functional mode the scan joint is a ``clk`` path into the scan input,
-which the block bounds for setup only. The smallest figure, 64.0 ps of scan
+which the block bounds for setup only. The smallest figure, 65.2 ps of scan
 hold at FF, is the margin for the ``clk`` skew between neighbouring slices
 in shift.
 

@@ -28,7 +28,7 @@ run what changed                     stage      WNS ps    TNS ps    hold ps    o
 10  ECO repairs on extracted wires   GDS        +40.9 (a) 0         +6.1 (a)   0        0    13,194
 11  gated macro clocks, scan order   GDS        +38.2 (a) 0         +8.2 (a)   0        0    see below
     by clock gate, Vt recovery
-12  macro clock gates at their tap   GDS        +37.8 (a) 0         +5.4 (a)   0        0    RUN12_AREA
+12  macro clock gates at their tap   GDS        +37.8 (a) 0         +5.4 (a)   0        0    12,701
 === ================================ ========== ========= ========= ========== ======== ==== ============
 
 (a) sign-off's figure, worst over the func and shift modes at SS, TT and FF.

@@ -1,11 +1,15 @@
 Hand-off views against the final layout
 =======================================
 
-The views of layout run 10 (``final.def`` SHA-256 ``cb9ea7499f0e4b96...``)
-were built and checked by ``make signoff`` in a clean checkout of commit
-ba1abff with ``build/`` empty (sign-off run 7, ``runs/signoff_run7.rst``).
-``views.txt`` below holds the figures of that run. The check passes with its
-5 ps bar, and ``signoff/pending`` is empty.
+``views.txt`` below holds the figures of layout run 12 (release 1.1), built
+and checked by ``make signoff`` in a clean checkout of commit 8e0c1b1 with
+``build/`` empty (sign-off run 8, ``runs/signoff_run8.rst``). There every
+model lies within 4.0 ps of the block without the common-path credit and at
+most 4.0 ps above it with the credit (``scan_in[6]`` hold at SS in shift),
+and both SPEF files equal sign-off's but for the date. The check passes with
+its 5 ps bar, and ``signoff/pending`` is empty. The tables and figures in
+the sections below were made on layout run 10 (release 1.0.1, commit
+ba1abff, sign-off run 7), where the two causes were traced and fixed.
 
 Until release 1.0 the check stood open, for two causes. Both were traced
 and fixed at their cause.
@@ -200,8 +204,10 @@ models the shift mode.
 .. include:: strip.txt
    :literal:
 
-The least slack is 64.0 ps of scan hold at FF in shift (75.8 ps with release
-1.0's models, of which the earlier record counted about 66 ps as certain).
+The least slack is 65.2 ps of scan hold at FF in shift on layout run 12
+(64.0 ps on layout run 10 with the derated models; 75.8 ps with release
+1.0's underated models, of which the earlier record counted about 66 ps as
+certain).
 This is what the top has for the ``clk`` skew between neighbouring slices. In
 functional mode the scan joint has no hold check, because the block bounds
 its scan inputs for setup only.
