@@ -8,9 +8,86 @@ was made, but a clone need not carry tags.
 ======= ========================================== ==========================================
 release commit                                     design files as at commit
 ======= ========================================== ==========================================
+1.1     8e0c1b1a2c3d8dc03c0aa56d2a0db2fa5658ec6c   8e0c1b1a2c3d8dc03c0aa56d2a0db2fa5658ec6c
 1.0.1   ba1abff6716411dfbbced52de65140fffc940ec8   ba1abff6716411dfbbced52de65140fffc940ec8
 1.0     2e82029ad5a7c83fb811570ff8e0175ec960f801   e060e2ca52bbff4a276ffca4d4edd1d10efaab6c
 ======= ========================================== ==========================================
+
+Release 1.1
+-----------
+
+Release 1.1 is the block ``oxlip_rdp`` at commit
+8e0c1b1a2c3d8dc03c0aa56d2a0db2fa5658ec6c (tag ``v1.1`` where the release
+was made), the commit that sign-off run 8 and the release run checked out.
+The commits after it add these notes, the README, run records and the
+scan link buffers' group in the power breakdown script. It is release
+1.0.1's block with less power and fewer cells at the same function, latency
+(151 sample periods), outline, pin order files and port budgets, with the
+testbench and its vectors as locked. Release 1.0.1 stays buildable from its
+own commit.
+
+What changed
+~~~~~~~~~~~~
+
+* RTL (review case M1). Each SRAM wrapper gates its macro's clock with the
+  macro's own enable for that cycle: 17 new clock gates, one for each bank
+  and spectrum macro and one for each port of the spillover file. The
+  bench passes all 12 runs with latency 151; the synthesized and final
+  netlists are proved EQUIVALENT to the RTL.
+* Clock tree. The 17 gates are held off the tree while it is built and
+  evened out, then each hangs beside the tree net that clocks its macro at
+  least 15 ps before the earliest register launching the macro's inputs,
+  with a BUFx12 of its own driving the wire to the macro.
+* Scan order. The chains are stitched clock gate by clock gate along
+  Hilbert curves in each span, so that a link rarely joins two gates
+  (1,787 such links before, 70 after); links over 40 um get a kept BUFx2.
+  Chain count, lengths and ends are unchanged.
+* ECO stage. SLVT cells go to LVT where setup slack on the extracted wires
+  stays above 40 ps (13,979 cells).
+
+``runs/power_recovery.rst`` has the breakdown that planned the work, the
+fixes taken and left, and the before and after tables; ``runs/layout.rst``
+has layout runs 11 and 12, ``runs/memclk.rst`` and ``runs/scan_hold.rst``
+the trials of each change on its own.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+========================================= ====================== ====================== ==================================
+figure                                    1.0.1 (layout run 10)  1.1 (layout run 12)    run of the 1.1 figure
+========================================= ====================== ====================== ==================================
+verdict of ``make signoff``, clean        SIGNOFF PASS, 30       SIGNOFF PASS, 29       sign-off run 8 (recording)
+verdict of the release run                SIGNOFF PASS, 30       SIGNOFF PASS, 30       release run 1.1
+power at TT on the workload               154.7 mW               96.0 mW (-37.9 %)      sign-off run 8 (estimate)
+macro clock pin power (Liberty)           64.5 mW                6.9 mW                 ``make power-breakdown``
+fixed macro estimates                     68.0 mW                68.0 mW                specification
+cells after layout                        95,563                 91,799 (-3.9 %)        layout run 12
+hold buffers                              4,962                  2,329                  layout run 12
+SLVT share                                27.2 %                 11.8 %                 ``make layout-checks``
+setup slack at SS                         +40.9 ps               +37.8 ps               sign-off run 8
+hold slack at FF                          +6.1 ps                +5.4 ps                sign-off run 8
+static IR drop, VDD                       1.45 %                 0.65 % (4.58 mV)       sign-off run 8 (estimate)
+clk skew at SS                            31.9 ps                38.2 ps                ``make layout-checks``
+port registers from the mean, SS          10.4 ps                25.0 ps (limit 30)     ``make layout-checks``
+latency                                   151                    151                    bench and gate simulation, run 8
+coverage, lines and branches              99.7 %, 99.4 %         99.7 %, 99.4 %         sign-off run 8
+mutants, all and control                  30 of 30, 18 of 20     30 of 30, 18 of 20     sign-off run 8
+views against the layout                  pass                   pass, within 4.0 ps    ``make views-check`` after run 8
+equivalence of the final netlist          EQUIVALENT             EQUIVALENT             ``make equiv-final``
+========================================= ====================== ====================== ==================================
+
+Still open or unchecked
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* Hold at FF has 5.4 ps in hand.
+* The layout holds 91,799 cells, 8 % over the 85,000 instances named.
+* Three smaller power fixes were left out (free clock registers, the delay
+  lines as circular buffers, always-on gates; up to about 5 mW together).
+* The macros' power rests on their Liberty clock pin energy and the
+  specification's estimates; a real SRAM may save less from a gated clock.
+* DRC outside the windows that sign-off run 8 and the release run drew; the
+  six seed runs were made on layout run 10 and not repeated.
+* The models cannot carry the common-path credit, as in release 1.0.1.
 
 Release 1.0.1
 -------------

@@ -10,59 +10,65 @@ subtraction and the 64-point Doppler FFT. It is one flat ASAP7 macro,
 
 <img src="runs/layout.png" alt="floorplan of the routed oxlip_rdp: macros, cells shaded by unit, pin groups">
 
-**Status: release 1.0.1, signed off.** Release 1.0.1 is commit
-ba1abff6716411dfbbced52de65140fffc940ec8 (tag `v1.0.1` where it was made); the commits after it on
-`main` change only documents, run records and one line of the views'
-fault target until release 1.1 (release
-notes in `doc/release.rst`, which also names release 1.0 by its commit).
-`make signoff` from a clean checkout of that commit with `build/` empty
-(sign-off run 7, `runs/signoff_run7.rst`) gave SIGNOFF PASS, 30 checks
-passed, with `signoff/pending` empty and the project's own checks passing,
-the views check included. The release run,
-`signoff run signoff/oxlip_rdp.toml --release` on that layout, gave SIGNOFF
-PASS, 30 checks passed, the record check included
-(`runs/signoff_release_101.rst`). The layout is layout run 10
-(`runs/layout.rst`), the same as release 1.0's, byte for byte. The figures
-below come from sign-off run 7 and from the project's own checks on that
-layout. The RTL was frozen at commit 6e67a45 with a latency of 151 sample
-periods; one change has been made since, for review case S5 (commit
-052e6d5). The tools that the project needs are described in
+**Status: release 1.1, signed off.** Release 1.1 is commit
+8e0c1b1a2c3d8dc03c0aa56d2a0db2fa5658ec6c: the block of release 1.0.1 with
+38 % less workload power and 4 % fewer cells, at the same function,
+latency, outline, pins and port budgets (`runs/power_recovery.rst`). `make
+signoff SIGNOFF_ARGS=--record` from a clean checkout of that commit with
+`build/` empty (sign-off run 8, `runs/signoff_run8.rst`) gave SIGNOFF PASS,
+29 checks passed and the figures recorded, with `signoff/pending` empty and
+the project's own checks passing. The release run, `signoff run
+signoff/oxlip_rdp.toml --release` on that layout, gave SIGNOFF PASS, 30
+checks passed, the record check included
+(`runs/signoff_release_11.rst`). The layout is layout run 12
+(`runs/layout.rst`). The commits after 8e0c1b1 on `main` change only
+documents, run records and the power breakdown script. Earlier releases:
+1.0.1 is commit ba1abff6716411dfbbced52de65140fffc940ec8 and 1.0 is commit
+2e82029ad5a7c83fb811570ff8e0175ec960f801 (`doc/release.rst`); each builds
+from its own commit. The figures below come from sign-off run 8 and from the
+project's own checks on layout run 12. The RTL was frozen at commit 6e67a45
+with a latency of 151 sample periods; two changes have been made since, for
+review cases S5 (commit 052e6d5) and M1 (gated memory clocks, commit
+016a2e7). The tools that the project needs are described in
 `tools/README.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, OCV 5 %, both modes | 709 ps, setup slack >= 0 | +40.9 ps | sign-off run 7 |
-| hold at SS, TT and FF | >= 0 | +6.1 ps at FF | sign-off run 7 |
-| latency, last sample to last accumulator write | 151 sample periods (held at RTL freeze) | 151 | sign-off run 7, bench on RTL and gate simulation of the final netlist |
-| throughput at 8 lanes | 1000 samples per kilocycle | 1000 | sign-off run 7, bench |
-| static IR drop per rail | <= 3 % | 1.45 % (10.2 mV) | sign-off run 7 (estimate) |
-| SLVT share | <= 32 % of cells | 27.2 % | `runs/vt_share.txt` |
+| core clock at SS, OCV 5 %, both modes | 709 ps, setup slack >= 0 | +37.8 ps | sign-off run 8 |
+| hold at SS, TT and FF | >= 0 | +5.4 ps at FF | sign-off run 8 |
+| latency, last sample to last accumulator write | 151 sample periods (held at RTL freeze) | 151 | sign-off run 8, bench on RTL and gate simulation of the final netlist |
+| throughput at 8 lanes | 1000 samples per kilocycle | 1000 | sign-off run 8, bench |
+| static IR drop per rail | <= 3 % | 0.65 % (4.58 mV) | sign-off run 8 (estimate) |
+| SLVT share | <= 32 % of cells | 11.8 % | `runs/vt_share.txt` |
 | correlation-register fanout | <= 24 loads | 20 | `runs/register_fanout.txt` |
-| port registers from mean clock arrival | <= 30 ps | 10.4 ps at SS | `runs/clock_SS.txt` |
-| utilisation against the outline | 62 % at the start | 62.0 % start; 64.1 % final (12,963 um2 of cells and 18,218 um2 of macros on a 48,636 um2 core) | floorplan stage, sign-off run 7 |
-| die area | <= 51,038 um2, set at RTL freeze | 445.824 x 114.480 um (51,038 um2) | sign-off run 7 |
+| port registers from mean clock arrival | <= 30 ps | 25.0 ps at SS, 13.4 ps at FF | `runs/clock_SS.txt`, `runs/clock_FF.txt` |
+| utilisation against the outline | 62 % at the start | 62.0 % start; 63.6 % final (12,701 um2 of cells and 18,218 um2 of macros on a 48,636 um2 core) | floorplan stage, sign-off run 8 |
+| die area | <= 51,038 um2, set at RTL freeze | 445.824 x 114.480 um (51,038 um2) | sign-off run 8 |
 | signals M1-M7, power M8-M9 | | met | sign-off routing, floorplan check |
-| DRC | no marker beyond a stock block's | none, in 329 of the die's 540 windows (60.9 %) | sign-off run 6 and six seed runs, `runs/drc_seeds.rst` |
-| LVS, routing, equivalence, RTL match, gate simulation | pass | pass | sign-off run 7 |
+| DRC | no marker beyond a stock block's | none in the windows drawn | sign-off run 8 (layout run 10: 329 of 540 windows with six seed runs, `runs/drc_seeds.rst`) |
+| LVS, routing, equivalence, RTL match, gate simulation | pass | pass | sign-off run 8 |
 | equivalence of the final netlist (own proof) | EQUIVALENT | EQUIVALENT | `make equiv-final`, CI |
-| hand-off views against the layout | models within 5 ps of the block | within 3 ps, at most 2.9 ps above it; SPEF equal to sign-off's | `make views-check`, `make spef-check` after sign-off run 7 |
-| coverage | 90 % lines and branches | 99.7 %, 99.4 % | sign-off run 7 |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | sign-off run 7 |
-| power at TT on the workload | | 154.7 mW (estimate) | sign-off run 7 |
-| instances | about 85,000 | 83,965 synthesized cells and 16 macros | `make synth` |
-| instances after layout | | 95,563 cells and 16 macros (below) | layout run 10 |
+| hand-off views against the layout | models within 5 ps of the block | within 4.0 ps, at most 4.0 ps above it; SPEF equal to sign-off's | `make views-check`, `make spef-check` after sign-off run 8 |
+| coverage | 90 % lines and branches | 99.7 %, 99.4 % | sign-off run 8 |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | sign-off run 8 |
+| power at TT on the workload | at least 10 % below 154.7 mW (release 1.1) | 96.0 mW, 37.9 % below (estimate) | sign-off run 8 |
+| instances | about 85,000 | 83,115 synthesized cells and 16 macros | `make synth` |
+| instances after layout | at least 3 % below 95,563 (release 1.1) | 91,799 cells and 16 macros, 3.9 % below | layout run 12 |
+| hold buffers | at most 2,481 (release 1.1) | 2,329 | layout run 12 |
 
 The layout adds the clock tree, repair and hold buffers to the synthesized
-netlist. Of the 95,563 placed cells, 82,652 come from synthesis (some were
-resized or merged by repair), 4,962 are hold buffers, 5,673 are repair
-buffers and remapped gates, 1,158 are clock tree buffers, 828 drive the
-scan enable and 290 buffer the ports.
+netlist. Of the 91,799 placed cells, 2,329 are hold buffers, 5,100 are
+repair buffers and remapped gates, 1,008 are clock tree buffers (with the 17
+macro clock buffers), 160 buffer long scan chain links, 829 drive the scan
+enable and scan outputs, 290 buffer the ports, and the rest come from
+synthesis (some resized or merged by repair).
 
 ## What is closed and what is open
 
 Closed: the whole sign-off of the block at its targets from a clean
-checkout (run 7), with `signoff/pending` empty; the RTL freeze with its latency and outline; the review
-cases R1-R4, L1-L9, B1-B4 and S1-S5 (`doc/design_review.rst`), each with its
+checkout (run 8), with `signoff/pending` empty; the power and area recovery
+of release 1.1, whose four targets are met (`runs/power_recovery.rst`); the RTL freeze with its latency and outline; the review
+cases R1-R4, L1-L9, B1-B4, S1-S5 and M1 (`doc/design_review.rst`), each with its
 test; the equivalence proof of the final netlist against the RTL in CI
 (`make equiv-final`, `runs/equivalence.rst`), which reads a copy of the
 netlist with the 21 register clones merged into their registers, after a
@@ -76,15 +82,22 @@ Open:
 - Two mutants survive (the bars are met). Both are equivalent at the
   ports: a write-finish qualifier in `u_acc` and the reset value of the
   first FFT stage's valid.
-- Hold at FF has 6.1 ps in hand, at the accumulator banks' write-data
-  pins.
-- The layout holds 95,563 cells, 12 % over the 85,000 instances named; the
-  synthesized netlist holds 83,965.
-- DRC is judged on the 329 of 540 windows (60.9 %) that sign-off and six
-  seed runs drew (`runs/drc_seeds.rst`), not on the whole die. Timing, power and drop of
+- Hold at FF has 5.4 ps in hand.
+- The layout holds 91,799 cells, 8 % over the 85,000 instances named; the
+  synthesized netlist holds 83,115.
+- Three smaller power fixes that the breakdown found were not made (free
+  clock registers, the delay lines as circular buffers, always-on gates;
+  up to 5 mW together, `runs/power_recovery.rst`). The macros' power rests on
+  their Liberty clock pin energy, so a real SRAM may save less from a gated
+  clock than its model charges.
+- DRC is judged on the windows that sign-off run 8 and the release run
+  drew; the six seed runs (329 of 540 windows with run 6,
+  `runs/drc_seeds.rst`) were made on layout run 10 and not repeated. Timing, power and drop of
   the memory macros rest on typical-only views and the specification's
   power estimates.
-- The clock tree is the tree builder's own from the south-middle entry. A
+- The register clock tree is the tree builder's own from the south-middle
+  entry; the flow's script hangs the 17 memory clock gates on it
+  (`doc/plan.rst`, Clock tree), and the clk skew at SS is 38.2 ps. A
   designed trunk to one tap a span was tried and not kept: its routed skew
   was 49.5 ps against 31.9 ps, with no shorter insertion
   (`runs/clock_trunk.rst`).
@@ -110,6 +123,8 @@ checkout; build results go under `build/`.
 | `make views` | LEF, Liberty at SS and FF by mode, SPEF, SDC by mode, pin order files |
 | `make pin-order` | copies the pin order files into `views/`, which sign-off holds equal to the built ones |
 | `make views-check`, `make strip` | the views against the layout, and two abutted slices timed with the models |
+| `make spef-check`, `make views-model-fault`, `make spef-check-fault` | the SPEF against sign-off's, and the bad inputs that the model and SPEF checks must refuse |
+| `make power-breakdown` | the workload power of a sign-off run by unit and by kind, with macro and clock gate activity |
 | `make signoff` | the whole sign-off run |
 
 ## Continuous integration
@@ -118,18 +133,19 @@ checkout; build results go under `build/`.
 The steps run in two lanes side by side: the flow and the steps that read
 its results on cores 0-7, and the function checks and the model on the
 cores above. Each step counts as one test. On a clean checkout of commit
-e060e2c with `build/` empty, on this 15-core machine with nothing else
-running, the whole of `.ci/run` took 15.5 minutes:
+4851924 (release 1.1's design) with `build/` empty, while the release run
+of release 1.1 shared the machine, the whole of `.ci/run` took 19.5
+minutes and printed `7 passed, 0 failed`:
 
 | lane | step | what it runs | minutes | ended at |
 |---|---|---|---|---|
-| 2 | `ci-signoff` | sign-off's lock, design, bench, coverage and mutants checks | 9.1 | 9.1 |
-| 1 | `ci-flow` | synthesis and the layout flow to the final netlist | 9.5 | 9.5 |
-| 1 | `ci-flow-results` | the layout's wiring, supply, router and slack results | 0.0 | 9.5 |
-| 2 | `ci-model` | the model's unit tests and the test vectors | 0.9 | 10.1 |
-| 1 | `ci-early` | sign-off's early check of the placed design | 4.5 | 14.0 |
-| 1 | `ci-floorplan` | the floorplan check | 0.1 | 14.1 |
-| 1 | `ci-equiv` | the clone check and its bad case, and the equivalence proof of the final netlist | 1.2 | 15.4 |
+| 2 | `ci-signoff` | sign-off's lock, design, bench, coverage and mutants checks | 11.4 | 11.4 |
+| 2 | `ci-model` | the model's unit tests and the test vectors | 0.6 | 12.1 |
+| 1 | `ci-flow` | synthesis and the layout flow to the final netlist | 12.8 | 12.8 |
+| 1 | `ci-flow-results` | the layout's wiring, supply, router and slack results | 0.0 | 12.8 |
+| 1 | `ci-early` | sign-off's early check of the placed design | 5.0 | 17.8 |
+| 1 | `ci-floorplan` | the floorplan check | 0.1 | 17.9 |
+| 1 | `ci-equiv` | the clone check and its bad case, and the equivalence proof of the final netlist | 1.4 | 19.3 |
 
 ## Documents
 
@@ -138,5 +154,5 @@ running, the whole of `.ci/run` took 15.5 minutes:
 - `doc/interface.rst`: ports, streams, ring packets, registers and resets.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/integration.rst`: notes for the chip integrator.
-- `doc/release.rst`: the release notes of releases 1.0 and 1.0.1, each named by its commit.
+- `doc/release.rst`: the release notes of releases 1.0, 1.0.1 and 1.1, each named by its commit.
 - `runs/`: layout runs (`layout.rst`), sign-off records and own checks.
