@@ -57,7 +57,7 @@ Run 1 hung the gates before the ``cts_built`` hook, whose tree repair counts
 every clock pin in the skew. It read 121.6 ps of skew with the macros 10 to
 77 ps early, changed 1,268 clock cells to even them out, and left the
 register tree later and wider. The routed layout met setup and hold by the
-router's extraction (+31.0 ps, +7.0 ps) with 3,953 hold buffers, but our
+router's extraction (+31.0 ps, +7.0 ps) with 3,953 hold buffers, but the project's
 clock report read 69.2 ps of skew at SS, against 31.9 ps on run 10, and
 ``u_smp_in.sample_valid`` 32.1 ps from the mean, over the 30 ps that port
 registers may lie from it::

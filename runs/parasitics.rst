@@ -8,8 +8,8 @@ wrote the models (views' SPEF, no drivers at the ports) and the block on
 sign-off's parasitics (with the neighbours' drivers), the block's port slacks
 move by up to 18.2 ps at the stream ports and 23.3 ps at the ring ports at SS
 (``runs/views.rst`` quotes 14 and 28 ps, from the models' side of the check).
-We traced the difference net by net and along the worst paths, and now
-extract the views' SPEF as sign-off does. The new SPEF equals sign-off's at
+The difference was traced net by net and along the worst paths, and the
+flow now extracts the views' SPEF as sign-off does. The new SPEF equals sign-off's at
 both corners except for its date line.
 
 All runs were made on 2026-12-24 on layout run 10, the layout of the last
@@ -40,9 +40,9 @@ the same COMPONENTS, PINS, SPECIALNETS and NETS sections as ``final.def``
 (equal MD5 of each section). The technology LEF gives the cuts no
 resistance. Sign-off's values for V1 to V8 are the platform's ``setRC.tcl``
 values (``set_layer_rc -via``, in the libraries' kohm) times 1000. V9, which
-``setRC.tcl`` leaves out, gets V8's value. We read that from the values in
+``setRC.tcl`` leaves out, gets V8's value. That was read from the values in
 ``SS.tcl`` and from ``signoff help timing``, which says that via resistance is
-the kit's. We did not read sign-off's code. The router's database holds the
+the kit's. Sign-off's code was not read. The router's database holds the
 same V1 to V8 values, which the flow sets from ``setRC.tcl``. Signal nets use
 V1 to V6 only (``final.def``: 300,015 VIA12 up to 15,638 VIA67, none higher),
 so V7 to V9 do not reach the SPEF.
@@ -55,7 +55,7 @@ SS and FF parasitics is inherent.
 Net by net
 ----------
 
-We read each SPEF into a table per net: total capacitance, its ground and
+Each SPEF was read into a table per net: total capacitance, its ground and
 coupling parts, the sum of resistors, and the largest resistance from the
 driver to a pin along the RC tree. The reader is a short Python script that
 is not part of the repository. Of 102,307 nets in the views' SPEF, 102,299
@@ -87,7 +87,7 @@ capacitance (``net8728``, 29.0 to 22.7 fF) and +116 ohm of resistance
 capacitance is 14 % lower in sign-off's extraction (2,830 to 2,425 fF) and
 the resistance 2.3 % higher.
 
-Near the ports the picture is the same. We took the port nets, and the nets
+Near the ports the picture is the same. The port nets, and the nets
 from each port through its buffers up to the port register's D (inputs) or
 from the register's Q (outputs), three cells deep:
 
@@ -117,10 +117,10 @@ the corner are the same.
 Effect on the port slacks
 -------------------------
 
-We timed the block with ``scripts/views_block.tcl`` in the router, on
+The block was timed with ``scripts/views_block.tcl`` in the router, on
 ``5_eco.odb``, in all four combinations of SPEF (views' or sign-off's) and
 SDC (``constraints/func.sdc`` with drivers, or the model SDC without
-``set_driving_cell``). Our runs of the two combinations that ``make
+``set_driving_cell``). The runs of the two combinations that ``make
 views-check`` times gave its tables to the last digit. The table gives the worst move of any port's
 slack in functional mode, in ps, with the port.
 

@@ -268,5 +268,5 @@ moved was not traced. The buffers at the macro inputs belong to the macro
 clock work.
 
 Not run on these layouts: sign-off's other checks (clocks, drop, DRC, LVS,
-power, CDC), equivalence, the views, and our own clock, fanout and VT
+power, CDC), equivalence, the views, and the project's own clock, fanout and VT
 reports.

@@ -59,7 +59,7 @@ with drivers), and its early arc 1/0.95 of the early arrival (449.9 against
 the ports hold only standard cells and wires, which carry one derate each
 way, so no macro's 10 % derate enters these arcs.
 
-No option of the writer changes this, and a second session with other
+No option of the writer changes this, and a second timing run with other
 clock derates cannot either. ``scripts/derate_model.py`` therefore takes the
 writer's model and scales each output's late arc (``cell_rise``,
 ``cell_fall``) by the mode's late derate and its early arc by the early
