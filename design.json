@@ -26,6 +26,7 @@
     "rtl/oxlip_sram_128x64.sv",
     "rtl/oxlip_sram_256x128.sv",
     "rtl/oxlip_sync.sv",
+    "rtl/oxlip_tie.sv",
     "rtl/oxlip_twiddle_mult.sv",
     "rtl/oxlip_twiddle_rom.sv",
     "rtl/oxlip_twiddle_stage.sv",

@@ -283,7 +283,9 @@ core and changes nothing. The mapped addresses are 0x0000 to 0x0008 and
 ========== ================ ====== ======= =====================================
 address    name             access reset   fields
 ========== ================ ====== ======= =====================================
-0x0000     ID               R      see     0x4F58_0100
+0x0000     ID               R      see     0x4F58_0100: [31:16] design code
+                                           0x4F58, [15:8] version 0x01, [7:0]
+                                           metal revision 0x00
 0x0001     CTRL             RW     0       [0] run
 0x0002     XFE              RW     0x38    [3:0] shift (0 to 15), [5:4] leak k-1
 0x0003     RP_ID            RW     0       [6:0] identity in rp_tuser[15:9]
@@ -299,6 +301,10 @@ address    name             access reset   fields
 0x0400 up  SPECTRUM         RW     kept    code t of bin b at 0x0400 + 8b + t:
                                            [11:0] I, [23:12] Q
 ========== ================ ====== ======= =====================================
+
+The revision field of ID changes only with a metal-only change of the
+layout, which flips its tie cells. Software reads the version and the
+revision to tell releases apart.
 
 The XFE reset value gives a transform input shift of 8 and a leak shift
 ``k`` of 4. A write to STATUS clears each sticky bit written with 1 and

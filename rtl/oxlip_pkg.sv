@@ -44,6 +44,10 @@ package oxlip_pkg;
   // scan
   localparam int SCAN_CHAINS = 8;
 
+  // metal revision in ID[7:0], held in tie cells
+  localparam int REVISION_W = 8;
+  localparam logic [REVISION_W-1:0] REVISION = 8'h00;
+
   // period tag carried with each code period
   typedef struct packed {
     logic [3:0] frame;

@@ -284,9 +284,22 @@ module oxlip_rdp
   );
 
   // settings and status
+  // metal revision
+  // Each bit comes from a kept tie cell, so that a metal-only change can move the revision.
+  logic [REVISION_W-1:0] revision;
+
+  for (genvar b = 0; b < REVISION_W; b++) begin : u_revision
+    oxlip_tie #(
+      .VALUE(REVISION[b])
+    ) u_tie (
+      .value(revision[b])
+    );
+  end
+
   oxlip_regs u_regs (
     .clk(clk),
     .rst(rst),
+    .revision(revision),
     .req_valid(req_valid),
     .req_write(req_write),
     .req_addr(req_addr),

@@ -9,6 +9,9 @@ module oxlip_regs
   input  logic clk,
   input  logic rst,
 
+  // metal revision from tie cells; a bench without them reads the package's value
+  input  logic [REVISION_W-1:0] revision = REVISION,
+
   // requests from the ring bridge, held stable until the next req_valid
   input  logic req_valid,
   input  logic req_write,
@@ -44,7 +47,7 @@ module oxlip_regs
   input  logic [2*SPEC_W-1:0] spec_rdata
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4F58_0100;
+  localparam logic [31:REVISION_W] ID_DESIGN = 24'h4F58_01;
   localparam logic [3:0] XFE_SHIFT_RESET = 4'd8;
   localparam logic [1:0] XFE_LEAK_RESET = 2'd3;
 
@@ -230,7 +233,7 @@ module oxlip_regs
 
   always_comb begin
     case (index)
-      ADDR_ID: read_value = ID_VALUE;
+      ADDR_ID: read_value = {ID_DESIGN, revision};
       ADDR_CTRL: read_value = {31'd0, run};
       ADDR_XFE: read_value = {26'd0, xfe_leak, xfe_shift};
       ADDR_RP_ID: read_value = {25'd0, rp_id};
