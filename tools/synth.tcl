@@ -56,8 +56,11 @@ read_sdc -read_dir /opt/signoff $sdc
 # Clocks are ideal before the tree; port budgets count from the registers' clock.
 set_clock_latency 0 [all_clocks]
 
-# Every clock gate of the RTL stays, also one whose enable is constant.
+# Every clock gate of the RTL stays, also one whose enable is constant. The
+# revision's tie cells stay too, and their constants are not carried into the
+# read logic, so that a metal change can flip them.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ TIE*"]
 
 synthesize -stages $out/stages
 
