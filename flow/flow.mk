@@ -29,10 +29,15 @@ FLOORPLAN_SETTINGS = \
   PDN_BANK_PITCH=4.32 \
   PDN_SPECTRUM_PITCH=2.88 \
   PDN_SPILL_PITCH=2.16
+# Every register gets a spare group within 20 um of its bin of 5 um, so within 25 um, at the first
+# placement; the plan's bound of 30 um leaves 5 um for later moves (doc/plan.rst, Spare cells).
 PLACE_SETTINGS = \
   PLACE_DENSITY=0.60 \
   BAND_DENSITY=60 \
-  SETUP_MARGIN=0
+  SETUP_MARGIN=0 \
+  SPARE_RADIUS=20 \
+  SPARE_BIN=5 \
+  SPARE_WINDOW=10
 # Clones are made at 20 loads, four under the limit of 24: later repairs have
 # moved up to four loads back onto a cloned register.
 CLONE_SETTINGS = \
@@ -95,7 +100,7 @@ $(PNR_DIR)/1_floorplan.odb: $(STAMPS)/1_floorplan.stamp
 # placement and scan stitching
 $(STAMPS)/2_place.stamp: $(PNR_DIR)/1_floorplan.odb FORCE
 	@$(STAMP) $@ $(call settings,$(PLACE_SETTINGS)) \
-	  $(PNR_LIBRARY) flow/place.tcl flow/scan.tcl $(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/floorplan_figures.tcl $(PNR_SDC) $(PNR_SHIFT_SDC)
+	  $(PNR_LIBRARY) flow/place.tcl flow/spares.tcl scripts/spare_sites.py flow/scan.tcl $(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/floorplan_figures.tcl $(PNR_SDC) $(PNR_SHIFT_SDC)
 
 $(PNR_DIR)/2_place.odb: $(STAMPS)/2_place.stamp
 	$(call pnr_stage,2_place,flow/place.tcl,$(PNR_DIR)/1_floorplan.odb,$(PLACE_SETTINGS))
@@ -137,8 +142,8 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def scripts/merge_gds.py
 # the project's own layout measurements, each with its figures in runs/
 RUNS_DIR ?= runs
 CORRELATION_REGISTERS = ^u_(corr|acc)[./]|^u_rfft[./]u_stage7[./]
-LAYOUT_CHECKS = flow-results floorplan-check layout-final-check vt-share register-fanout clock-report
-.PHONY: layout-checks $(LAYOUT_CHECKS) clone-check-test
+LAYOUT_CHECKS = flow-results floorplan-check layout-final-check vt-share register-fanout clock-report spare-check
+.PHONY: layout-checks $(LAYOUT_CHECKS) clone-check-test spare-check-fault
 layout-checks: $(LAYOUT_CHECKS)
 OWN_CHECKS += layout-checks
 
@@ -159,6 +164,18 @@ vt-share: $(PNR_DIR)/final.def
 register-fanout: $(PNR_DIR)/final.def
 	$(PYTHON) scripts/register_fanout.py $< '$(CORRELATION_REGISTERS)' $(RUNS_DIR)/register_fanout.txt
 	cp $(PNR_DIR)/clones.tsv $(RUNS_DIR)/clones.tsv
+
+# spare groups and revision tie cells against the plan (doc/plan.rst, Spare cells)
+spare-check: $(PNR_DIR)/final.def
+	$(PYTHON) scripts/spare_check.py $(PLATFORM_DIR) $< $(RUNS_DIR)/spares.txt
+
+# The spare check on a copy of the final DEF whose first group has lost the driver of its tie net, where
+# it must fail.
+spare-check-fault: $(PNR_DIR)/final.def
+	mkdir -p build/spare-fault
+	sed -e 's/( spare_0_tielo_0 L )//' $< > build/spare-fault/final.def
+	! $(PYTHON) scripts/spare_check.py $(PLATFORM_DIR) build/spare-fault/final.def build/spare-fault/spares.txt
+	grep -q "^FAIL spare_0_tie_low is driven by nothing" build/spare-fault/spares.txt
 
 # The clone check on a copy of the final netlist with one clone's D pin moved
 # (tests/cases/clone_d_moved.tsv), where it must fail on that pin.

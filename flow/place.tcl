@@ -16,6 +16,9 @@ buffer_ports -inputs -outputs
 # first placement, for the chains
 global_placement -density $density -skip_nesterov_place
 global_placement -skip_initial_place -density $density
+
+# spare cells, placed by the registers and locked before the placement that counts
+source $flow_dir/spares.tcl
 set scan_step stitch
 source $flow_dir/scan.tcl
 
