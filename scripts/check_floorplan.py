@@ -182,8 +182,8 @@ def check_chains(report, design, chains):
         report.check(f"scan/chain{chain}/end", not first_stage, f"ends on {last}")
 
     # connectivity: scan_in to the first SI, each QN to the next SI, the last QN to scan_out.
-    # Repair may put buffers or pairs of inverters on these nets, so a hop is followed through them
-    # and counts only where it arrives with its own polarity.
+    # Repair may put buffers or pairs of inverters on these nets, clock inverters (CKINVDC) among them,
+    # so a hop is followed through them and counts only where it arrives with its own polarity.
     pin_net = {}
     for net, entry in design.nets.items():
         for inst, pin in entry["pins"]:
@@ -201,7 +201,7 @@ def check_chains(report, design, chains):
                 master = design.components.get(inst, ("",))[0]
                 if pin == "A" and re.match(r"(BUF|HB)", master):
                     todo.append((pin_net.get((inst, "Y")), inverted))
-                elif pin == "A" and master.startswith("INV"):
+                elif pin == "A" and re.match(r"(INV|CKINVDC)", master):
                     todo.append((pin_net.get((inst, "Y")), 1 - inverted))
         return {net for net, inverted in found if not inverted}
 

@@ -13,7 +13,9 @@ names (u_acc, u_corr, ...). Cells whose names carry no unit (the buffers,
 clock tree and scan cells that the layout added, and the reset synchronisers)
 are "other". The core is cut into square bins, and each bin takes the colour
 of the unit with the most cell area in it; a bin that holds only "other"
-cells is grey, and one without cells stays white.
+cells is grey, and one without cells stays white. Spare cell groups
+(spare_N_*) are drawn apart, each as a dark square of at least 2.4 um a
+side on its group's centre, and are not counted in the shading.
 
 A pin group is a run of pins along one edge whose names share a prefix
 (smp_, rp_, col_, dop_, ring_in_, ring_out_, scan_in, scan_out). Any other pin
@@ -60,8 +62,11 @@ PREFIXES = (("smp_", "samples smp_*"), ("rp_", "range profile rp_*"), ("col_", "
             ("dop_", "Doppler dop_*"), ("ring_in_", "ring_in_*"), ("ring_out_", "ring_out_*"),
             ("scan_in", "scan_in*"), ("scan_out", "scan_out*"))
 SKIPPED = re.compile(r"^(TAPCELL|FILLER|DECAP|FILL)")
+SPARE = re.compile(r"^spare_(\d+)_")
+SPARE_SIDE_UM = 2.4       # a group is 3.8 x 0.54 um, too thin to see at this scale
+SPARE_COLOUR = 0x000000
 
-LAYER_DIE, LAYER_MACRO, LAYER_PIN, LAYER_LEADER, LAYER_TEXT = 1, 2, 3, 4, 5
+LAYER_DIE, LAYER_MACRO, LAYER_PIN, LAYER_LEADER, LAYER_TEXT, LAYER_SPARE = 1, 2, 3, 4, 5, 6
 UNIT_LAYER = {unit: 10 + index for index, unit in enumerate(UNITS + ("other",))}
 
 
@@ -123,6 +128,7 @@ def main(argv):
     columns, rows = int(die_w / BIN_UM) + 1, int(die_h / BIN_UM) + 1
     area = {}
     counts = {unit: 0 for unit in UNIT_LAYER}
+    spare_boxes = {}
     for name, (master, x, y, orientation, status) in design.components.items():
         if x is None or SKIPPED.match(master):
             continue
@@ -133,6 +139,11 @@ def main(argv):
             width, height = height, width
         if classes.get(master, "").startswith("BLOCK"):
             macros.append((name, x, y, x + width, y + height))
+            continue
+        spare = SPARE.match(name)
+        if spare:
+            box = spare_boxes.get(spare.group(1), (x, y, x + width, y + height))
+            spare_boxes[spare.group(1)] = (min(box[0], x), min(box[1], y), max(box[2], x + width), max(box[3], y + height))
             continue
         unit = unit_of(name)
         counts[unit] += 1
@@ -246,6 +257,13 @@ def main(argv):
         shapes(UNIT_LAYER[unit]).insert(region.merged())
         won[unit] = region.count()
 
+    # spare groups
+    for x0, y0, x1, y1 in spare_boxes.values():
+        half_w = max(x1 - x0, SPARE_SIDE_UM) / 2
+        half_h = max(y1 - y0, SPARE_SIDE_UM) / 2
+        centre_x, centre_y = (x0 + x1) / 2, (y0 + y1) / 2
+        shapes(LAYER_SPARE).insert(db.DBox(centre_x - half_w, centre_y - half_h, centre_x + half_w, centre_y + half_h))
+
     # macros and their names
     outside = {name for edge, name, label in macro_outside}
     for name, x0, y0, x1, y1 in macros:
@@ -329,7 +347,8 @@ def main(argv):
     x = view_x0 + pad
     swatch = 10 * um
     entries = [(unit, UNIT_LAYER[unit]) for unit in UNITS] + [("other: layout buffers, clock tree, scan", UNIT_LAYER["other"]),
-                                                              ("macro", LAYER_MACRO), ("pins", LAYER_PIN)]
+                                                              ("spare group", LAYER_SPARE), ("macro", LAYER_MACRO),
+                                                              ("pins", LAYER_PIN)]
     for label, layer in entries:
         shapes(layer).insert(db.DBox(x, legend_y - swatch / 2, x + swatch, legend_y + swatch / 2))
         text(label, x + swatch + 4 * um, legend_y, db.HAlign.HAlignLeft)
@@ -379,13 +398,14 @@ def main(argv):
     style(LAYER_MACRO, 0xf2f2f2, 0x202020, 0, 2)
     style(LAYER_LEADER, 0x606060, 0x606060, 0, 0)
     style(LAYER_PIN, 0xb00000, 0xb00000, 0, 1)
+    style(LAYER_SPARE, SPARE_COLOUR, SPARE_COLOUR, 0, 1)
     style(LAYER_TEXT, 0xffffff, 0xffffff, 1, 0, True)  # text in text-color; this hides the origin points
     view.max_hier()
     view.save_image_with_options(png_path, WIDTH_PX, height_px, 0, OVERSAMPLING, RESOLUTION,
                                  db.DBox(view_x0, view_y0, view_x1, view_y1), False)
     print(f"layout_picture: {png_path}, {WIDTH_PX} x {height_px} px, {scale:.3f} px/um, "
           f"{len(macros)} macros, {sum(len(run['pins']) for runs in groups.values() for run in runs)} signal pins "
-          f"in {sum(len(runs) for runs in groups.values())} groups, "
+          f"in {sum(len(runs) for runs in groups.values())} groups, {len(spare_boxes)} spare groups, "
           + ", ".join(f"{unit} {counts[unit]} cells {won[unit]} bins" for unit in UNIT_LAYER))
     return 0
 

@@ -28,6 +28,8 @@ ADDED = [
     ("scan link buffers", re.compile(r"^scan_link_buffer_\d+$")),
     ("port buffers", re.compile(r"^(input|output)\d+$")),
     ("top-level synthesized gates", re.compile(r"^_\d+_$")),
+    ("spare cells", re.compile(r"^spare_\d+_[a-z0-9]+_\d+$")),
+    ("revision tie cells", re.compile(r"^u_revision\[\d+\]\.")),
 ]
 
 
