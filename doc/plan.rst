@@ -498,6 +498,99 @@ leaves of one gate remain, about 5,300 of 17,100. Most of those that need a
 hold buffer lie in the large delay-line gates, whose flops have fast
 outputs and deep trees.
 
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a late fix of a few gates can be
+made in metal alone. The spares are the only cells that serve no function of
+the release. They are counted apart from the synthesised and placed cells
+wherever cells are counted.
+
+A late fix in a block like this is typically a few registers, a compare, a
+sticky bit, a mux leg, an inverted or missing qualifier, or a hold fix. Each
+spare group therefore holds 20 cells in two rows of the LVT library:
+
+=========== ===== =======================================================
+cell        count use in a fix
+=========== ===== =======================================================
+SDFHx1      2     a new register or sticky bit, already on a scan chain
+NAND2xp5    2     qualifiers, and an AND or OR with an inverter
+NOR2xp33    2     qualifiers, and an OR tree of event flags
+NAND3xp33   1     a three-input qualifier or a wider OR of inverted flags
+NOR3xp33    1     a three-input OR of flags
+AOI21xp5    1     set-or-hold of a sticky bit
+OAI21xp5    1     clear of a sticky bit by a write
+AOI22xp5    1     a mux leg, or a new leg of a read mux
+OAI22xp5    1     the same in inverted logic
+XOR2xp5     1     a compare bit, or an inverted sense made selectable
+XNOR2xp5    1     an equality compare bit
+INVx2       2     polarity fixes, and a stronger drive
+BUFx2       1     a long wire, or a copy of a loaded net
+HB1xp67     1     a hold fix on a short path
+TIELOx1     1     holds every spare input of the group
+TIEHIx1     1     a constant 1 for a fix, or a revision bit flipped to 1
+=========== ===== =======================================================
+
+A group is 3.78 um wide and two rows (0.54 um) tall, 2.03 um2, so that it
+also fits the channels between macros. Groups are placed after the first
+global placement, where the registers already stand near their final
+places. ``scripts/spare_sites.py`` bins the registers in squares of 5 um and
+picks group centres until every register lies within 20 um of one, taking
+each time the centre that covers the most registers still uncovered. A few
+pockets between macros are out of that reach of any row long enough for a
+group, and take the nearest group. Each group takes the free row segment
+nearest its centre and is locked there, and the placement that follows moves
+the logic around it.
+
+On layout run 13 this gave 74 groups, 1,480 cells and 150 um2, about 1.2 %
+of the standard-cell area and 1.6 % of the cells. The largest distance from
+a register to the centre of its nearest group is measured on the final
+layout by ``make spare-check`` (``runs/spares.txt``), against a bound of
+30 um. That distance is enough at 709 ps: a fix that reaches a spare 30 um
+away and comes back has 60 um of M2 and M3, about 11 fF and 2 kohm, which a
+NAND2xp5 at SS drives in about 100 ps with a 40 ps input slew. A new path
+through two or three spares so keeps most of the cycle, and a spare BUFx2
+or INVx2 can take a longer wire.
+
+Every spare input is tied to its group's TIELOx1, so that a metal change
+can lift it, and every spare output is open, except the flops'. The
+combinational spares, the tie cells and the tie nets are kept from repair,
+resizing and removal (dont_touch). The flops cannot carry dont_touch while
+the tree is built, so they are locked in place instead. All spares stand on
+the row grid and are locked before the clock tree is built.
+
+The spare flops are clocked by ``clk``, on the ungated part of the tree, and
+stand on the scan chains like every other flop, with their D tied low. A fix
+that uses one lifts D from the tie and takes QN as its output. The flop
+already has its clock, its scan enable and its place in a chain, so the
+chain order, the flush test and the tree stay as they are. The cost is the
+clock pin power of 148 flops, given in ``runs/power.rst``.
+
+Revision bits
+~~~~~~~~~~~~~
+
+The revision field of the ID register, ``ID[7:0]``, comes from eight tie
+cells, one a bit (``u_revision[b]``, wrapper ``oxlip_tie``), which the RTL
+instantiates and which every stage keeps. A bit of value 0 is a TIELOx1. A
+metal change flips it by taking its net off that cell and onto the TIEHIx1
+of the nearest spare group, and a bit of 1 is flipped the other way with the
+group's TIELOx1. The revision is 0x00 in release 1.2, so ID reads
+0x4F58_0100 as before.
+
+Checks
+~~~~~~
+
+Equivalence compares the functional mode, with ``scan_en`` held at 0. The
+spare flops then load only their tie, so they hold 0 and reach no output,
+and the combinational spares reach nothing. The revision cells are in the
+RTL as cells, so both sides hold the same constants. Spares are ordinary
+placed instances for LVS, with their tie nets. In the structure check the
+tie nets are constants into inputs that are read by nothing. The scan flush
+runs through the spare flops like any other flop. Power counts the spares'
+leakage and the spare flops' clock pins. A later metal-only change lists the
+spares and revision cells that it uses under the ``except`` key of sign-off's
+``frozen`` table, with the reason, and keeps the base layers.
+
 Modes
 -----
 
