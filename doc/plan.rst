@@ -556,7 +556,8 @@ Every spare input is tied to its group's TIELOx1, so that a metal change
 can lift it, and every spare output is open, except the flops'. The
 combinational spares, the tie cells and the tie nets are kept from repair,
 resizing and removal (dont_touch). The flops cannot carry dont_touch while
-the tree is built, so they are locked in place instead. All spares stand on
+the tree is built, so they are locked in place instead, and ``make
+spare-check`` fails if any spare has lost its cell of the table above. All spares stand on
 the row grid and are locked before the clock tree is built.
 
 The spare flops are clocked by ``clk``, on the ungated part of the tree, and

@@ -9,8 +9,9 @@ spare_N_tie_low, driven by the group's TIELOx1, except the flops' CLK, SE and
 SI; every combinational spare output open; a group within 30 um of every
 register (Manhattan distance from the register's centre to the group's
 centre); and eight revision tie cells u_revision[b], each driving a net of
-its own. The report gives the pool as a share of the cells and of the
-standard-cell area, and the distance by unit. Exits 1 on any miss.
+its own. Each spare keeps the LVT cell of the plan. The report gives the
+pool as a share of the cells and of the standard-cell area, and the
+distance by unit. Exits 1 on any miss.
 """
 
 import collections
@@ -23,6 +24,9 @@ import sys
 from defread import Def, read_lef_sizes
 
 GROUP_CELLS = 20
+KINDS = {"tielo": "TIELOx1", "tiehi": "TIEHIx1", "sdfh": "SDFHx1", "nand2": "NAND2xp5", "nor2": "NOR2xp33",
+         "nand3": "NAND3xp33", "nor3": "NOR3xp33", "aoi21": "AOI21xp5", "oai21": "OAI21xp5", "aoi22": "AOI22xp5",
+         "oai22": "OAI22xp5", "xor2": "XOR2xp5", "xnor2": "XNOR2xp5", "inv": "INVx2", "buf": "BUFx2", "hb1": "HB1xp67"}
 BOUND_UM = 30.0
 REVISION_BITS = 8
 SPARE = re.compile(r"^spare_(\d+)_([a-z0-9]+)_(\d+)$")
@@ -46,6 +50,8 @@ def main():
         if not match:
             continue
         groups[int(match.group(1))].append((name, master, x, y, status))
+        if master != f"{KINDS.get(match.group(2), '?')}_ASAP7_75t_L":
+            faults.append(f"{name} is a {master}, not the plan's LVT {KINDS.get(match.group(2), '?')}")
         if status != "FIXED":
             faults.append(f"{name} is {status}, not locked")
     if not groups:
