@@ -126,7 +126,15 @@ proc free_start {x y width} {
 
 # groups
 set clock_net [[$block findBTerm clk] getNet]
-set scan_en_net [[$block findBTerm scan_en] getNet]
+# The scan enable comes from the net that reaches the other flops, behind the port's buffer, where the
+# scan_en tree is built later.
+set scan_en_net ""
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set scan_en_net [[$inst findITerm SE] getNet]
+    break
+  }
+}
 set spare_list [open $::env(RESULTS_DIR)/spares.tsv w]
 puts $spare_list "group\tx_um\ty_um\tcells"
 
