@@ -62,7 +62,11 @@ set_clock_latency 0 [all_clocks]
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ TIE*"]
 
-synthesize -stages $out/stages
+# The netlist hangs on the order in which gates are met, by some 2 % either way, and any change of the
+# text draws it anew: adding the revision tie cells in the register unit moved the lanes and twiddle
+# multipliers by 1,326 cells. Eight draws, of which the best by the estimate is kept, make it hang less on
+# one draw.
+synthesize -tries 8 -stages $out/stages
 
 # reports
 report_results > $out/reports/results.txt
