@@ -29,6 +29,20 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [dict size $macro_gates] macro clock gates held off the tree"
 
+# The spare flops are spread over the whole strip. As sinks of the tree they would stretch the ungated
+# part of it over every region: on layout run 14 the registers were clocked about 50 ps later than on run
+# 12, and hold buffers rose from 2,329 to 3,755. They stay off the tree while it is built, and each then
+# hangs on the nearest ungated leaf.
+set spare_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_\d+_sdfh_\d+$} [$inst getName]]} {
+    set clock_pin [$inst findITerm CLK]
+    lappend spare_clock_pins $clock_pin
+    $clock_pin disconnect
+  }
+}
+puts "cts: [llength $spare_clock_pins] spare flops held off the tree"
+
 set buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $buffers -root_buf BUFx12_ASAP7_75t_L \
   {*}[router_step tree_options] \
@@ -90,6 +104,32 @@ foreach net [$block getNets] {
   }
   lappend leaves [list $net [clock_root $net] [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]]
 }
+
+# spare flops on their nearest ungated leaf
+set spare_reach 0
+foreach clock_pin $spare_clock_pins {
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign $leaf net root x y
+    if {$root ne "clk" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no ungated leaf of clk for [[$clock_pin getInst] getName]"
+  }
+  $clock_pin connect $best
+  set spare_reach [expr {max($spare_reach, $best_distance)}]
+}
+puts [format "cts: spare flops hung on ungated leaves, the farthest %.1f um from its leaf's sinks" \
+  [expr {double($spare_reach) / [$block getDbUnitsPerMicron]}]]
 
 # Each macro clock gate drives a buffer of its own, which is stronger than a leaf's: it drives the macro's
 # 25 fF clock pin and the wire to it. The gate takes its clock from the path to the nearest ungated leaf, one

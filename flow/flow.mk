@@ -37,7 +37,8 @@ PLACE_SETTINGS = \
   SETUP_MARGIN=0 \
   SPARE_RADIUS=20 \
   SPARE_BIN=5 \
-  SPARE_WINDOW=10
+  SPARE_WINDOW=10 \
+  SPARE_UNIT_GROUPS=u_regs:3
 # Clones are made at 20 loads, four under the limit of 24: later repairs have
 # moved up to four loads back onto a cloned register.
 CLONE_SETTINGS = \
@@ -142,8 +143,8 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def scripts/merge_gds.py
 # the project's own layout measurements, each with its figures in runs/
 RUNS_DIR ?= runs
 CORRELATION_REGISTERS = ^u_(corr|acc)[./]|^u_rfft[./]u_stage7[./]
-LAYOUT_CHECKS = flow-results floorplan-check layout-final-check vt-share register-fanout clock-report spare-check
-.PHONY: layout-checks $(LAYOUT_CHECKS) clone-check-test spare-check-fault
+LAYOUT_CHECKS = flow-results floorplan-check layout-final-check vt-share register-fanout clock-report spare-check spare-reach
+.PHONY: layout-checks $(LAYOUT_CHECKS) clone-check-test spare-check-fault spare-reach-fault
 layout-checks: $(LAYOUT_CHECKS)
 OWN_CHECKS += layout-checks
 
@@ -176,6 +177,18 @@ spare-check-fault: $(PNR_DIR)/final.def
 	sed -e 's/( spare_0_tielo_0 L )//' $< > build/spare-fault/final.def
 	! $(PYTHON) scripts/spare_check.py $(PLATFORM_DIR) build/spare-fault/final.def build/spare-fault/spares.txt
 	grep -q "^FAIL spare_0_tie_low is driven by nothing" build/spare-fault/spares.txt
+
+# Spares within 40 um of each tap point of release 1.2.1's change, against twice its need (runs/spare_sizing.rst)
+SPARE_NEEDS = tests/cases/spare_need_121.tsv
+spare-reach: $(PNR_DIR)/final.def
+	$(PYTHON) scripts/spare_reach.py $< $(SPARE_NEEDS) 40 $(RUNS_DIR)/spare_reach.txt
+
+# The same with the register unit's need raised to 20 flops, which the pool near it cannot give twice.
+spare-reach-fault: $(PNR_DIR)/final.def
+	mkdir -p build/spare-fault
+	sed -e 's/^\(register unit\t[^\t]*\t\)2\t/\120\t/' $(SPARE_NEEDS) > build/spare-fault/needs.tsv
+	! $(PYTHON) scripts/spare_reach.py $< build/spare-fault/needs.tsv 40 build/spare-fault/reach.txt
+	grep -q "^FAIL register unit: .* flops" build/spare-fault/reach.txt
 
 # The clone check on a copy of the final netlist with one clone's D pin moved
 # (tests/cases/clone_d_moved.tsv), where it must fail on that pin.

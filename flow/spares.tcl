@@ -164,6 +164,29 @@ set sites_out [open $::env(RESULTS_DIR)/spare_sites.txt]
 set centres [split [string trim [read $sites_out]] "\n"]
 close $sites_out
 
+# Late fixes gather in the register unit (status, settings, counters and their read path), so it gets
+# more groups about the centre of its registers (SPARE_UNIT_GROUPS, UNIT:COUNT separated by commas).
+foreach entry [split $::env(SPARE_UNIT_GROUPS) ,] {
+  lassign [split $entry :] unit extra
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [string match "${unit}.*" [$inst getName]]} {
+      set box [$inst getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "spares: no registers of $unit"
+  }
+  for {set index 0} {$index < $extra} {incr index} {
+    lappend centres [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+}
+
 set groups 0
 foreach centre $centres {
   lassign $centre centre_x centre_y
