@@ -13,11 +13,12 @@ the ports do is specified in the interface specification, and the inside of
 the block in the specification.
 
 Measured figures come from the final layout (``make gds``, which writes
-``build/pnr/final.def``). It holds 91,799 cells and the 16 memory macros,
-built from the netlist of 83,115 synthesized cells (the frozen RTL with the
-two changes since the freeze, S5 and M1). ``make views``, ``make views-check``,
+``build/pnr/final.def``). It holds 92,319 cells, 1,540 spare cells and the
+16 memory macros, built from the netlist of 82,787 synthesized cells (the
+frozen RTL with the changes since the freeze: S5, M1 and the revision tie
+cells). ``make views``, ``make views-check``,
 ``make strip``, ``make layout-checks`` and ``make scan-flush`` read the
-figures from it. The power and static drop figures come from sign-off run 8
+figures from it. The power and static drop figures come from sign-off run 9
 and are estimates (see Supplies).
 
 Outline
@@ -131,10 +132,10 @@ are those of the final layout of the release.
 clock     corner registers, ps           memory clock pins, ps   skew      port registers
                  (least, mean, most)     (least, mean, most)               from the mean
 ========= ====== ======================= ======================= ========= ==============
-clk       SS     305.1, 318.2, 343.3     165.3, 234.5, 297.3     38.2 ps   25.0 ps
-clk       FF     176.6, 186.2, 199.6     102.4, 144.4, 175.4     23.0 ps   13.4 ps
-ring_clk  SS     216.0, 223.1, 224.2     none                    8.2 ps    7.1 ps
-ring_clk  FF     127.7, 134.6, 135.5     none                    7.8 ps    6.9 ps
+clk       SS     344.0, 352.0, 391.1     244.1, 310.4, 330.5     47.2 ps   28.5 ps
+clk       FF     199.7, 208.0, 229.2     144.1, 185.4, 198.5     29.6 ps   13.0 ps
+ring_clk  SS     174.1, 177.0, 178.1     none                    4.0 ps    2.3 ps
+ring_clk  FF     102.6, 106.6, 107.7     none                    5.1 ps    3.8 ps
 ========= ====== ======================= ======================= ========= ==============
 
 The timing models carry the same tree as a clock tree path from the clock
@@ -301,8 +302,8 @@ block and of the top's grid add, so we share the 3 % between them.
 =================================================== ========= ======== ====================
 part                                                share     at 0.7 V measured
 =================================================== ========= ======== ====================
-block, from its M9 pins to any cell or macro pin    2.0 %     14 mV    4.58 mV (0.65 %),
-                                                                       sign-off run 8
+block, from its M9 pins to any cell or macro pin    2.0 %     14 mV    4.70 mV (0.67 %),
+                                                                       sign-off run 9
 top, from the bumps to every M9 strap of a slice    1.0 %     7 mV
 =================================================== ========= ======== ====================
 
@@ -311,21 +312,52 @@ sustained workload at once. Each slice draws the current of its sign-off
 power figure:
 
 =================================== ==========================
-figure                              estimate, sign-off run 8
+figure                              estimate, sign-off run 9
 =================================== ==========================
-power of one slice, TT              96.0 mW
+power of one slice, TT              97.1 mW
 of which the 16 memory macros       77.3 mW
-of which the logic                  18.7 mW
-current of one slice at 0.7 V       137 mA
-current of the strip (8 slices)     1.10 A
+of which the logic                  19.8 mW
+current of one slice at 0.7 V       139 mA
+current of the strip (8 slices)     1.11 A
 =================================== ==========================
 
-Sign-off run 8 read the power under the sustained workload at the typical
+Sign-off run 9 read the power under the sustained workload at the typical
 corner. The memory macros have typical-only views and carry the
 specification's estimated power, so the power and the currents are
 estimates. Sign-off measures the block's own drop with the supplies fed at
 its M9 pins and with the macros' estimated power, so that figure is an
 estimate too.
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.2 the base layers carry 77 groups of spare cells, so that a
+late fix of a few gates can be made in metal alone. Each group holds two
+SDFHx1 scan flops, two NAND2, two NOR2, one each of NAND3, NOR3, AOI21,
+OAI21, AOI22, OAI22, XOR2 and XNOR2, two INVx2, a BUFx2, an HB1 delay cell,
+a TIELOx1 and a TIEHIx1, all LVT, in two rows 3.78 um wide. Every register
+has a group within 30 um (``runs/spares.txt``). The spares serve no
+function of the release. Their inputs are tied to the group's TIELOx1 (net
+``spare_N_tie_low``), and the outputs of the combinational spares are open.
+The spare flops run on the free ``clk`` from their nearest ungated leaf and
+stand on the scan chains with D tied low, so the chains are 154 flops longer
+than the logic needs. Instances are named ``spare_N_KIND_I``.
+
+The revision field ``ID[7:0]`` comes from eight TIELOx1 cells,
+``u_revision[b].u_tie.u_low.u_cell``. Release 1.2 reads revision 0x00 (ID
+0x4F58_0100). A metal change flips a bit by moving its net from that cell to
+the TIEHIx1 of the nearest spare group, so software can tell a metal
+revision by reading ID.
+
+A metal-only change keeps the base layers: every cell, its master and its
+place, the fill and decoupling cells, the tap cells, the pins and their
+order, and the outline. It may change signal wires and vias on M1 to M7
+(V1 to V6) only. M8, M9 and the power grid stay as they are, so the block's
+supply pins and the top's straps over it are unchanged. A spare is taken
+into use by lifting its inputs from the tie net and wiring its output;
+revision bits are flipped as above. The pin order files and the LEF
+abstract are unchanged by such a change. The netlist, SPEF, timing models
+and GDS are handed over again.
 
 Hand-off views
 --------------
@@ -444,19 +476,19 @@ files). Both slices take ``clk`` and ``ring_clk`` from one BUFx4 driver with
 no skew between them, so the top's own skew between neighbours comes off
 these figures. The functional models time the functional mode and the shift
 models the shift mode. ``runs/strip.txt`` has the figures, from the
-models of layout run 12.
+models of layout run 16 (release 1.2).
 
 ====== ====== ============= ============= ============= =============
 mode   corner ring setup    ring hold     scan setup    scan hold
 ====== ====== ============= ============= ============= =============
-func   SS     4136.4 ps     317.7 ps      252.6 ps      not timed
-func   FF     4517.7 ps     174.1 ps      461.3 ps      not timed
-shift  SS     4136.4 ps     317.7 ps      4543.6 ps     138.4 ps
-shift  FF     4517.7 ps     174.1 ps      4752.3 ps     65.2 ps
+func   SS     4124.3 ps     374.1 ps      212.3 ps      not timed
+func   FF     4519.3 ps     194.3 ps      450.3 ps      not timed
+shift  SS     4124.3 ps     374.1 ps      4503.3 ps     142.0 ps
+shift  FF     4519.3 ps     194.3 ps      4741.3 ps     70.3 ps
 ====== ====== ============= ============= ============= =============
 
 In functional mode the scan joint is a ``clk`` path into the scan input,
-which the block bounds for setup only. The smallest figure, 65.2 ps of scan
+which the block bounds for setup only. The smallest figure, 70.3 ps of scan
 hold at FF, is the margin for the ``clk`` skew between neighbouring slices
 in shift.
 

@@ -542,11 +542,13 @@ group, and take the nearest group. Each group takes the free row segment
 nearest its centre and is locked there, and the placement that follows moves
 the logic around it.
 
-On layout run 13 this gave 74 groups, 1,480 cells and 150 um2, about 1.2 %
-of the standard-cell area and 1.6 % of the cells. The largest distance from
-a register to the centre of its nearest group is measured on the final
-layout by ``make spare-check`` (``runs/spares.txt``), against a bound of
-30 um. That distance is enough at 709 ps: a fix that reaches a spare 30 um
+The register unit holds the status, settings, counters and read path where
+late fixes gather, so it gets three groups beyond the cover, about the
+centre of its registers. On layout run 16 this gave 77 groups, 1,540 cells
+and 156 um2, about 1.2 % of the standard-cell area and 1.6 % of the cells.
+The largest distance from a register to the centre of its nearest group is
+measured on the final layout by ``make spare-check`` (``runs/spares.txt``),
+against a bound of 30 um. That distance is enough at 709 ps: a fix that reaches a spare 30 um
 away and comes back has 60 um of M2 and M3, about 11 fF and 2 kohm, which a
 NAND2xp5 at SS drives in about 100 ps with a 40 ps input slew. A new path
 through two or three spares so keeps most of the cycle, and a spare BUFx2
@@ -560,12 +562,16 @@ the tree is built, so they are locked in place instead, and ``make
 spare-check`` fails if any spare has lost its cell of the table above. All spares stand on
 the row grid and are locked before the clock tree is built.
 
-The spare flops are clocked by ``clk``, on the ungated part of the tree, and
-stand on the scan chains like every other flop, with their D tied low. A fix
-that uses one lifts D from the tie and takes QN as its output. The flop
-already has its clock, its scan enable and its place in a chain, so the
+The spare flops are clocked by ``clk`` on the ungated part of the tree, and
+stand on the scan chains like every other flop, with their D tied low. They
+are held off the tree while it is built, because 154 sinks spread over the
+whole strip stretched the ungated tree over every region (layout run 14:
+registers clocked about 50 ps later and 3,755 hold buffers). Once the tree
+is built, each hangs on the nearest ungated leaf. A fix that uses a spare
+flop lifts D from the tie and takes QN as its output. The flop already has
+its free-running clock, its scan enable and its place in a chain, so the
 chain order, the flush test and the tree stay as they are. The cost is the
-clock pin power of 148 flops, given in ``runs/power.rst``.
+clock pin power of 154 flops, given in ``runs/power.rst``.
 
 Revision bits
 ~~~~~~~~~~~~~

@@ -29,9 +29,16 @@ run what changed                     stage      WNS ps    TNS ps    hold ps    o
 11  gated macro clocks, scan order   GDS        +38.2 (a) 0         +8.2 (a)   0        0    see below
     by clock gate, Vt recovery
 12  macro clock gates at their tap   GDS        +37.8 (a) 0         +5.4 (a)   0        0    12,701
+13  spare cells, revision tie cells  GDS        +34.8 (a) 0         +9.4 (a)   0        0    13,045 (b)
+14  spare flops' scan enable behind  routed     +30.2     0         +9.4       0        0    13,038 (b)
+    the port buffer
+15  spare flops off the tree, three  routed     +31.0     0         +9.4       0        0    12,984 (b)
+    groups by the register unit
+16  synthesis best of eight draws    GDS        see below 0         see below  0        0    12,889 (b)
 === ================================ ========== ========= ========= ========== ======== ==== ============
 
 (a) sign-off's figure, worst over the func and shift modes at SS, TT and FF.
+(b) with the spare cells (150 um2 in runs 13 and 14, 156 um2 from run 15).
 
 Run 1: first pass of the real netlist
 -------------------------------------
@@ -310,3 +317,60 @@ Sign-off's slack and power checks read +37.8 ps of setup at SS, +5.4 ps of
 hold at FF and 96.0 mW, and the final netlist was proved EQUIVALENT to the
 RTL (``make equiv-final``, 3 minutes 40 seconds). The whole sign-off run on
 this layout is ``runs/signoff_run8.rst``.
+
+
+Runs 13 to 16: spare cells in the base layers
+---------------------------------------------
+
+Release 1.2 adds spare cell groups and the revision tie cells
+(``doc/plan.rst``, Spare cells). The RTL change for the tie cells is eight
+instances in the top and one port of the register unit, but it drew the
+synthesis anew: 84,441 cells against 83,115, all the difference in the
+lanes and the twiddle multipliers, with 7 ps of estimated slack against 15.
+
+Run 13 had 74 groups placed by the registers after the first global
+placement, the spare flops on the tree and the chains. Sign-off (a whole run
+on the working tree) read +34.8 ps of setup, +9.4 ps of hold and 97.18 mW,
+and failed two checks. The electrical check found 31 pins over the 320 ps
+slew limit, the worst ``spare_13_sdfh_0/SE`` at 441 ps: the spare flops took
+``scan_en`` from the port's own net, ahead of the port buffer, where the
+scan_en tree does not reach. The record check failed on cell area (13,045
+against 12,701 um2), which moves with the spares and the new synthesis.
+The run also had 2,558 hold buffers, over the 2,481 allowed.
+
+Run 14 took ``scan_en`` from the flops' own net. Its hold buffers rose to
+3,755, and the tree clocked the registers about 50 ps later than run 12
+(earliest launching registers of the banks at about 415 ps, against 360 to
+372). The 148 spare flops, spread over the whole strip as sinks of the
+ungated tree, had stretched that tree over every region. Run 15 held the
+spare flops off the tree while it was built and hung each on its nearest
+ungated leaf afterwards (80.6 um at most from the leaf's sinks), and gave
+the register unit three more groups for the 1.2.1 change
+(``runs/spare_sizing.rst``). It had 2,864 hold buffers, a mean ``clk``
+insertion of 357.6 ps at SS and 60.1 ps of skew.
+
+Two trials, each at eight threads, split the cause:
+
+===================================== ============ =========== ============
+trial                                 hold buffers clk mean SS clk skew SS
+===================================== ============ =========== ============
+1.1 netlist (83,115 cells), no spares 2,329        318.2 ps    38.2 ps
+  (run 12)
+1.2 netlist (84,441), no spares       2,527        331.1 ps    31.3 ps
+1.1 netlist with spares               2,180        332.2 ps    45.1 ps
+1.2 netlist with spares (run 15)      2,864        357.6 ps    60.1 ps
+===================================== ============ =========== ============
+
+The spares alone cost no hold buffers, and the new draw of the synthesis
+alone cost about 200. Together the tree came out later and wider. The
+synthesis tool states that its result hangs on the order in which it meets
+the gates, by about 2 % either way, and that any change of the text draws
+it anew. Run 16 therefore has synthesis keep the best of eight draws by its
+own estimate (``-tries 8``): 82,787 cells, 3 ps of estimated slack, proved
+EQUIVALENT to the RTL. Run 16 has 2,773 hold buffers, 92,319 cells without
+the spares (93,859 with them) and 14.2 % SLVT; the port registers are 28.5
+ps from the mean at SS (limit 30) and the ``clk`` skew is 47.2 ps. The
+hold buffer count is 292 over the 2,481 allowed, and is recorded as open in
+the release notes. Sign-off run 9 is on this layout, and the clean rebuild
+gave the same final DEF (SHA-256 ``6d2bf3395cb2ccc2...``).
+

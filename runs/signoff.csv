@@ -3,17 +3,17 @@ oxlip_rdp,bench_cycles,135415
 oxlip_rdp,bench_lanes,8
 oxlip_rdp,bench_latency_sample_periods,151
 oxlip_rdp,bench_samples_per_kcycle,1000
-oxlip_rdp,cell_area_um2,12701.1
+oxlip_rdp,cell_area_um2,12888.6
 oxlip_rdp,core_area_um2,48636.1
 oxlip_rdp,die_area_um2,51037.9
 oxlip_rdp,excepted_endpoints,352
 oxlip_rdp,exceptions,18
-oxlip_rdp,hold_slack_ns,0.005428
+oxlip_rdp,hold_slack_ns,0.007731
 oxlip_rdp,max_delays_ns,7.709
 oxlip_rdp,period_ns,0.709
-oxlip_rdp,power_mw,95.9962
-oxlip_rdp,setup_slack_ns,0.037791
-oxlip_rdp,synth_cells,83099
+oxlip_rdp,power_mw,97.1136
+oxlip_rdp,setup_slack_ns,0.024861
+oxlip_rdp,synth_cells,82771
 oxlip_rdp,throughput_per_8_lanes,1000
-oxlip_rdp,timed_endpoints,72950
-oxlip_rdp,wire_length_um,587453
+oxlip_rdp,timed_endpoints,73190
+oxlip_rdp,wire_length_um,596794
