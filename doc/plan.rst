@@ -571,7 +571,7 @@ is built, each hangs on the nearest ungated leaf. A fix that uses a spare
 flop lifts D from the tie and takes QN as its output. The flop already has
 its free-running clock, its scan enable and its place in a chain, so the
 chain order, the flush test and the tree stay as they are. The cost is the
-clock pin power of 154 flops, given in ``runs/power.rst``.
+clock pin power of 154 flops, 0.28 mW on the workload (``runs/signoff_run9.rst``).
 
 Revision bits
 ~~~~~~~~~~~~~

@@ -8,10 +8,110 @@ was made, but a clone need not carry tags.
 ======= ========================================== ==========================================
 release commit                                     design files as at commit
 ======= ========================================== ==========================================
+1.2     85da1b5eb7e009130cfcbda36ba3e2c89ba4d1d5   85da1b5eb7e009130cfcbda36ba3e2c89ba4d1d5
 1.1     8e0c1b1a2c3d8dc03c0aa56d2a0db2fa5658ec6c   8e0c1b1a2c3d8dc03c0aa56d2a0db2fa5658ec6c
 1.0.1   ba1abff6716411dfbbced52de65140fffc940ec8   ba1abff6716411dfbbced52de65140fffc940ec8
 1.0     2e82029ad5a7c83fb811570ff8e0175ec960f801   e060e2ca52bbff4a276ffca4d4edd1d10efaab6c
 ======= ========================================== ==========================================
+
+Release 1.2
+-----------
+
+Release 1.2 is the block ``oxlip_rdp`` at commit
+85da1b5eb7e009130cfcbda36ba3e2c89ba4d1d5 (tag ``v1.2`` where the release was made), the commit that
+sign-off run 9 and the release run checked out. The commits after it add
+these notes, the README, run records and documents. It is release 1.1's
+block with spare cells in its base layers and a revision field that a metal
+change can move, at the same function, latency (151 sample periods),
+outline, pin order files and port budgets, with the testbench and its
+vectors as locked. Release 1.1 stays buildable from its own commit.
+
+What changed
+~~~~~~~~~~~~
+
+* Spare cells. 77 groups of 20 cells (two scan flops, NAND2, NOR2, NAND3,
+  NOR3, AOI21, OAI21, AOI22, OAI22, XOR2, XNOR2, inverters, a buffer, a
+  delay cell and two tie cells) stand over the whole standard-cell area,
+  with a group within 30 um of every register and three more by the
+  register unit: 1,540 cells, 156 um2, 1.2 % of the cell area. The plan
+  and its reasons are in the specification (``doc/plan.rst``, Spare cells);
+  ``flow/spares.tcl`` and ``scripts/spare_sites.py`` place them, and ``make
+  spare-check`` holds the layout to the plan.
+* Revision bits. ``ID[7:0]`` comes from eight kept tie cells
+  (``rtl/oxlip_tie.sv``), so that a metal change can move the revision. ID
+  still reads 0x4F58_0100.
+* Sizing against a real change. The 1.2.1 change (two sticky saturation
+  bits in STATUS) was written and synthesised on the branch ``sat-rtl``,
+  which is not merged, and counted by tap point (``runs/spare_sizing.rst``).
+  ``make spare-reach`` shows that the spares within 40 um of each tap point
+  give twice its need, without counting a spare twice, and within 30 um as
+  well on this layout.
+* Clock tree. The spare flops are held off the tree while it is built and
+  then hung on their nearest ungated leaf.
+* Synthesis keeps the best of eight draws. The tie cells drew the netlist
+  anew (84,441 cells against 83,115); the best of eight has 82,787.
+
+``runs/layout.rst`` has layout runs 13 to 16 and the two trials that split
+the cause of the extra hold buffers.
+
+Sign-off
+~~~~~~~~
+
+========================================= ======================= ============================================
+figure                                    value                   run
+========================================= ======================= ============================================
+verdict of ``make signoff``, clean        SIGNOFF PASS, 29 passed sign-off run 9 (``runs/signoff_run9.rst``)
+verdict of the release run                SIGNOFF PASS, 30 passed release run 1.2 (``runs/signoff_release_12.rst``)
+record check                              20 of 20                release run 1.2
+``signoff/pending``                       empty                   commit 85da1b5, both runs
+setup slack at SS, func and shift         +24.9 ps                sign-off run 9
+hold slack at FF                          +7.7 ps                 sign-off run 9
+power at TT on the workload               97.1 mW (+1.2 %)        sign-off run 9 (estimate)
+of it, spare cells                        0.28 mW                 ``make power-breakdown`` after run 9
+static IR drop, VDD                       0.67 % (4.70 mV)        sign-off run 9 (estimate)
+SLVT share                                14.2 %                  ``make layout-checks``
+correlation-register fanout               21                      ``make layout-checks``
+port registers from the mean, SS          28.5 ps (limit 30)      ``make layout-checks``
+hold buffers                              2,773 (limit 2,481)     layout run 16, missed
+cells, spares aside                       92,319                  layout run 16
+spare cells                               1,540 in 77 groups      ``make spare-check``
+farthest register from a spare group      29.4 um (bound 30)      ``make spare-check``
+spares near the 1.2.1 tap points          twice the need          ``make spare-reach``
+DRC windows with five seed runs           312 of 540, no marker   ``runs/drc_seeds.rst``
+latency                                   151                     bench and gate simulation, run 9
+coverage, lines and branches              99.7 %, 99.4 %          sign-off run 9
+mutants, all and control                  30 of 30, 18 of 20      sign-off run 9
+SPEF against sign-off's                   equal but the date      ``make spef-check`` after run 9
+views check                               fails by 0.1 ps         ``make views-check`` after run 9
+scan flush, eight chains                  pass                    own check after run 9
+========================================= ======================= ============================================
+
+Still open or unchecked
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* Hold buffers: 2,773 against the 2,481 allowed for this release (2,329 in
+  release 1.1). The spares alone cost none (trial on the 1.1 netlist:
+  2,180), the new draw of the synthesis about 200, and the two together
+  gave a later and wider clock tree (``runs/layout.rst``, runs 13 to 16).
+* The views check fails one of its own bars: the block's timing run reads
+  up to 1.1 ps more slack than sign-off at SS, against 1.0 ps allowed,
+  because it counts the port budgets from another register at the mean
+  clock arrival (``runs/signoff_run9.rst``). The models meet their bars.
+* Hold at FF has 7.7 ps in hand; the port registers stand 28.5 ps from the
+  mean at SS, against the 30 ps allowed.
+* DRC outside the 312 of 540 windows that the sign-off runs and five seed
+  runs drew; a sixth seed run was not made.
+* The layout holds 92,319 cells beside the spares, 8.6 % over the 85,000
+  instances named.
+* The spare flops add their clock pins to the power (about 0.3 mW of the
+  1.1 mW rise; ``runs/signoff_run9.rst``).
+* The 1.2.1 change itself was not placed, routed or timed; its count rests
+  on synthesised netlists of the branch. No case of the bench can clip an
+  accumulator sum (32 periods of products reach at most 2^21 against the
+  24-bit limit), which the 1.2.1 bench must take into account.
+* The three smaller power fixes of release 1.1 remain undone, and the
+  memory macros' figures remain estimates. The models cannot carry the
+  common-path credit, as in release 1.0.1.
 
 Release 1.1
 -----------

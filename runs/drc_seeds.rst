@@ -46,3 +46,34 @@ appeared, so nothing was changed in the flow.
 
 What was not checked: the 211 windows that no draw reached, and the memory
 macros' own layouts, which the deck takes as their LEF pins.
+
+
+Release 1.2: seed runs on layout run 16
+---------------------------------------
+
+Release 1.2 is the base for metal-only changes, so the seed runs were made
+again on its final layout (layout run 16, SHA-256 ``6d2bf3395cb2ccc2...``),
+in the clean checkout of sign-off run 9. Seed 1 ran with 4 jobs, seeds 2
+and 3 with 3, seeds 4 and 5 with 2, side by side with the release run.
+Seed 6 was not run, for lack of time, so five draws stand beside sign-off's
+own (``make drc-windows DRC_SEEDS="1 2 3 4 5"``, ``runs/drc_windows.txt``).
+
+======================= ======= ====== ======== =========== ========= =======
+run                     seed    jobs   minutes  new windows covered   markers
+======================= ======= ====== ======== =========== ========= =======
+sign-off run 9          default all    33       108         20.0 %    47,985
+drc_seed_1              1       4      29       74          33.7 %    47,762
+drc_seed_2              2       3      49       47          42.4 %    46,307
+drc_seed_3              3       3      49       38          49.4 %    47,312
+drc_seed_4              4       2      58       32          55.4 %    46,531
+drc_seed_5              5       2      62       13          57.8 %    47,149
+======================= ======= ====== ======== =========== ========= =======
+
+The six draws checked 312 of the 540 windows (57.8 %). Every run passed,
+with no judged marker. The markers fell in 13 rules: the twelve of layout
+run 10 other than GATE.ACTIVE.S.4, which no draw met here, and GATE.S.1
+(11 to 22 markers a run), which sign-off counts among the classes that
+stock blocks break too. The spare groups add no class of marker. What was
+not checked: the 228 windows that no draw reached, and the memory macros'
+own layouts.
+
