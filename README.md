@@ -157,9 +157,10 @@ checkout; build results go under `build/`.
 The steps run in two lanes side by side: the flow and the steps that read
 its results on cores 0-7, and the function checks and the model on the
 cores above. Each step counts as one test. On a clean checkout of commit
-4851924 (release 1.1's design) with `build/` empty, while the release run
-of release 1.1 shared the machine, the whole of `.ci/run` took 19.5
-minutes and printed `7 passed, 0 failed`:
+85da1b5 (release 1.2) with `build/` empty, the whole of `.ci/run` took
+13.9 minutes and printed `7 passed, 0 failed`. The table below is the run
+on commit 4851924 (release 1.1's design), which shared the machine with
+the release run of release 1.1 and took 19.5 minutes:
 
 | lane | step | what it runs | minutes | ended at |
 |---|---|---|---|---|
