@@ -112,6 +112,7 @@ SIGNOFF_TIMING ?= build/signoff/whole
 VIEWS_TOLERANCE_PS = 5
 VIEW_SDC_CHECKS = $(foreach mode,$(VIEW_MODES),$(VIEWS_CHECK_DIR)/sdc_$(mode).log)
 model_tables = $(foreach name,model_own own model block,$(VIEWS_CHECK_DIR)/$(name)_$(1)_$(2).tsv)
+reference_tables = $(VIEWS_CHECK_DIR)/reference_own_$(1)_$(2).tsv,$(VIEWS_CHECK_DIR)/reference_block_$(1)_$(2).tsv
 VIEW_MODEL_CHECKS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call model_tables,$(mode),$(corner))))
 upper = $(shell echo $(1) | tr a-z A-Z)
 comma = ,
@@ -126,6 +127,7 @@ views-check: $(VIEWS_DIR)/oxlip_rdp.lef $(VIEWS_DIR)/oxlip_rdp.gds $(VIEWS_DIR)/
 	  --signoff $(SIGNOFF_TIMING) --tolerance $(VIEWS_TOLERANCE_PS) \
 	  $(foreach mode,$(VIEW_MODES),--sdc $(mode)=constraints/$(mode).sdc) \
 	  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),--model $(mode)-$(corner)=$(subst $(space),$(comma),$(strip $(call model_tables,$(mode),$(corner)))))) \
+	  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),--reference $(mode)-$(corner)=$(call reference_tables,$(mode),$(corner)))) \
 	  $(foreach mode,$(VIEW_MODES),--sdc-log $(mode)=$(VIEWS_CHECK_DIR)/sdc_$(mode).log) \
 	  --pending signoff/pending --out $(RUNS_DIR)/views.txt
 
@@ -145,21 +147,33 @@ model_timing = env PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(call upper,$(1)) MODEL_
 # arrivals are timed once as the models were written (the views' extraction,
 # no drivers), once as sign-off times the block (its parasitics, the
 # neighbours' drivers). The models are timed under the same budgets, moved
-# to their clock pins with each run's reference arrivals.
+# to their clock pins with each run's reference arrivals. Both block runs
+# count the budgets from sign-off's reference register of each clock, where
+# its report names one. Arrivals here differ from sign-off's by about
+# 0.1 ps, enough for the search to end on another register at the mean, whose
+# early and late arrivals can lie a picosecond or two further apart.
+signoff_report = $(SIGNOFF_TIMING)/timing/$(1)/$(call upper,$(2))/sta.tsv
+
 define model_check_rules
 $(VIEWS_CHECK_DIR)/own_$(1)_%.tsv $(VIEWS_CHECK_DIR)/block_$(1)_%.tsv: PNR_THREADS = $(VIEWS_THREADS)
 $(VIEWS_CHECK_DIR)/own_$(1)_%.tsv $(VIEWS_CHECK_DIR)/block_$(1)_%.tsv: PNR_CPUS = $(VIEWS_CPUS)
 $(VIEWS_CHECK_DIR)/model_own_$(1)_%.tsv $(VIEWS_CHECK_DIR)/model_$(1)_%.tsv: PNR_THREADS = 1
 $(VIEWS_CHECK_DIR)/model_own_$(1)_%.tsv $(VIEWS_CHECK_DIR)/model_$(1)_%.tsv: PNR_CPUS = $(VIEWS_CPUS)
-.PRECIOUS: $(VIEWS_CHECK_DIR)/model_$(1)_%.sdc $(VIEWS_CHECK_DIR)/model_own_$(1)_%.sdc
+.PRECIOUS: $(VIEWS_CHECK_DIR)/model_$(1)_%.sdc $(VIEWS_CHECK_DIR)/model_own_$(1)_%.sdc $(VIEWS_CHECK_DIR)/own_$(1)_%.sdc $(VIEWS_CHECK_DIR)/block_$(1)_%.sdc
 
-$(VIEWS_CHECK_DIR)/own_$(1)_%.tsv: $(VIEW_DB) $(VIEWS_DIR)/oxlip_rdp_%.spef $(VIEWS_WORK)/model_$(1).sdc scripts/views_block.tcl scripts/port_slacks.tcl
+$(VIEWS_CHECK_DIR)/own_$(1)_%.sdc: $(VIEWS_WORK)/model_$(1).sdc $(wildcard $(SIGNOFF_TIMING)/report.json) scripts/check_views.py
 	mkdir -p $(VIEWS_CHECK_DIR)
-	$$(call block_timing,$$*,own,$(1),$(VIEWS_WORK)/model_$(1).sdc,$(VIEWS_DIR)/oxlip_rdp_$$*.spef)
+	$(PYTHON) scripts/check_views.py reference $$< $$(call signoff_report,$(1),$$*) $$@
 
-$(VIEWS_CHECK_DIR)/block_$(1)_%.tsv: $(VIEW_DB) constraints/$(1).sdc scripts/views_block.tcl scripts/port_slacks.tcl $(SIGNOFF_TIMING)/report.json
+$(VIEWS_CHECK_DIR)/block_$(1)_%.sdc: constraints/$(1).sdc $(SIGNOFF_TIMING)/report.json scripts/check_views.py
 	mkdir -p $(VIEWS_CHECK_DIR)
-	$$(call block_timing,$$*,block,$(1),constraints/$(1).sdc,$(SIGNOFF_TIMING)/parasitics/$$(call upper,$$*).spef)
+	$(PYTHON) scripts/check_views.py reference $$< $$(call signoff_report,$(1),$$*) $$@
+
+$(VIEWS_CHECK_DIR)/own_$(1)_%.tsv: $(VIEW_DB) $(VIEWS_DIR)/oxlip_rdp_%.spef $(VIEWS_CHECK_DIR)/own_$(1)_%.sdc scripts/views_block.tcl scripts/port_slacks.tcl
+	$$(call block_timing,$$*,own,$(1),$(VIEWS_CHECK_DIR)/own_$(1)_$$*.sdc,$(VIEWS_DIR)/oxlip_rdp_$$*.spef)
+
+$(VIEWS_CHECK_DIR)/block_$(1)_%.tsv: $(VIEW_DB) $(VIEWS_CHECK_DIR)/block_$(1)_%.sdc scripts/views_block.tcl scripts/port_slacks.tcl
+	$$(call block_timing,$$*,block,$(1),$(VIEWS_CHECK_DIR)/block_$(1)_$$*.sdc,$(SIGNOFF_TIMING)/parasitics/$$(call upper,$$*).spef)
 
 $(VIEWS_CHECK_DIR)/model_own_$(1)_%.sdc: $(VIEWS_WORK)/model_$(1).sdc $(VIEWS_CHECK_DIR)/own_$(1)_%.tsv scripts/check_views.py
 	$(PYTHON) scripts/check_views.py budgets $$< $(VIEWS_CHECK_DIR)/reference_own_$(1)_$$*.tsv $$@

@@ -3,16 +3,20 @@
 
     check_views.py wrapper MODEL.lib OUT.v
     check_views.py budgets MODE.sdc REFERENCE.tsv OUT.sdc
+    check_views.py reference MODE.sdc SIGNOFF_STA.tsv OUT.sdc
     check_views.py check --lef L --def D --signoff DIR --sdc MODE=SDC ...
                          --model MODE-CORNER=MODEL,OWN,MODEL_ON_BLOCK,BLOCK ...
+                         --reference MODE-CORNER=OWN_REFERENCE,BLOCK_REFERENCE ...
                          --sdc-log MODE=LOG ... [--tolerance PS] --out FIGURES.txt
 
 wrapper writes a top that holds one timing model. budgets turns a mode's
 port budgets, which count from the mean clock arrival at the block's
-registers, into delays at the model's clock pins. check compares the LEF
-with the DEF, each model's port slacks with the block's own sign-off slacks
-of the same ports and corner, and reads the logs of the SDC read-back. It
-writes the figures and exits 1 on any fault.
+registers, into delays at the model's clock pins. reference writes a mode's
+SDC for the block's own timing runs, with sign-off's reference register of
+each clock in place of the search for the one nearest the mean. check
+compares the LEF with the DEF, each model's port slacks with the block's own
+sign-off slacks of the same ports and corner, and reads the logs of the SDC
+read-back. It writes the figures and exits 1 on any fault.
 """
 
 import argparse
@@ -108,6 +112,36 @@ def write_budgets(sdc, reference_path, out):
                 lines.append(f"set_{kind}_delay -clock {clock} -{side} {value:.3f} {ports_expr}")
     with open(out, "w") as stream:
         stream.write("\n".join(lines) + "\n")
+    return 0
+
+
+# sign-off's reference registers for the block's timing runs
+
+def write_reference_sdc(sdc, report, out):
+    """The mode's SDC, each clock's budgets counted from sign-off's reference register.
+
+    Many registers lie within 0.1 ps of the mean clock arrival, and the
+    block run's arrivals differ from sign-off's by about that much, so the
+    search in at_mean_arrival can end on another register than sign-off's.
+    Its early and late arrivals lie a different distance apart, and every
+    port check moves with them. A clock that the report names gets its
+    register, which ::views_reference keeps for the timing script; any other
+    clock, or all of them without a report, keeps the search.
+    """
+    clocks = signoff_slacks(report)[1] if os.path.exists(report) else {}
+    lines = []
+    with open(sdc) as stream:
+        for line in stream:
+            search = re.match(r"set (\w+) \[at_mean_arrival (\w+)\]$", line.strip())
+            if search and search.group(2) in clocks:
+                name, clock = search.groups()
+                lines.append(f"# {clock}: sign-off's reference register ({report})\n")
+                lines.append(f"set ::views_reference({clock}) [get_pins {{{clocks[clock][0]}}}]\n")
+                lines.append(f"set {name} [list -clock {clock} -reference_pin $::views_reference({clock})]\n")
+                continue
+            lines.append(line)
+    with open(out, "w") as stream:
+        stream.writelines(lines)
     return 0
 
 
@@ -341,7 +375,7 @@ def optimistic(groups, tolerance):
                    for entry in entries if entry[4] > tolerance), reverse=True)
 
 
-def check_model(mode, corner, paths, signoff_dir, budgets, tolerance):
+def check_model(mode, corner, paths, signoff_dir, budgets, tolerance, references=None):
     """Each model's port slacks against the block's, in two steps.
 
     A model is one cell with no clock tree, so it cannot carry the credit
@@ -354,6 +388,8 @@ def check_model(mode, corner, paths, signoff_dir, budgets, tolerance):
     drivers. The block's slacks are in turn held to sign-off's report
     wherever that report has the port: it keeps one path an endpoint, so a
     port whose path is not the worst at any of its endpoints is not in it.
+    With references, the two runs' reference registers are listed and held
+    to sign-off's.
     """
     faults = []
     tag = f"{mode} {corner.upper()}"
@@ -397,6 +433,17 @@ def check_model(mode, corner, paths, signoff_dir, budgets, tolerance):
             faults.append(f"{tag}: the block's timing run reads up to {max(against_table):.1f} ps more slack than sign-off")
     for clock, (pin, arrival) in sorted(clocks.items()):
         figures.append(f"  sign-off reference of {clock}: {pin}, {arrival:.1f} ps")
+    for run, path in zip(("own", "block"), references or ()):
+        if not os.path.exists(path):
+            faults.append(f"{tag}: the {run} run's reference table {path} is missing")
+            continue
+        for clock, row in sorted(read_reference(path).items()):
+            arrival = (float(row["late_ps"]) + float(row["early_ps"])) / 2
+            chosen = "sign-off's" if row.get("chosen_by") == "sign-off" else "its own"
+            figures.append(f"  {run} run reference of {clock}: {row['reference_pin']}, {arrival:.1f} ps, {chosen}; "
+                           f"mean {float(row['mean_ps']):.1f} ps, nearest {row.get('nearest_pin', '?')}")
+            if clock in clocks and row["reference_pin"] != clocks[clock][0]:
+                faults.append(f"{tag}: the {run} run counts {clock} from {row['reference_pin']}, sign-off from {clocks[clock][0]}")
     return figures, faults
 
 
@@ -443,6 +490,8 @@ def main(argv):
         return write_wrapper(argv[2], argv[3])
     if len(argv) > 1 and argv[1] == "budgets" and len(argv) == 5:
         return write_budgets(argv[2], argv[3], argv[4])
+    if len(argv) > 1 and argv[1] == "reference" and len(argv) == 5:
+        return write_reference_sdc(argv[2], argv[3], argv[4])
     if len(argv) < 2 or argv[1] != "check":
         print(__doc__.strip(), file=sys.stderr)
         return 2
@@ -456,6 +505,8 @@ def main(argv):
     parser.add_argument("--model", action="append", default=[],
                         help="MODE-CORNER=MODEL,OWN,MODEL_ON_BLOCK,BLOCK: four port slack tables, the model and its own run, "
                              "then the model and the block on sign-off's parasitics")
+    parser.add_argument("--reference", action="append", default=[],
+                        help="MODE-CORNER=OWN,BLOCK: the reference registers of the model's own run and the block's run")
     parser.add_argument("--sdc-log", action="append", default=[], help="MODE=LOG")
     parser.add_argument("--tolerance", type=float, default=5.0)
     parser.add_argument("--pending", help="the pending list; a row views-check there leaves the faults open")
@@ -472,9 +523,11 @@ def main(argv):
         sections.append(("Layout and netlist against the final layout", figures))
         faults += found
     budgets = {mode: budgeted_ports(path) for mode, path in pairs(args.sdc).items()}
+    references = {key: paths.split(",") for key, paths in pairs(args.reference).items()}
     for key, paths in pairs(args.model).items():
         mode, corner = key.split("-")
-        figures, found = check_model(mode, corner, paths.split(","), args.signoff, budgets[mode], args.tolerance)
+        figures, found = check_model(mode, corner, paths.split(","), args.signoff, budgets[mode], args.tolerance,
+                                     references.get(key))
         sections.append((f"Timing model of {mode} at {corner.upper()} against sign-off (tolerance {args.tolerance:.0f} ps)", figures))
         faults += found
     for mode, path in pairs(args.sdc_log).items():

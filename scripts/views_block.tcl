@@ -22,13 +22,26 @@ set_propagated_clock [all_clocks]
 read_spef $::env(BLOCK_SPEF)
 
 # the arrival at each clock's reference register, for the model's budgets
+# The SDC from 'check_views.py reference' names sign-off's register in
+# ::views_reference; the register nearest the mean here is listed beside it.
 set reference [open $::env(REFERENCE) w]
-puts $reference "clock\treference_pin\tlate_ps\tearly_ps\tmean_ps"
+puts $reference "clock\treference_pin\tlate_ps\tearly_ps\tmean_ps\tchosen_by\tnearest_pin"
 foreach clock {clk ring_clk} {
-  set pin [lindex [at_mean_arrival $clock] end]
+  set nearest [lindex [at_mean_arrival $clock] end]
+  if {[info exists ::views_reference($clock)]} {
+    set pin $::views_reference($clock)
+    set chosen_by sign-off
+  } else {
+    set pin $nearest
+    set chosen_by search
+  }
+  if {[llength $pin] != 1} {
+    error "views block: no single reference register for $clock"
+  }
   set late [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
-  puts $reference [format "%s\t%s\t%.3f\t%.3f\t%.3f" $clock [get_full_name $pin] $late $early [mean_clock_arrival $clock]]
+  set mean [mean_clock_arrival $clock]
+  puts $reference [format "%s\t%s\t%.3f\t%.3f\t%.3f\t%s\t%s" $clock [get_full_name $pin] $late $early $mean $chosen_by [get_full_name $nearest]]
 }
 close $reference
 
