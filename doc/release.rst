@@ -97,6 +97,10 @@ Still open or unchecked
   up to 1.1 ps more slack than sign-off at SS, against 1.0 ps allowed,
   because it counts the port budgets from another register at the mean
   clock arrival (``runs/signoff_run9.rst``). The models meet their bars.
+  The check now times the block from sign-off's reference register, and on
+  the build of sign-off run 9 it passes: the block reads at most 0.2 ps
+  more slack than sign-off (``runs/views.rst``, cause 3). The release's
+  files and views are unchanged by this.
 * Hold at FF has 7.7 ps in hand; the port registers stand 28.5 ps from the
   mean at SS, against the 30 ps allowed.
 * DRC outside the 312 of 540 windows that the sign-off runs and five seed

@@ -66,7 +66,9 @@ at the mean, but the common clock path of a port register with the
 reference differs, and the block run reads up to 1.1 ps more slack
 (``smp_tuser[1]`` hold 75.66 against 74.53 ps). The models themselves pass
 their bars (within 5 ps of the block, at most 5 ps optimistic). The fault
-stays open in the release notes. After the views check had stopped ``make``,
+stays open in the release notes. The check was later changed to time the
+block from sign-off's reference register, and on this run's build it then
+passed, at most 0.2 ps above sign-off (``runs/views.rst``, cause 3). After the views check had stopped ``make``,
 the SPEF check, scan flush and reset test were run by hand (``make -k
 spef-check scan-flush xprop``) and passed.
 

@@ -1,15 +1,15 @@
 Hand-off views against the final layout
 =======================================
 
-``views.txt`` below holds the figures of layout run 12 (release 1.1), built
-and checked by ``make signoff`` in a clean checkout of commit 8e0c1b1 with
-``build/`` empty (sign-off run 8, ``runs/signoff_run8.rst``). There every
-model lies within 4.0 ps of the block without the common-path credit and at
-most 4.0 ps above it with the credit (``scan_in[6]`` hold at SS in shift),
-and both SPEF files equal sign-off's but for the date. The check passes with
-its 5 ps bar, and ``signoff/pending`` is empty. The tables and figures in
-the sections below were made on layout run 10 (release 1.0.1, commit
-ba1abff, sign-off run 7), where the two causes were traced and fixed.
+``views.txt`` below holds the figures of layout run 16 (release 1.2), on the
+build of sign-off run 9 (``runs/signoff_run9.rst``), with the block's timing
+runs counting from sign-off's reference registers (cause 3 below). Every
+model lies within 2.8 ps of the block without the common-path credit and at
+most 2.8 ps above it with the credit (``scan_in[5]`` hold at SS in shift).
+The block's runs read at most 0.2 ps more slack than sign-off's report. The
+check passes with no fault. The tables and figures in the sections on causes
+1 and 2 were made on layout run 10 (release 1.0.1, commit ba1abff, sign-off
+run 7), where those two causes were traced and fixed.
 
 Until release 1.0 the check stood open, for two causes. Both were traced
 and fixed at their cause.
@@ -154,6 +154,97 @@ is the common-path credit, which the top gets back only from flat timing.
 
 The block's timing runs reproduce sign-off: at no port that sign-off's
 report lists do they read more than 0.2 ps more slack than the report.
+
+Cause 3: the block's runs counted from another reference register
+------------------------------------------------------------------
+
+After sign-off run 9 (layout run 16) the check failed one of its own bars.
+The block's timing on sign-off's parasitics must read no more than 1.0 ps
+more slack than sign-off's report at any port that the report lists::
+
+   FAULT func SS: the block's timing run reads up to 1.1 ps more slack than sign-off
+   FAULT shift SS: the block's timing run reads up to 1.1 ps more slack than sign-off
+
+The worst port was ``smp_tuser[1]`` hold (75.66 against 74.53 ps). In
+functional mode 101 of the 470 port checks that the report lists read more
+than 0.5 ps above it, every one at an input. At FF none read more slack
+than the report.
+
+Each mode's SDC counts the port budgets from the register nearest the mean
+clock arrival (``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``). The
+router has no OpenSTA inner commands, so in the block's runs that file
+defines the procedure with public commands only. Sign-off runs OpenROAD's
+timer and takes the other definition, which walks the timing graph. Both
+take each register at the midpoint of its early and late arrival, but the
+arrivals differ by about 0.1 ps between the two sessions (the mean at SS
+is 350.82 ps in the block's run and 350.95 ps in sign-off's). At SS 154 of
+sign-off's 17,146 ``clk`` sinks lie within 0.1 ps of its mean, so the two
+searches ended on different registers:
+
+=================================================== ========== ======== ======== ========
+register (``clk``, SS, block's run)                  chosen by  early    late     midpoint
+=================================================== ========== ======== ======== ========
+``u_xfe.u_fft.u_first.u_delay.line[1237]``           block run  325.72   375.92   350.82
+``u_rfft.u_twiddle2.u_mult.low_i_cosine[1]``         sign-off   324.83   376.87   350.85
+=================================================== ========== ======== ======== ========
+
+The midpoints agree, but sign-off's register has its early and late
+arrivals 1.8 ps further apart. An input's launch counts from the
+reference's late arrival for setup and from its early arrival for hold, so
+with sign-off's register each stream input check at SS reads 0.95 ps less
+setup slack and 0.89 ps less hold slack, with the same common-path credit.
+The stream outputs lose the same without the credit, and 4.9 ps with it,
+because the delay-line register shares more of the output registers' clock
+path and gets 4.0 ps more common-path credit than sign-off's register. The
+outputs still read less slack than sign-off's report, so only the inputs
+crossed the bar. At FF the two
+registers moved every port check by less than 0.1 ps. Neither search is
+wrong. The check has to count from the same register as the report that it
+is held to.
+
+The check now times the block from sign-off's register.
+``check_views.py reference`` writes a copy of the mode's SDC for each of
+the check's block runs (``build/views-check/block_MODE_CORNER.sdc`` and
+``own_MODE_CORNER.sdc``), in which each clock that sign-off's
+``timing/MODE/CORNER/sta.tsv`` names on a ``reference`` line gets that
+register in place of the search. Without a report, the copy equals the SDC
+and the search stays. ``constraints/`` is unchanged, so synthesis, the layout
+flow and sign-off read the same SDC as before. An edit there would have
+changed every stage's stamp and redone the build from synthesis.
+``scripts/views_block.tcl`` writes each run's register, its arrivals, the
+mean, and the register that its own search picks, and the check lists them
+beside sign-off's and fails a run whose register is not sign-off's. The
+timing run on the views' own extraction takes the same register, so all
+three comparisons count from one register.
+
+Before is the check run again on the block's tables of the release build
+(``runs/signoff_run9.rst``). After is ``make views-check VIEWS_CPUS=14``
+on that build: eight block runs with two threads and eight model runs with
+one, all on one core, in 2.4 to 2.9 minutes.
+
+====== ====== ============================== ==============================
+corner mode   before: most, port             after: most, port
+====== ====== ============================== ==============================
+SS     func   1.1 ps, ``smp_tuser[1]`` hold  0.2 ps, ``smp_tuser[1]`` hold
+SS     shift  1.1 ps, ``smp_tuser[1]`` hold  0.2 ps, ``smp_tuser[1]`` hold
+FF     func   0.0 ps                         0.0 ps
+FF     shift  0.0 ps                         0.0 ps
+====== ====== ============================== ==============================
+
+After the change ``smp_tuser[1]`` hold reads 74.77 ps against sign-off's
+74.53 ps. Against the block without the credit the models
+moved by 0.1 ps at most, and they lie within 2.8 ps of it before and after,
+at most 2.8 ps above it with the credit. Only the pessimism of the shift
+models' ``scan_out`` at SS shrank with the block's smaller credit (setup
+from -11.5 to -7.5 ps). The verdict went from VIEWS CHECK FAIL (two
+faults) to VIEWS CHECK PASS (no fault). ``make views-check-fault`` still
+refuses its moved pin, and ``make views-model-fault`` both of its bad
+inputs.
+
+The hand-off SDC files (``make views``) are unchanged. They name the
+register that the router's own search picks on the routed block without
+parasitics (``u_acc.u_group[1].u_datapath.old_sum[65]`` for ``clk`` in both
+modes), and sign-off was not run again for this change.
 
 Figures of the check
 --------------------
