@@ -55,6 +55,7 @@ SIGNOFF_FILES = $(SYNTH_NETLIST) build/pnr/final.def build/pnr/final.gds $(PIN_F
 
 include tools/scan.mk
 include flow/power.mk
+include eco/src.mk
 
 # model
 vectors:
