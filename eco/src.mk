@@ -41,6 +41,16 @@ eco-model-test: $(ECO_SRC_DONE)
 eco-vectors-check: $(ECO_SRC_DONE)
 	cd $(ECO_SRC) && PYTHONPATH=model $(PYTHON) -m oxlip.vectors --out tests/cases --check
 
+# unit benches of the changed units
+# acc_tb runs once for each bank group, with the clipped sums in its codes.
+ECO_UNIT_RUNS = acc.f,acc_tb acc.f,acc_tb,+saturate_mask=18 acc.f,acc_tb,+saturate_mask=e0
+ECO_UNIT_RUNS += regs_tb.f,regs_tb,+test=registers regs_tb.f,regs_tb,+test=idle regs_tb.f,regs_tb,+test=spectrum
+ECO_UNIT_RUNS += xfe.f,xfe_tb,+test=mixed xfe.f,xfe_tb,+test=spill xfe.f,xfe_tb,+test=clear xfe.f,xfe_tb,+test=columns
+ECO_UNIT_RUNS += xfe.f,xfe_tb,+test=reset xfe_standin.f,xfe_tb,+test=spill
+
+eco-unit: $(ECO_SRC_DONE)
+	cd $(ECO_SRC) && $(PYTHON) $(CURDIR)/tools/unit.py $(CURDIR)/$(ECO_UNIT_DIR) $(ECO_UNIT_RUNS)
+
 # top bench
 # The bench reads design.json and tests/cases from its working folder, so it
 # runs in the patched copy.
