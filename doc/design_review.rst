@@ -8,7 +8,10 @@ the plan against the requirements added five cases (S1 to S5). Each row gives th
 failing case, its severity (S serious, M moderate), the fix now in the
 specification and the RTL, and the bench run or sign-off check that covers
 it. Bench runs are named by their plusargs (``test=NAME``). Case M1 came
-from the review of the gated memory clocks (release 1.1).
+from the review of the gated memory clocks (release 1.1). Case E1 came from
+working the saturation bits of release 1.2.1 through the accumulator's
+number formats. That change is a metal-only ECO, so its RTL and tests are
+the patch set in ``eco/`` and its checks are the ``eco-`` targets.
 
 .. list-table::
    :header-rows: 1
@@ -222,3 +225,18 @@ from the review of the gated memory clocks (release 1.1).
      - ``make bench`` (all runs, latency 151); the acc, corr and xfe unit
        benches; ``make equiv-synth``; sign-off slack, hold at the macro
        inputs at FF (run records, Gated memory clocks)
+   * - E1
+     - No traffic at the ports can clip an accumulator sum. A product is at
+       most 2^16 in magnitude and 32 periods of one receiver reach 2^21,
+       against the 24-bit limit of 2^23. Every case of the top-level bench
+       therefore expects ``acc_sat`` at 0, and a flag that rose on the wrong
+       write, in the wrong bank group or never would pass all of them.
+     - M
+     - The accumulator's unit bench drives the products directly, so that
+       stored sums clip, and checks each bank group's flag in every cycle
+       against the writes that carry a clipped sum. It runs once for each
+       group (codes 0-1, 3-4 and 5-7). The top-level bench checks
+       ``acc_sat`` at 0 and ``xfe_sat`` at the model's value at the end of
+       every case, then clears each bit alone.
+     - ``make eco-unit`` (``acc_tb`` with ``saturate_mask`` 03, 18 and e0;
+       ``regs_tb``; ``xfe_tb``); ``make eco-bench`` (all 12 runs)
