@@ -31,7 +31,9 @@ Contents
 
 ``patches/`` holds one patch for each kind of source. Each starts with a
 line that says what it changes, and applies with ``patch -p1`` from the top
-of the repository, in name order.
+of the repository, in name order. The patches are made with ``git diff`` from
+``main`` to a branch that carries the whole change, limited to the paths of
+each patch, and apply exactly to the files of release 1.2.
 
 ======================= ======================================================
 patch                   changes
