@@ -69,11 +69,22 @@ model-test:
 	$(PYTHON) -m unittest discover -s model/tests
 
 # sign-off
-# SIGNOFF_ARGS takes --record after a change that moves the figures.
+# Both configurations: release 1.2 (SIGNOFF_CONFIG, its final layout under build/pnr) and
+# release 1.2.1, the metal-only change on it (ECO_SIGNOFF_CONFIG, under build/eco). Each
+# sign-off run, then each own check, runs even if one before it fails, and the target fails
+# if any did. SIGNOFF_ARGS takes --record after a change that moves the figures.
 SIGNOFF_ARGS ?=
-signoff: $(SIGNOFF_FILES)
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/whole
-	$(if $(OWN_CHECKS),$(MAKE) --no-print-directory $(OWN_CHECKS))
+ECO_SIGNOFF_CONFIG = signoff/oxlip_rdp_eco.toml
+signoff: $(SIGNOFF_FILES) $(ECO_SIGNOFF_FILES)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/whole || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/eco || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	exit $$status
+
+# the release bars, on the released layout (release 1.2.1)
+release-signoff: $(ECO_SIGNOFF_FILES)
+	signoff run $(ECO_SIGNOFF_CONFIG) --release --out build/signoff/release
 
 early: $(PLACED_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DESIGN) --out build/early

@@ -263,9 +263,11 @@ kind = "inv"
 inputs = { A = "cell:rdata3_set" }
 aim = ["inst:u_regs.rsp_rdata[3]$_DFFE_PP_"]
 
-# ID revision bit 0: its net moves from the revision tie cell to the nearest spare TIEHI.
+# ID revision bit 0: the loads of the revision tie cell's net move behind a spare inverter, whose
+# input stays on that tie cell. Bit 0 then reads 1 and still comes from u_revision[0]. (The spare
+# TIEHI cells have no net in release 1.2, so taking one would add a cell to the netlist.)
 [[cell]]
 name = "revision_0"
-kind = "tiehi"
-inputs = {}
-takes_net = "pin:u_revision[0].u_tie.u_low.u_cell/L"
+kind = "inv"
+inputs = { A = "pin:u_revision[0].u_tie.u_low.u_cell/L" }
+moves_loads_of = "pin:u_revision[0].u_tie.u_low.u_cell/L"

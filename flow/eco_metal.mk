@@ -41,3 +41,24 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py $(PLATFORM_DIR) $< $@ > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
 
 eco-layout: $(ECO_DIR)/final.gds
+
+# The project's own proof of the changed layout's netlist against the patched RTL, with the
+# patched synthesis as hints and release 1.2's register clones merged as in equiv-final.
+.PHONY: eco-equiv-final
+eco-equiv-final: $(ECO_DIR)/final.v eco-synth
+	$(ECO_MAKE) EQ_ROOT=$(shell mkdir -p build/eco/eq && realpath build/eco/eq) CLONE_LIST=$(abspath $(CLONE_LIST)) \
+	  FINAL_NETLIST=$(abspath $(ECO_DIR)/final.v) equiv-final
+
+# files that the sign-off of release 1.2.1 reads
+ECO_SIGNOFF_FILES = eco-src eco-synth $(ECO_DIR)/final.gds $(PIN_FILES)
+
+# Scan flush and X propagation on the changed layout's netlist, as on release 1.2's: the spare
+# flops that the change uses stay on their chains (scan_chains.txt of release 1.2).
+.PHONY: eco-scan-flush eco-xprop
+eco-scan-flush: $(ECO_DIR)/final.v
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO_DIR)/final.v SCAN_DIR=build/eco/scan
+
+eco-xprop: $(ECO_DIR)/final.v eco-src
+	$(ECO_MAKE) xprop XPROP_DIR=build/eco/xprop XPROP_SYNTH=$(ECO_SYNTH_DIR)/oxlip_rdp.v XPROP_FINAL=$(ECO_DIR)/final.v
+
+OWN_CHECKS += eco-base-check eco-equiv-final eco-scan-flush eco-xprop

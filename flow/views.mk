@@ -12,10 +12,14 @@ VIEWS_DIR = build/views
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_THREADS = 2
 VIEWS_CPUS ?= 13-14
-VIEW_DB ?= $(PNR_DIR)/5_eco.odb
-VIEW_DEF ?= $(PNR_DIR)/final.def
-VIEW_NETLIST ?= $(PNR_DIR)/final.v
-VIEW_GDS ?= $(PNR_DIR)/final.gds
+# The views are those of the released layout: release 1.2.1, the metal-only change on release
+# 1.2's layout (flow/eco_metal.mk), timed against its sign-off run. Release 1.2's own come with
+# VIEW_LAYOUT=build/pnr VIEW_DB=build/pnr/5_eco.odb SIGNOFF_TIMING=build/signoff/whole.
+VIEW_LAYOUT ?= build/eco/pnr
+VIEW_DB ?= $(VIEW_LAYOUT)/eco_3_detail.odb
+VIEW_DEF ?= $(VIEW_LAYOUT)/final.def
+VIEW_NETLIST ?= $(VIEW_LAYOUT)/final.v
+VIEW_GDS ?= $(VIEW_LAYOUT)/final.gds
 VIEW_CORNERS = ss ff
 VIEW_MODES = func shift
 
@@ -34,6 +38,7 @@ PIN_FILES = $(foreach edge,south north west east power,$(VIEWS_DIR)/pins_$(edge)
 pins: $(PIN_FILES)
 
 $(PNR_DIR)/5_eco.odb: $(PNR_DIR)/final.def
+build/eco/pnr/eco_3_detail.odb: build/eco/pnr/final.def
 
 # view_run NAME SETTINGS: one run of flow/views.tcl
 define view_run
@@ -108,7 +113,7 @@ pins-check-fault: $(VIEW_DEF)
 # timed on the parasitics of the last sign-off run (SIGNOFF_TIMING) and held
 # to its report. The figures go to runs/views.txt.
 VIEWS_CHECK_DIR = build/views-check
-SIGNOFF_TIMING ?= build/signoff/whole
+SIGNOFF_TIMING ?= build/signoff/eco
 VIEWS_TOLERANCE_PS = 5
 VIEW_SDC_CHECKS = $(foreach mode,$(VIEW_MODES),$(VIEWS_CHECK_DIR)/sdc_$(mode).log)
 model_tables = $(foreach name,model_own own model block,$(VIEWS_CHECK_DIR)/$(name)_$(1)_$(2).tsv)

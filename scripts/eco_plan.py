@@ -159,6 +159,12 @@ class Plan:
             cell["drives_pins"] = drives
             if "takes_net" in cell:
                 cell["takes"] = self.resolve(cell["takes_net"], cell["name"])[1]
+            if "moves_loads_of" in cell:
+                net = self.resolve(cell["moves_loads_of"], cell["name"])[1]
+                if net:
+                    found = self.driver(net)
+                    cell["drives_pins"] += [(inst, pin) for inst, pin in self.design.nets[net]["pins"]
+                                            if inst != "PIN" and (inst, pin) != found]
         if self.errors:
             return False
         # readers of each cell, for the targets
