@@ -345,9 +345,12 @@ than the logic needs. Instances are named ``spare_N_KIND_I``.
 
 The revision field ``ID[7:0]`` comes from eight TIELOx1 cells,
 ``u_revision[b].u_tie.u_low.u_cell``. Release 1.2 reads revision 0x00 (ID
-0x4F58_0100). A metal change flips a bit by moving its net from that cell to
-the TIEHIx1 of the nearest spare group, so software can tell a metal
-revision by reading ID.
+0x4F58_0100). A metal change flips a bit by moving the loads of its net
+behind a spare inverter whose input stays on that tie cell, so software can
+tell a metal revision by reading ID. (The spare TIEHIx1 cells have no net in
+release 1.2, so taking one would add a cell to the netlist; a bit of value 1
+would be flipped the same way.) Release 1.2.1 flips bit 0 so: ID reads
+0x4F58_0101.
 
 A metal-only change keeps the base layers: every cell, its master and its
 place, the fill and decoupling cells, the tap cells, the pins and their

@@ -579,10 +579,14 @@ Revision bits
 The revision field of the ID register, ``ID[7:0]``, comes from eight tie
 cells, one a bit (``u_revision[b]``, wrapper ``oxlip_tie``), which the RTL
 instantiates and which every stage keeps. A bit of value 0 is a TIELOx1. A
-metal change flips it by taking its net off that cell and onto the TIEHIx1
-of the nearest spare group, and a bit of 1 is flipped the other way with the
-group's TIELOx1. The revision is 0x00 in release 1.2, so ID reads
-0x4F58_0100 as before.
+metal change flips it by moving the loads of its net behind a spare
+inverter whose input stays on that cell, and a bit of 1 is flipped the same
+way. The revision is 0x00 in release 1.2, so ID reads 0x4F58_0100 as before.
+Release 1.2.1 flips bit 0 so (ID 0x4F58_0101). The plan first named the
+group's TIEHIx1 for a flip, but those cells have no net in release 1.2, and
+sign-off's ``frozen`` check counts a cell that gains its first net as an
+added cell (``runs/eco_121.rst``); an inverter already sits on its group's
+tie net.
 
 Checks
 ~~~~~~

@@ -149,3 +149,113 @@ target                      result
 The six new registers are the three group flags, the scaling's flag and
 the two sticky bits. The unit benches of the units that the patches leave
 alone (correlation, sample input, FFTs, ring) were not run on the copy.
+
+The metal-only change
+=====================
+
+``sat_121.toml`` describes the change as it is made on release 1.2's final
+layout: which function each spare cell takes, and what each of its inputs
+connects to. ``flow/eco_metal.mk`` turns it into a layout:
+
+=========================== ==================================================
+target                      does
+=========================== ==================================================
+``eco-base-check``          release 1.2's final DEF against the SHA-256 in
+                            ``eco/base_1.2.sha256``; a clean checkout
+                            rebuilds it byte for byte
+``eco-plan``                ``scripts/eco_plan.py``: chooses the spares and
+                            writes the edits (``build/eco/pnr/eco_edits.tcl``)
+                            and the plan (``eco_plan.txt``)
+``eco-layout``              ``flow/eco_metal.tcl`` on release 1.2's final
+                            database, then the GDS
+``eco-equiv-final``         the project's own proof of the changed layout's
+                            netlist against the patched RTL
+``eco-scan-flush``          the scan flush on the changed netlist
+``eco-xprop``               X propagation from reset on the patched RTL, its
+                            synthesis and the changed netlist
+=========================== ==================================================
+
+The description
+---------------
+
+Each ``[[cell]]`` is one gate or flip-flop of the change:
+
+- ``kind``: the spare kind, as the spare cells are named
+  (``spare_N_KIND_I``): ``nand2``, ``nor2``, ``nand3``, ``nor3``,
+  ``aoi21``, ``oai21``, ``aoi22``, ``oai22``, ``xor2``, ``xnor2``, ``inv``,
+  ``buf``, ``hb1``, ``sdfh``, ``tiehi``, ``tielo``.
+- ``inputs``: one entry for each input pin of the kind. ``net:NAME`` is a net
+  of the base layout, ``pin:INST/PIN`` the net on a pin of the base layout,
+  ``cell:NAME`` the output of another cell of the description (QN for a
+  flip-flop, which holds the register's true value and gives its
+  complement).
+- ``drives``: pins of the base layout that leave their net and take this
+  cell's output instead.
+- ``moves_loads_of``: a net (``pin:`` or ``net:``) all of whose loads in the
+  base move to this cell's output.
+- ``aim``: what the cell is placed near, ``inst:NAME`` of the base or
+  ``cell:NAME`` of a cell chosen before it. Without it the cell aims at the
+  mean place of everything it connects to.
+- ``register``: for a flip-flop, the RTL register whose function it takes
+  (a label for the reader; equivalence finds the pairing by function).
+
+A spare flip-flop keeps its clock (the nearest ungated leaf, from release
+1.2) and its scan connections (SI, SE and its place in its chain). Only its
+D pin leaves the tie net.
+
+The spare rule
+--------------
+
+``scripts/eco_plan.py`` takes the cells in the order of the description. A
+cell's target is the mean placement point of the instances it connects to
+that are placed already (the drivers of its input nets, the pins it drives,
+and the spares chosen before it for cells that it reads or that read it), or
+the mean of its ``aim`` list. The free spare of its kind nearest to the
+target takes it: least Manhattan distance between placement points, then the
+lower name. The plan lists, for each cell, the spare, the target and the
+distance, and every net whose pins change.
+
+The edits
+---------
+
+``flow/eco_metal.tcl`` opens an incremental global route on release 1.2's
+final database (``build/pnr/5_eco.odb``), lifts each used input off its tie
+net, connects the spares, makes the new nets, and checks that no cell was
+added, removed, resized or moved. It then destroys the wires of every net
+whose pins changed, routes those nets globally and in detail, and saves a
+database after each step (``eco_1_edit``, ``eco_2_global``,
+``eco_3_detail``). The detailed router loads every other sound wire and
+keeps it, but may move a few to make way. It writes ``final.def``,
+``final.v``, ``final.spef``, ``final.sdc``, the router's rule check
+(``final_drc.rpt``), the slack through each used spare
+(``eco_paths.txt``) and ``final_results.txt``. The fill, the power grid and
+M8 and M9 are not edited.
+
+Taps
+----
+
+The description names nets of release 1.2's final netlist. Each was found
+by simulating that netlist with 4,096 random patterns on its registers, and
+comparing each net with the RTL signal computed from the same register
+values (a script outside the repository). A net was taken only where its
+patterns equal the signal's, or their complement. The equivalence proofs of
+the changed netlist against the patched RTL then check every tap.
+
+================================= ==============================================
+net                               RTL signal
+================================= ==============================================
+``net800``,                       ``!write_hit[s]``, s = 0 to 3
+``u_acc.u_set_1._032_``,
+``u_acc.u_set_2._032_``,
+``u_acc.u_set_3._032_``
+``u_xfe.u_points._0023_``,        positive clip of the scaled I and Q
+``u_xfe.u_points._0069_``
+``u_xfe.u_points._0026_``,        negative clip of the scaled I and Q,
+``u_xfe.u_points._0072_``         inverted
+``net6958``                       ``write_status`` of ``oxlip_regs``
+``net8319``                       ``!(STATUS address && !req_write &&
+                                  !(spec_busy && spec_done))``
+``net8410``                       the register unit's reset
+``_0757_``                        ``req_valid``, inverted (the register's QN)
+``_0828_``                        ``revision[0]``, the TIELO ``u_revision[0]``
+================================= ==============================================

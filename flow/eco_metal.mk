@@ -43,11 +43,15 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def scripts/merge_gds.py
 eco-layout: $(ECO_DIR)/final.gds
 
 # The project's own proof of the changed layout's netlist against the patched RTL, with the
-# patched synthesis as hints and release 1.2's register clones merged as in equiv-final.
+# patched synthesis as hints and release 1.2's register clones merged as in equiv-final. The
+# proof reads a copy in which the spare flops that the change uses carry their RTL registers'
+# names (scripts/eco_rename.py), so that they pair by name; the layout keeps the spare names.
 .PHONY: eco-equiv-final
 eco-equiv-final: $(ECO_DIR)/final.v eco-synth
+	mkdir -p build/eco/eq
+	$(PYTHON) scripts/eco_rename.py $(ECO_DIR)/final.v $(ECO_DIR)/eco_plan_registers.tsv build/eco/eq/final_named.v
 	$(ECO_MAKE) EQ_ROOT=$(shell mkdir -p build/eco/eq && realpath build/eco/eq) CLONE_LIST=$(abspath $(CLONE_LIST)) \
-	  FINAL_NETLIST=$(abspath $(ECO_DIR)/final.v) equiv-final
+	  FINAL_NETLIST=$(abspath build/eco/eq/final_named.v) equiv-final
 
 # files that the sign-off of release 1.2.1 reads
 ECO_SIGNOFF_FILES = eco-src eco-synth $(ECO_DIR)/final.gds $(PIN_FILES)

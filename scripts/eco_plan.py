@@ -297,6 +297,11 @@ class Plan:
         report += sorted(touched)
         with open(plan_path, "w") as stream:
             stream.write("\n".join(report) + "\n")
+        # spare flops and the RTL registers whose functions they take, for the equivalence proof
+        with open(os.path.splitext(plan_path)[0] + "_registers.tsv", "w") as stream:
+            for cell in self.cells:
+                if cell.get("register"):
+                    stream.write(f"{self.chosen[cell['name']][0]}\t{cell['register']}\n")
         return len(touched)
 
 
