@@ -56,7 +56,11 @@ patch                   changes
 ======================= ======================================================
 
 ``design.json`` is ``design.json`` with the RTL, bench files, vectors,
-specification and model moved under ``build/eco/src``. It is written by
+specification and model moved under ``build/eco/src``, and with
+``+cases=build/eco/src/tests/cases`` on every run of the bench: sign-off runs
+the bench from the repository's root, where ``tests/cases`` holds release
+1.2's vectors, and the patched bench reads its vectors from the folder that
+``+cases`` names (``tests/cases`` without it). It is written by
 ``scripts/eco_design_json.py`` and must not be edited by hand. JSON takes no
 comment, so the note stands here. Make writes it again when
 ``design.json`` or the script changes.

@@ -78,18 +78,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=stalls +seed=1",
-      "+test=framing",
-      "+test=settings",
-      "+test=fullscale",
-      "+test=spill",
-      "+test=drop_late",
-      "+test=ring",
-      "+test=core_reset +seed=3",
-      "+test=ring_reset +seed=4",
-      "+test=resets_min +seed=5",
-      "+test=resets_min +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=workload +cases=build/eco/src/tests/cases",
+      "+test=stalls +seed=1 +cases=build/eco/src/tests/cases",
+      "+test=framing +cases=build/eco/src/tests/cases",
+      "+test=settings +cases=build/eco/src/tests/cases",
+      "+test=fullscale +cases=build/eco/src/tests/cases",
+      "+test=spill +cases=build/eco/src/tests/cases",
+      "+test=drop_late +cases=build/eco/src/tests/cases",
+      "+test=ring +cases=build/eco/src/tests/cases",
+      "+test=core_reset +seed=3 +cases=build/eco/src/tests/cases",
+      "+test=ring_reset +seed=4 +cases=build/eco/src/tests/cases",
+      "+test=resets_min +seed=5 +cases=build/eco/src/tests/cases",
+      "+test=resets_min +seed=5 +verilator+rand+reset+2 +verilator+seed+5 +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "build/eco/src/doc/plan.rst",

@@ -25,6 +25,7 @@ $(ECO_DIR)/eco_edits.tcl: $(STAMPS)/eco_plan.stamp
 	$(PYTHON) scripts/eco_plan.py $(PLATFORM_DIR) $(ECO_BASE_DEF) $(ECO_DESCRIPTION) $@ $(ECO_DIR)/eco_plan.txt
 
 eco-plan: $(ECO_DIR)/eco_edits.tcl
+$(ECO_DIR)/eco_plan.txt $(ECO_DIR)/eco_plan_registers.tsv: $(ECO_DIR)/eco_edits.tcl
 
 $(STAMPS)/eco_layout.stamp: $(ECO_DIR)/eco_edits.tcl FORCE
 	@$(STAMP) $@ $(PNR_LIBRARY) flow/eco_metal.tcl $(ECO_DIR)/eco_edits.tcl $(ECO_BASE_DEF) $(PNR_SDC) $(PNR_SHIFT_SDC)
@@ -62,7 +63,11 @@ ECO_SIGNOFF_FILES = eco-src eco-synth $(ECO_DIR)/final.gds $(PIN_FILES)
 eco-scan-flush: $(ECO_DIR)/final.v
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO_DIR)/final.v SCAN_DIR=build/eco/scan
 
-eco-xprop: $(ECO_DIR)/final.v eco-src
-	$(ECO_MAKE) xprop XPROP_DIR=build/eco/xprop XPROP_SYNTH=$(ECO_SYNTH_DIR)/oxlip_rdp.v XPROP_FINAL=$(ECO_DIR)/final.v
+# The RTL and synthesis runs take the patched sources; the run on the changed netlist stays in
+# this make, whose stamps hold release 1.2's layout (a sub-make with the patched sources would
+# see release 1.2's layout stages as out of date and redo them from the patched netlist).
+eco-xprop: $(ECO_DIR)/final.v eco-synth
+	$(ECO_MAKE) xprop-rtl xprop-synth XPROP_DIR=build/eco/xprop XPROP_SYNTH=$(ECO_SYNTH_DIR)/oxlip_rdp.v
+	$(MAKE) --no-print-directory xprop-final XPROP_DIR=build/eco/xprop XPROP_FINAL=$(ECO_DIR)/final.v
 
 OWN_CHECKS += eco-base-check eco-equiv-final eco-scan-flush eco-xprop

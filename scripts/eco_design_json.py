@@ -5,6 +5,8 @@
 
 The RTL, bench files, data, specification and model point into SOURCE_ROOT
 (build/eco/src), where make eco-src applies eco/patches to a copy of the tree.
+Each run of the bench gets +cases=SOURCE_ROOT/tests/cases, so that the
+patched bench reads the patched vectors from the repository's root.
 Everything else is taken as it stands.
 """
 
@@ -30,6 +32,9 @@ def main(argv):
     bench["files"] = [moved(root, path) for path in bench["files"]]
     bench["inc"] = [moved(root, path) for path in bench["inc"]]
     bench["data"] = [moved(root, path) for path in bench["data"]]
+    # Sign-off runs the bench from the repository's root, where tests/cases holds release
+    # 1.2's vectors: +cases points the patched bench at the patched copy's.
+    bench["plusargs"] = [f"{args} +cases={root}/tests/cases" for args in bench["plusargs"]]
     design["spec"] = moved(root, design["spec"])
     design["model"] = moved(root, design["model"])
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Floorplan picture of the block from its final DEF.
 
-    layout_picture.py PLATFORM_DIR FINAL.def OUT.png
+    layout_picture.py PLATFORM_DIR FINAL.def OUT.png [ECO_PLAN.txt]
 
 Draws the die outline, the standard cells shaded by unit, the memory macros
 outlined and named, and the signal pins marked on their edges with labels.
@@ -15,7 +15,9 @@ are "other". The core is cut into square bins, and each bin takes the colour
 of the unit with the most cell area in it; a bin that holds only "other"
 cells is grey, and one without cells stays white. Spare cell groups
 (spare_N_*) are drawn apart, each as a dark square of at least 2.4 um a
-side on its group's centre, and are not counted in the shading.
+side on its group's centre, and are not counted in the shading. With the
+plan of a metal-only change (scripts/eco_plan.py), a group that holds a spare
+that the change uses is drawn in a colour of its own.
 
 A pin group is a run of pins along one edge whose names share a prefix
 (smp_, rp_, col_, dop_, ring_in_, ring_out_, scan_in, scan_out). Any other pin
@@ -67,6 +69,8 @@ SPARE_SIDE_UM = 2.4       # a group is 3.8 x 0.54 um, too thin to see at this sc
 SPARE_COLOUR = 0x000000
 
 LAYER_DIE, LAYER_MACRO, LAYER_PIN, LAYER_LEADER, LAYER_TEXT, LAYER_SPARE = 1, 2, 3, 4, 5, 6
+LAYER_SPARE_USED = 7
+SPARE_USED_COLOUR = 0xff0000
 UNIT_LAYER = {unit: 10 + index for index, unit in enumerate(UNITS + ("other",))}
 
 
@@ -112,10 +116,19 @@ def spread(items, gap, low, high):
 
 
 def main(argv):
-    if len(argv) != 4:
+    if len(argv) not in (4, 5):
         print(__doc__.strip(), file=sys.stderr)
         return 2
-    platform, def_path, png_path = argv[1:]
+    platform, def_path, png_path = argv[1:4]
+    used_groups = set()
+    if len(argv) == 5:
+        with open(argv[4]) as stream:
+            for line in stream:
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) == 9 and SPARE.match(fields[2]):
+                    used_groups.add(SPARE.match(fields[2]).group(1))
+        if not used_groups:
+            raise SystemExit(f"layout_picture: no spare in the plan {argv[4]}")
     lefs = sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_*.lef")))
     lefs += [os.path.join(platform, "lef", name + ".lef") for name in ("fakeram_256x128", "fakeram7_128x64", "fakeregfile_128x64")]
     sizes, classes = defread.read_lef_sizes(lefs)
@@ -258,11 +271,11 @@ def main(argv):
         won[unit] = region.count()
 
     # spare groups
-    for x0, y0, x1, y1 in spare_boxes.values():
+    for group, (x0, y0, x1, y1) in spare_boxes.items():
         half_w = max(x1 - x0, SPARE_SIDE_UM) / 2
         half_h = max(y1 - y0, SPARE_SIDE_UM) / 2
         centre_x, centre_y = (x0 + x1) / 2, (y0 + y1) / 2
-        shapes(LAYER_SPARE).insert(db.DBox(centre_x - half_w, centre_y - half_h, centre_x + half_w, centre_y + half_h))
+        shapes(LAYER_SPARE_USED if group in used_groups else LAYER_SPARE).insert(db.DBox(centre_x - half_w, centre_y - half_h, centre_x + half_w, centre_y + half_h))
 
     # macros and their names
     outside = {name for edge, name, label in macro_outside}
@@ -347,8 +360,10 @@ def main(argv):
     x = view_x0 + pad
     swatch = 10 * um
     entries = [(unit, UNIT_LAYER[unit]) for unit in UNITS] + [("other: layout buffers, clock tree, scan", UNIT_LAYER["other"]),
-                                                              ("spare group", LAYER_SPARE), ("macro", LAYER_MACRO),
-                                                              ("pins", LAYER_PIN)]
+                                                              ("spare group", LAYER_SPARE)]
+    if used_groups:
+        entries.append(("used", LAYER_SPARE_USED))
+    entries += [("macro", LAYER_MACRO), ("pins", LAYER_PIN)]
     for label, layer in entries:
         shapes(layer).insert(db.DBox(x, legend_y - swatch / 2, x + swatch, legend_y + swatch / 2))
         text(label, x + swatch + 4 * um, legend_y, db.HAlign.HAlignLeft)
@@ -399,6 +414,7 @@ def main(argv):
     style(LAYER_LEADER, 0x606060, 0x606060, 0, 0)
     style(LAYER_PIN, 0xb00000, 0xb00000, 0, 1)
     style(LAYER_SPARE, SPARE_COLOUR, SPARE_COLOUR, 0, 1)
+    style(LAYER_SPARE_USED, SPARE_USED_COLOUR, SPARE_USED_COLOUR, 0, 1)
     style(LAYER_TEXT, 0xffffff, 0xffffff, 1, 0, True)  # text in text-color; this hides the origin points
     view.max_hier()
     view.save_image_with_options(png_path, WIDTH_PX, height_px, 0, OVERSAMPLING, RESOLUTION,

@@ -1,10 +1,24 @@
-Top testbench: acc_sat and xfe_sat at the end of each case, their write-1-to-clear, ID 0x4F58_0101
+Top testbench: acc_sat and xfe_sat at the end of each case, their write-1-to-clear, ID 0x4F58_0101, and +cases for the vectors folder
 
 diff --git a/tb/oxlip_tb.sv b/tb/oxlip_tb.sv
-index e7b81ab..7946e3d 100644
 --- a/tb/oxlip_tb.sv
 +++ b/tb/oxlip_tb.sv
-@@ -1160,10 +1160,15 @@ module oxlip_tb;
+@@ -132,7 +132,13 @@
+ 
+   task automatic load_case(input string name);
+     string folder;
+-    folder = {"tests/cases/", name};
++    string cases_dir;
++    // The patched copy's vectors lie outside the working folder of a run from the
++    // repository's root: +cases names their folder.
++    if (!$value$plusargs("cases=%s", cases_dir)) begin
++      cases_dir = "tests/cases";
++    end
++    folder = {cases_dir, "/", name};
+     for (int i = 0; i < META_LINES; i++) begin
+       meta[i] = '0;
+     end
+@@ -1160,10 +1166,15 @@
      sticky[STATUS_FRAME_ERR] = framing_errors > 0;
      sticky[STATUS_DROP_LATE] = late_drops > 0;
      sticky[STATUS_COL_ERR] = column_errors > 0;
@@ -22,7 +36,7 @@ index e7b81ab..7946e3d 100644
      if (periods_exact) begin
        check(periods_matched == int'(meta[META_PERIODS_TAKEN]),
              $sformatf("%0d code periods ended %0d cycles after their last sample, expected %0d (%0d other bin 127 writes)",
-@@ -1182,6 +1187,31 @@ module oxlip_tb;
+@@ -1182,6 +1193,31 @@
               beats_total[0], beats_total[1], periods_matched, LATENCY_CYCLES, periods_unmatched);
    endtask
  
@@ -55,10 +69,9 @@ index e7b81ab..7946e3d 100644
      setup_case(name);
      start_traffic();
 diff --git a/tb/oxlip_tb_pkg.sv b/tb/oxlip_tb_pkg.sv
-index 6b800b1..0f73292 100644
 --- a/tb/oxlip_tb_pkg.sv
 +++ b/tb/oxlip_tb_pkg.sv
-@@ -16,18 +16,21 @@ package oxlip_tb_pkg;
+@@ -16,18 +16,21 @@
    localparam logic [15:0] REG_COL_ERRORS = 16'h0008;
    localparam logic [15:0] REG_SPECTRUM = 16'h0400;
  
@@ -81,7 +94,7 @@ index 6b800b1..0f73292 100644
  
    // ring operations
    localparam logic [1:0] OP_WRITE = 2'd0;
-@@ -51,7 +54,9 @@ package oxlip_tb_pkg;
+@@ -51,7 +54,9 @@
    localparam int META_COL_ERRORS = 7;
    localparam int META_PERIODS_TAKEN = 8;
    localparam int META_LATE_DROPS = 9;
