@@ -97,7 +97,7 @@ floorplan-check-missing:
 # Two lanes run side by side. The flow and the steps that read its results
 # keep to cores 0-7 (SYNTH_CPUS, PNR_CPUS); the function checks and the model
 # take the cores above them, or share all cores on a machine of 9 or fewer.
-CI_LANES = ci-flow,ci-flow-results,ci-early,ci-floorplan,ci-equiv ci-signoff,ci-model
+CI_LANES = ci-flow,ci-flow-results,ci-early,ci-floorplan,ci-equiv,ci-eco,ci-eco-function ci-signoff,ci-model
 CI_STEPS = $(subst $(comma), ,$(CI_LANES))
 CI_CPUS := $(shell n=$$(nproc); if [ $$n -gt 9 ]; then echo 8-$$((n - 1)); else echo 0-$$((n - 1)); fi)
 
@@ -133,6 +133,17 @@ ci-equiv:
 
 ci-floorplan:
 	$(MAKE) --no-print-directory $(FLOORPLAN_CHECK)
+
+# Release 1.2.1: the metal-only change on the layout that ci-flow built (its hash checked), the
+# proof of its netlist against the patched RTL, and its scan flush; then the patched model,
+# vectors and bench, the bench through sign-off as its bench check runs it.
+ci-eco:
+	@test -e $(FINAL_NETLIST) || { echo "$(FINAL_NETLIST) is missing: the flow did not reach it"; exit 1; }
+	$(MAKE) --no-print-directory eco-layout eco-equiv-final eco-scan-flush
+
+ci-eco-function:
+	$(MAKE) --no-print-directory eco-model-test eco-vectors-check
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/ci/eco_so
 
 equiv-routed: $(ROUTED_NETLIST)
 
