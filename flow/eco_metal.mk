@@ -71,3 +71,18 @@ eco-xprop: $(ECO_DIR)/final.v eco-synth
 	$(MAKE) --no-print-directory xprop-final XPROP_DIR=build/eco/xprop XPROP_FINAL=$(ECO_DIR)/final.v
 
 OWN_CHECKS += eco-base-check eco-equiv-final eco-scan-flush eco-xprop
+
+# The layout figures of release 1.2, measured on the changed layout: SLVT share, fanout of the
+# correlation registers, and the clock report (port registers against the mean arrival), each
+# corner in a run of its own. The figures go to runs/eco/.
+ECO_RUNS_DIR = runs/eco
+.PHONY: eco-layout-checks
+eco-layout-checks: $(ECO_DIR)/final.def
+	mkdir -p $(ECO_RUNS_DIR)
+	$(PYTHON) scripts/vt_share.py $< $(ECO_RUNS_DIR)/vt_share.txt
+	$(PYTHON) scripts/register_fanout.py $< '$(CORRELATION_REGISTERS)' $(ECO_RUNS_DIR)/register_fanout.txt
+	for corner in SS FF; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DEF=$< REPORT_SPEF=$(ECO_DIR)/final.spef REPORT_SDC=$(PNR_SDC) CORNER=$$corner \
+	    REPORT=$(ECO_RUNS_DIR)/clock_$$corner.txt PORT_SKEW_PS=30 openroad -no_init -no_splash -exit scripts/clock_report.tcl \
+	    > $(ECO_DIR)/clock_$$corner.log 2>&1 || { tail -5 $(ECO_DIR)/clock_$$corner.log; cat $(ECO_RUNS_DIR)/clock_$$corner.txt; exit 1; }; \
+	done
