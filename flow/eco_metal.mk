@@ -86,3 +86,14 @@ eco-layout-checks: $(ECO_DIR)/final.def
 	    REPORT=$(ECO_RUNS_DIR)/clock_$$corner.txt PORT_SKEW_PS=30 openroad -no_init -no_splash -exit scripts/clock_report.tcl \
 	    > $(ECO_DIR)/clock_$$corner.log 2>&1 || { tail -5 $(ECO_DIR)/clock_$$corner.log; cat $(ECO_RUNS_DIR)/clock_$$corner.txt; exit 1; }; \
 	done
+
+# Worst setup and hold through each spare in use, by mode and corner, each in a run of its own.
+.PHONY: eco-paths
+eco-paths: $(ECO_DIR)/final.def $(ECO_DIR)/eco_plan.txt
+	mkdir -p $(ECO_RUNS_DIR)
+	for mode in func shift; do for corner in SS FF; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DEF=$< REPORT_SPEF=$(ECO_DIR)/final.spef REPORT_SDC=constraints/$$mode.sdc CORNER=$$corner \
+	    ECO_PLAN=$(ECO_DIR)/eco_plan.txt REPORT=$(ECO_RUNS_DIR)/paths_$${mode}_$$corner.txt \
+	    openroad -no_init -no_splash -exit scripts/eco_paths.tcl > $(ECO_DIR)/paths_$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(ECO_DIR)/paths_$${mode}_$$corner.log; exit 1; }; \
+	done; done
