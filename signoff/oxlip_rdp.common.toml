@@ -2,10 +2,6 @@
 # metal-only change, release 1.2.1 (oxlip_rdp_eco.toml), share
 patience = 2
 
-# The bench's sustained run gives the activity for power and drop.
-[power]
-workload = "test=workload"
-
 # hand-off: the committed pin order files against those of the final layout
 [[rebuilt]]
 committed = "views/pins_*.csv"

@@ -6,3 +6,7 @@ design = "design.json"
 synth = "build/synth/oxlip_rdp.v"
 def = "build/pnr/final.def"
 gds = "build/pnr/final.gds"
+
+# The bench's sustained run gives the activity for power and drop.
+[power]
+workload = "test=workload"

@@ -5,6 +5,11 @@ include = ["signoff/oxlip_rdp.limits.toml", "signoff/oxlip_rdp.common.toml"]
 name = "oxlip_rdp-eco"
 design = "eco/design.json"
 
+# The bench's sustained run gives the activity for power and drop; its runs carry the patched
+# copy's vectors folder (eco/design.json), so the workload is named by its plusargs.
+[power]
+workload = "+test=workload +cases=build/eco/src/tests/cases"
+
 [files]
 synth = "build/eco/synth/oxlip_rdp.v"
 def = "build/eco/pnr/final.def"
