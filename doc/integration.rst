@@ -12,14 +12,42 @@ clocks, resets, scan chains and supplies, and the views we hand over. What
 the ports do is specified in the interface specification, and the inside of
 the block in the specification.
 
-Measured figures come from the final layout (``make gds``, which writes
-``build/pnr/final.def``). It holds 92,319 cells, 1,540 spare cells and the
-16 memory macros, built from the netlist of 82,787 synthesized cells (the
-frozen RTL with the changes since the freeze: S5, M1 and the revision tie
-cells). ``make views``, ``make views-check``,
-``make strip``, ``make layout-checks`` and ``make scan-flush`` read the
-figures from it. The power and static drop figures come from sign-off run 9
-and are estimates (see Supplies).
+These notes are for release 1.2.1 (``doc/release.rst``). Its layout is
+release 1.2's with a metal-only change: the base layers (every cell, its
+master and place, the fill, the tap cells, the pins and the outline) are
+those of release 1.2, and only signal wires and vias of M1 to M7 differ
+(see Release 1.2.1 below). For chip integration nothing changes but the
+netlist, the SPEF, the timing models and the GDS, which are handed over
+again; the LEF abstract and the pin order files are as in release 1.2.
+
+Measured figures come from the final layout of release 1.2.1 (``make
+eco-layout``, which writes ``build/eco/pnr/final.def`` from release 1.2's
+``build/pnr/final.def``). It holds 92,319 cells, 1,540 spare cells (48 of
+them now in use) and the 16 memory macros, built from the netlist of 82,787
+synthesized cells of release 1.2 (the frozen RTL with the changes since the
+freeze: S5, M1 and the revision tie cells). ``make views``, ``make
+views-check``, ``make strip`` and ``make eco-scan-flush`` read the figures
+from it. The power and static drop figures come from sign-off run 11 and are
+estimates (see Supplies).
+
+Release 1.2.1
+-------------
+
+What changed for software:
+
+* ``STATUS[3] acc_sat`` and ``STATUS[4] xfe_sat``, sticky saturation bits
+  that clear when written with 1: a sum written to an accumulator bank was
+  clipped to 24 bits, or the engine's input scaling clipped a point to 16
+  bits before the range IFFT. The 1.2.1 interface specification is the
+  patched copy (``eco/patches/60-interface.patch``).
+* ``ID`` reads 0x4F58_0101 (revision 0x01). Software tells release 1.2
+  (0x4F58_0100) from 1.2.1 by it.
+
+What changed in the layout: 48 spare cells in 15 groups took the new
+functions, and 103 nets were rerouted on M1 to M7 (``runs/eco_121.rst``).
+M8, M9, the power grid, the pins and every cell's place are unchanged, so
+the top's straps, pins and placement blockages over the block stand as for
+release 1.2.
 
 Outline
 -------
@@ -303,7 +331,7 @@ block and of the top's grid add, so we share the 3 % between them.
 part                                                share     at 0.7 V measured
 =================================================== ========= ======== ====================
 block, from its M9 pins to any cell or macro pin    2.0 %     14 mV    4.70 mV (0.67 %),
-                                                                       sign-off run 9
+                                                                       sign-off run 11
 top, from the bumps to every M9 strap of a slice    1.0 %     7 mV
 =================================================== ========= ======== ====================
 
@@ -312,16 +340,16 @@ sustained workload at once. Each slice draws the current of its sign-off
 power figure:
 
 =================================== ==========================
-figure                              estimate, sign-off run 9
+figure                              estimate, sign-off run 11
 =================================== ==========================
-power of one slice, TT              97.1 mW
-of which the 16 memory macros       77.3 mW
-of which the logic                  19.8 mW
+power of one slice, TT              97.0 mW
+of which the 16 memory macros       77.2 mW
+of which the logic                  19.7 mW
 current of one slice at 0.7 V       139 mA
 current of the strip (8 slices)     1.11 A
 =================================== ==========================
 
-Sign-off run 9 read the power under the sustained workload at the typical
+Sign-off run 11 read the power under the sustained workload at the typical
 corner. The memory macros have typical-only views and carry the
 specification's estimated power, so the power and the currents are
 estimates. Sign-off measures the block's own drop with the supplies fed at

@@ -8,11 +8,131 @@ was made, but a clone need not carry tags.
 ======= ========================================== ==========================================
 release commit                                     design files as at commit
 ======= ========================================== ==========================================
+1.2.1   70e729980e0cbd93436d9d59fb44f89ba64c91b3   33cbb45c3db814375183f278dc7f6d1d663e7de7
 1.2     85da1b5eb7e009130cfcbda36ba3e2c89ba4d1d5   85da1b5eb7e009130cfcbda36ba3e2c89ba4d1d5
 1.1     8e0c1b1a2c3d8dc03c0aa56d2a0db2fa5658ec6c   8e0c1b1a2c3d8dc03c0aa56d2a0db2fa5658ec6c
 1.0.1   ba1abff6716411dfbbced52de65140fffc940ec8   ba1abff6716411dfbbced52de65140fffc940ec8
 1.0     2e82029ad5a7c83fb811570ff8e0175ec960f801   e060e2ca52bbff4a276ffca4d4edd1d10efaab6c
 ======= ========================================== ==========================================
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 is the block ``oxlip_rdp`` at commit 70e729980e0cbd93436d9d59fb44f89ba64c91b3, the commit
+that sign-off run 11 and the release run checked out. Its design files are
+those of commit 33cbb45, from which sign-off run 10 built everything; the
+commits between change only the sign-off configurations (the power
+workload's name), own measurement targets, run records and documents. It is release 1.2
+with two sticky saturation bits in STATUS and the ID revision set to 0x01,
+made as a metal-only change on release 1.2's layout: the base layers
+(every cell, its master and place, the fill, the pins and the outline) are
+those of release 1.2, and only wires and vias of M1 to M7 changed. The
+released layout is the changed one, ``build/eco/pnr/final.def``
+(sign-off configuration ``signoff/oxlip_rdp_eco.toml``). Release 1.2 stays
+buildable from its own commit, and from this one (``make gds``, sign-off
+configuration ``signoff/oxlip_rdp.toml``); ``make signoff`` builds and signs
+off both.
+
+What changed for software
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``STATUS[3] acc_sat``: set when a sum written to an accumulator bank was
+  clipped to 24 bits, in any lane. ``STATUS[4] xfe_sat``: set when the
+  engine's input scaling clipped the I or Q part of a point to 16 bits
+  before the range IFFT (the Doppler FFT's input never clips). Both are
+  sticky, reset to 0 and clear when written with 1; an event that meets the
+  clearing write leaves the bit set. The patched interface specification
+  (``eco/patches/60-interface.patch``) gives the edge at which each rises.
+* ``ID`` reads 0x4F58_0101: revision 0x01.
+* Stream results, latency (151 sample periods), ports, port budgets and
+  pin order are unchanged.
+
+How it was made
+~~~~~~~~~~~~~~~
+
+* The RTL, model, vectors, bench, unit benches and interface specification
+  of the change are patches in ``eco/patches``, applied to a copy under
+  ``build/eco/src`` (``eco/README.rst``). ``rtl/``, ``tb/``,
+  ``tests/cases/``, ``model/`` and the layout stages up to release 1.2's
+  final layout are as released in 1.2. A clean checkout rebuilds release
+  1.2's final DEF byte for byte (SHA-256 in ``eco/base_1.2.sha256``) before
+  the change is made on it.
+* ``eco/sat_121.toml`` describes the change in the spare cells' kinds;
+  ``scripts/eco_plan.py`` chooses the nearest free spare of each kind by the
+  rule in ``eco/README.rst``; ``flow/eco_metal.tcl`` lifts the ties,
+  connects the spares, destroys the wires of the touched nets and routes
+  them globally and in detail, with a database saved after each step.
+* Spares used: 48 of 1,540, in 15 groups: 6 SDFHx1, 12 NOR2, 7 NAND2, 5
+  NAND3, 3 NOR3, 2 AOI21, 8 INVx2 and 5 BUFx2 (``runs/eco_121.rst``). The six
+  flops keep their clocks and their places on the scan chains.
+* Revision bit 0 is flipped through a spare inverter whose input stays on
+  the revision tie cell ``u_revision[0]``. The plan of release 1.2 named
+  the group's TIEHIx1 for this, but those cells have no net in release 1.2,
+  and sign-off's ``frozen`` check counted the one taken as an added cell.
+* Nets: 97 nets changed their pins (41 new, 56 existing) and the router
+  moved 6 more, 103 rerouted in all (sign-off's figure), on M1 to M7 only.
+* Five trials of the change are recorded in ``runs/eco_121.rst``.
+
+Sign-off
+~~~~~~~~
+
+========================================= ============================= ==============================================
+figure                                    value                         run
+========================================= ============================= ==============================================
+verdict of release 1.2's configuration    SIGNOFF PASS, 28 passed       sign-off run 10 (``runs/signoff_run10.rst``)
+verdict of release 1.2.1's configuration  27 passed; power and drop     sign-off run 10
+                                          stopped on the workload's
+                                          name
+power and drop of release 1.2.1           both pass                     sign-off run 11 (``--only power,ir``)
+verdict of the release run                SIGNOFF PASS, 30 passed       release run 1.2.1 (``runs/signoff_release_121.rst``)
+``signoff/pending``                       empty                         runs 10 and 11, release run
+frozen against release 1.2's final DEF    pass: base layers, pins, pin  sign-off run 10
+                                          order, outline, ports, clock
+                                          tree; V7 to M9 unchanged
+cells added, removed, resized, moved      0, 0, 0, 0                    sign-off run 10 (goals)
+nets rerouted                             103 (goal at most 120)        sign-off run 10 (goals)
+equivalence, RTL match                    pass                          sign-off run 10
+own proof of the changed netlist          EQUIVALENT                    ``make eco-equiv-final``, run 10
+setup slack at SS, func and shift         +24.9 ps (release 1.2 +24.9)  sign-off run 10
+hold slack at FF                          +7.8 ps (release 1.2 +7.7)    sign-off run 10
+new paths, setup at SS, both modes        +23.8 ps at least             ``make eco-paths`` (``runs/eco/``)
+new paths, hold at FF, both modes         +17.3 ps at least             ``make eco-paths``
+power at TT on the workload               96.95 mW (release 1.2         sign-off run 11 (estimate)
+                                          97.11 mW, -0.2 %)
+static IR drop, VDD                       0.67 % (4.70 mV)              sign-off run 11 (estimate)
+SLVT share                                14.2 %                        ``make eco-layout-checks``
+correlation-register fanout               21                            ``make eco-layout-checks``
+port registers from the mean, SS and FF   28.5 ps and 12.9 ps (limit    ``make eco-layout-checks``
+                                          30)
+latency                                   151                           bench and gate simulation, run 10
+coverage, lines and branches              99.7 %, 99.4 %                sign-off run 10
+mutants, all and control                  100 %, 90 %                   sign-off run 10
+views check, SPEF check                   pass, equal but the date      own checks after run 10
+scan flush of the changed netlist         pass, eight chains            ``make eco-scan-flush``, run 10
+four-state reset test                     pass (RTL, synthesis, final)  ``make eco-xprop``, run 10
+DRC markers judged                        0 in the windows drawn        sign-off run 10
+========================================= ============================= ==============================================
+
+Still open or unchecked
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* No case of the top-level bench clips an accumulator sum, so ``acc_sat``
+  is 0 at the end of every case, and no case clips in both places as the
+  release asked: 32 periods of products reach at most 2^21 against the
+  24-bit limit (design review case E1). The unit bench of the accumulator
+  shows each bank group's flag; the top bench sees ``acc_sat`` set only
+  through that logic's equivalence with the RTL.
+* The top-level bench checks both bits at the end of each case and their
+  clearing; the edge at which each rises is checked in the unit benches
+  alone.
+* The hold buffers of release 1.2 (2,773 against 2,481) stay, since a
+  metal-only change keeps the base.
+* The spare TIEHIx1 cells of release 1.2 cannot be used without sign-off
+  counting an added cell; a later base should tie their output to a net.
+* ``sign-off``'s ``frozen`` table has no ``except`` list: with the base
+  layers kept, no kept item changes on the spares or the revision cell, and
+  sign-off refuses an ``except`` name that matches no change
+  (``runs/eco_121.rst``, trial 4).
 
 Release 1.2
 -----------

@@ -263,3 +263,16 @@ net                               RTL signal
 ``_0757_``                        ``req_valid``, inverted (the register's QN)
 ``_0828_``                        ``revision[0]``, the TIELO ``u_revision[0]``
 ================================= ==============================================
+
+Results of the change
+---------------------
+
+On release 1.2's final layout, rebuilt byte for byte from a clean checkout
+(sign-off runs 10 and 11, ``runs/signoff_run10.rst``; trials in
+``runs/eco_121.rst``): 48 spares in use, 97 nets touched by the edits and
+103 rerouted, 0 router violations and 0 wiring faults; sign-off's
+``frozen`` check passes with no cell added, removed, resized or moved; the
+changed netlist is equivalent to the patched RTL (sign-off's equiv and rtl
+checks, ``make eco-equiv-final``); setup +24.9 ps at SS and hold +7.8 ps at
+FF over the whole block, and through the spares in use at least +23.8 ps
+and +17.3 ps (``runs/eco/paths_*.txt``).

@@ -10,7 +10,7 @@ nets (``eco/README.rst``). Each trial below is one run of ``make
 eco-layout`` on the same base database, with 8 threads on cores 0 to 7
 (about 3 minutes each). The slacks are the ECO stage's own, on its
 extracted wires with both corners loaded; sign-off's figures are in
-``runs/signoff_eco.rst``.
+``runs/signoff_run10.rst``.
 
 ========= ================================================ ======= ======== ============ =========
 trial     change from the trial before                     spares  nets     worst setup  frozen

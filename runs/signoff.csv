@@ -17,3 +17,21 @@ oxlip_rdp,synth_cells,82771
 oxlip_rdp,throughput_per_8_lanes,1000
 oxlip_rdp,timed_endpoints,73190
 oxlip_rdp,wire_length_um,596794
+oxlip_rdp-eco,bench_cycles,136515
+oxlip_rdp-eco,bench_lanes,8
+oxlip_rdp-eco,bench_latency_sample_periods,151
+oxlip_rdp-eco,bench_samples_per_kcycle,1000
+oxlip_rdp-eco,cell_area_um2,12888.6
+oxlip_rdp-eco,core_area_um2,48636.1
+oxlip_rdp-eco,die_area_um2,51037.9
+oxlip_rdp-eco,excepted_endpoints,352
+oxlip_rdp-eco,exceptions,18
+oxlip_rdp-eco,hold_slack_ns,0.007827
+oxlip_rdp-eco,max_delays_ns,7.709
+oxlip_rdp-eco,period_ns,0.709
+oxlip_rdp-eco,power_mw,96.951
+oxlip_rdp-eco,setup_slack_ns,0.024861
+oxlip_rdp-eco,synth_cells,82768
+oxlip_rdp-eco,throughput_per_8_lanes,1000
+oxlip_rdp-eco,timed_endpoints,73202
+oxlip_rdp-eco,wire_length_um,598757
