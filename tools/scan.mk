@@ -15,7 +15,7 @@ OWN_CHECKS += scan-flush xprop
 # for example "cut 5 500" or "swap 3 100 900". The test must then fail.
 SCAN_DIR = build/scan
 SCAN_NETLIST ?= $(FINAL_NETLIST)
-SCAN_RECORD ?= $(PNR_DIR)/scan_chains.txt
+SCAN_RECORD ?= $(PNR_DIR)/scan_chains_leaf.txt
 SCAN_BREAK ?=
 scan_record = $(if $(wildcard $(SCAN_RECORD)),--record $(SCAN_RECORD))
 
