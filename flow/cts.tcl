@@ -323,6 +323,219 @@ for {set round 0} {$round < 4} {incr round} {
 }
 estimate_parasitics -placement
 report_macro_clocks hung
+
+# Scan chains by leaf
+# A scan link between two leaves of one gate shares only the tree above them and often needs a hold buffer:
+# on layout run 16, 1,251 of the 5,257 such links had one, and none of the 10,997 links within a leaf. The
+# chains were stitched before the tree, so each run of one gate's flops is now taken again leaf by leaf:
+# leaves in the order of their flops' mean place on the chain, each leaf's flops in their chain order.
+# Synchronisers move as one unit, first stage first. A link that stays keeps its wires and link buffers.
+proc clock_source {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq ""} {
+      return ""
+    }
+    set net $input
+  }
+  error "cts: a clock path passes more than 64 cells"
+}
+
+proc follows {previous name} {
+  if {[regexp {^(.*sync[^.]*\.chain\\?\[)(\d+)(\\?\].*)$} $previous -> head index tail]} {
+    return [expr {$name eq "$head[expr {$index + 1}]$tail"}]
+  }
+  if {[regexp {^(.*sync[^.]*\.)stage1(.*)$} $previous -> head tail]} {
+    return [expr {$name eq "${head}stage2$tail"}]
+  }
+  return 0
+}
+
+# cells between a flop's SI and its chain source that serve that link alone, and the source net
+proc link_path {si} {
+  set cells {}
+  set net [$si getNet]
+  while {[llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend cells $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list $net $cells]
+}
+
+set chain_lines [split [string trimright [read [set file [open $::env(RESULTS_DIR)/scan_chains.txt]]] "\n"] "\n"]
+close $file
+set chain_header [lindex $chain_lines 0]
+set chain_names {}
+set chain_clocks {}
+foreach line [lrange $chain_lines 1 end] {
+  if {[regexp {^chain (\d+) (\S+)$} $line -> chain clock]} {
+    lappend chain_clocks $clock
+    lappend chain_names {}
+    continue
+  }
+  lset chain_names end [concat [lindex $chain_names end] [list $line]]
+}
+
+set relinked 0
+set leaf_buffers 0
+set cross_before 0
+set cross_after 0
+set link_span [expr {40 * [$block getDbUnitsPerMicron]}]
+for {set chain 0} {$chain < [llength $chain_names]} {incr chain} {
+  set names [lindex $chain_names $chain]
+
+  # units in chain order, each with its gate and leaf
+  set units {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "cts: chain $chain names $name, which is not in the block"
+    }
+    if {[llength $units] > 0 && [follows [lindex $units end 2 end] $name]} {
+      lset units end 2 [concat [lindex $units end 2] [list $name]]
+      continue
+    }
+    set leaf [[$inst findITerm CLK] getNet]
+    lappend units [list [clock_source $leaf] [$leaf getName] [list $name]]
+  }
+  for {set index 1} {$index < [llength $units]} {incr index} {
+    if {[lindex $units $index 1] ne [lindex $units $index-1 1]} {
+      incr cross_before
+    }
+  }
+
+  # runs of one gate, each taken leaf by leaf
+  set ordered {}
+  set start 0
+  while {$start < [llength $units]} {
+    set gate [lindex $units $start 0]
+    set end $start
+    while {$end + 1 < [llength $units] && [lindex $units $end+1 0] eq $gate} {
+      incr end
+    }
+    set by_leaf {}
+    set position {}
+    for {set index $start} {$index <= $end} {incr index} {
+      set leaf [lindex $units $index 1]
+      dict lappend by_leaf $leaf [lindex $units $index]
+      dict lappend position $leaf $index
+    }
+    set keyed {}
+    dict for {leaf places} $position {
+      lappend keyed [list [expr {[tcl::mathop::+ {*}$places] / double([llength $places])}] $leaf]
+    }
+    foreach entry [lsort -real -index 0 $keyed] {
+      lappend ordered {*}[dict get $by_leaf [lindex $entry 1]]
+    }
+    set start [expr {$end + 1}]
+  }
+  for {set index 1} {$index < [llength $ordered]} {incr index} {
+    if {[lindex $ordered $index 1] ne [lindex $ordered $index-1 1]} {
+      incr cross_after
+    }
+  }
+  set new_names {}
+  foreach unit $ordered {
+    lappend new_names {*}[lindex $unit 2]
+  }
+  if {[regexp {sync[^.]*\.(stage1|chain\\?\[0\\?\])} [lindex $new_names end]]} {
+    error "cts: chain $chain would end on a synchroniser's first stage"
+  }
+
+  # relink where the source changed: the old link's own cells go, and links over 40 um get buffers
+  set old_previous {}
+  set before ""
+  foreach name $names {
+    dict set old_previous $name $before
+    set before $name
+  }
+  set first_source [[[$block findInst [lindex $names 0]] findITerm SI] getNet]
+  set previous ""
+  foreach name $new_names {
+    set inst [$block findInst $name]
+    set si [$inst findITerm SI]
+    set source [expr {$previous eq "" ? $first_source : [[$previous findITerm QN] getNet]}]
+    if {[dict get $old_previous $name] ne [expr {$previous eq "" ? "" : [$previous getName]}]} {
+      lassign [link_path $si] old_source cells
+      $si disconnect
+      foreach cell $cells {
+        set output [[$cell findITerm Y] getNet]
+        $cell setDoNotTouch 0
+        $output setDoNotTouch 0
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $output
+      }
+      set net $source
+      if {$previous ne ""} {
+        lassign [$previous getLocation] x0 y0
+        lassign [$inst getLocation] x1 y1
+        set count [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / $link_span}]
+        for {set step 0} {$step < $count} {incr step} {
+          set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_leaf_buffer_$leaf_buffers"]
+          set output [odb::dbNet_create $block "scan_leaf_net_$leaf_buffers"]
+          incr leaf_buffers
+          [$buffer findITerm A] connect $net
+          [$buffer findITerm Y] connect $output
+          set share [expr {double($step) / $count}]
+          $buffer setLocation [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]
+          $buffer setPlacementStatus PLACED
+          $buffer setDoNotTouch 1
+          set net $output
+        }
+      }
+      $si connect $net
+      incr relinked
+    }
+    set previous $inst
+  }
+
+  # scan_out follows the new last flop
+  set port_buffer [$block findInst "scan_out_buffer_$chain"]
+  set last [$block findInst [lindex $new_names end]]
+  if {[lindex $new_names end] ne [lindex $names end]} {
+    [$port_buffer findITerm A] disconnect
+    [$port_buffer findITerm A] connect [[$last findITerm QN] getNet]
+    lassign [$last getLocation] x y
+    $port_buffer setLocation $x $y
+  }
+  lset chain_names $chain $new_names
+}
+
+set file [open $::env(RESULTS_DIR)/scan_chains_leaf.txt w]
+puts $file $chain_header
+for {set chain 0} {$chain < [llength $chain_names]} {incr chain} {
+  puts $file "chain $chain [lindex $chain_clocks $chain]"
+  foreach name [lindex $chain_names $chain] {
+    puts $file $name
+  }
+}
+close $file
+puts "cts: scan links between leaves $cross_before before, $cross_after after; $relinked links made again, $leaf_buffers link buffers"
+
 detailed_placement
 estimate_parasitics -placement
 

@@ -71,6 +71,75 @@ detailed_route -output_drc $::env(RESULTS_DIR)/5_eco_drc.rpt -verbose 1
 router_step routed_repair $rules $::env(RESULTS_DIR)/5_eco_drc.rpt
 hook eco
 
+# markers that the router leaves
+# A marker that outlasts every round is a pin that the router cannot reach between its neighbours and
+# the rails. The cells under it get two sites of room on each side, the placer moves them and their
+# neighbours, and the nets of every moved cell are routed again. Up to three rounds.
+proc marker_cells {report} {
+  set names {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    foreach {match name} [regexp -all -inline {inst:(\S+)} $line] {
+      lappend names $name
+    }
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      set dbu [$::block getDbUnitsPerMicron]
+      foreach inst [$::block getInsts] {
+        set bbox [$inst getBBox]
+        if {[$bbox xMax] >= ($x0 - 0.3) * $dbu && [$bbox xMin] <= ($x1 + 0.3) * $dbu &&
+            [$bbox yMax] >= ($y0 - 0.3) * $dbu && [$bbox yMin] <= ($y1 + 0.3) * $dbu} {
+          lappend names [$inst getName]
+        }
+      }
+    }
+  }
+  close $file
+  set cells {}
+  foreach name [lsort -unique $names] {
+    set inst [$::block findInst $name]
+    if {$inst ne "NULL" && ![$inst isBlock] && ![$inst isFixed] && ![$inst isDoNotTouch]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  set cells [marker_cells $::env(RESULTS_DIR)/5_eco_drc.rpt]
+  if {[llength $cells] == 0} {
+    break
+  }
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before $inst [$inst getLocation]
+  }
+  global_route -start_incremental
+  set_placement_padding -instances [lmap inst $cells {sta::db_inst_to_sta $inst}] -left 2 -right 2
+  detailed_placement
+  set_placement_padding -instances [lmap inst $cells {sta::db_inst_to_sta $inst}] -left 0 -right 0
+  set moved {}
+  dict for {inst location} $before {
+    if {[$inst getLocation] ne $location} {
+      lappend moved $inst
+    }
+  }
+  set nets {}
+  foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set nets $net 1
+      }
+    }
+  }
+  foreach net [dict keys $nets] {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(RESULTS_DIR)/5_eco_drc.rpt -verbose 1
+  puts "eco: router markers, round [expr {$round + 1}]: [llength $cells] cells given room, [llength $moved] moved, [dict size $nets] nets routed again"
+}
+
 # threshold voltage recovery: SLVT cells to LVT where setup slack allows, on the extracted wires
 source [file dirname [info script]]/vt_swap.tcl
 router_step timing_extraction $rules

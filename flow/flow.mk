@@ -157,7 +157,7 @@ floorplan-check: $(PNR_DIR)/2_clone.odb
 	$(PYTHON) scripts/check_floorplan.py $(PLATFORM_DIR) $(PNR_DIR)/2_clone.def $(PNR_DIR)/scan_chains.txt $(RUNS_DIR)/floorplan_check.txt
 
 layout-final-check: $(PNR_DIR)/final.def
-	$(PYTHON) scripts/check_floorplan.py $(PLATFORM_DIR) $< $(PNR_DIR)/scan_chains.txt $(RUNS_DIR)/floorplan_final.txt
+	$(PYTHON) scripts/check_floorplan.py $(PLATFORM_DIR) $< $(PNR_DIR)/scan_chains_leaf.txt $(RUNS_DIR)/floorplan_final.txt
 
 vt-share: $(PNR_DIR)/final.def
 	$(PYTHON) scripts/vt_share.py $< $(RUNS_DIR)/vt_share.txt
