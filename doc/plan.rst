@@ -493,10 +493,20 @@ to the next, gets a BUFx2 beside its launching flop and one more every
 take a long link off a flop's output behind a clock inverter, which the
 chain checks do not follow.
 
-The leaves themselves are built after the stitching, so links between two
-leaves of one gate remain, about 5,300 of 17,100. Most of those that need a
-hold buffer lie in the large delay-line gates, whose flops have fast
-outputs and deep trees.
+The leaves themselves are built after the stitching. Once the tree is
+built, the clock tree stage takes each run of one gate's flops again, leaf
+by leaf: the leaves in the order of their flops' mean place on the chain,
+and each leaf's flops in their chain order. A synchroniser and a register
+with its clones stay together as one unit. Links whose launching flop
+changed are made again, with a BUFx2 every 40 um as above, and the old
+link's own buffers are removed. Chain lengths, ends and pins are unchanged.
+The order that results is ``build/pnr/scan_chains_leaf.txt``, which the
+scan flush and the floorplan check of the final layout read.
+
+On layout run 16, before this step, 5,807 links joined two leaves and
+1,251 of them had a hold buffer, while no link inside a leaf had one. After
+it, about 1,060 links join two leaves (layout run 17), and the hold buffers
+of the whole layout fell from 2,773 to about 1,650.
 
 Spare cells
 -----------

@@ -1,1 +1,1 @@
-6d2bf3395cb2ccc266bcd784be1246757730e3e7e35ebd646070a8879e93fa3f  final.def
+296b35b5e19cb32675f95f9ef8940188607a290a122b106bf201cb609086c069  final.def

@@ -11,7 +11,7 @@
 # QN is the inverted state, as the SDFHx1 spare flop gives it. The nets named here were found by
 # simulating release 1.2's final netlist against the RTL's signals (eco/README.rst, Taps); the
 # equivalence proofs of the ECO netlist check every one of them.
-base = "release 1.2, layout run 16"
+base = "release 1.2, layout run 17"
 
 # accumulator: any write hit of the four bank sets, inverted (nsw = !(sum_valid && |write_sets))
 [[cell]]
@@ -158,7 +158,7 @@ inputs = { A = "cell:xfe_saturated" }
 aim = ["cell:xfe_saturated"]
 
 # register unit: acc_sat <= !rst && (|group flags || (acc_sat && !(write_status && req_wdata[3])))
-# net6958 is write_status, net8410 the core reset (an INVx2 output with one load, beside the
+# net6958 is write_status, net8436 the core reset (an INVx4 output with one load, 2.5 um from the
 # sticky bits). Every cell of the two sticky bits sits by the existing sticky bits.
 [[cell]]
 name = "acc_sat_event"
@@ -183,7 +183,7 @@ aim = ["inst:u_regs.col_err$_DFF_P_"]
 [[cell]]
 name = "acc_sat_d"
 kind = "nor2"
-inputs = { A = "net:net8410", B = "cell:acc_sat_next_n" }
+inputs = { A = "net:net8436", B = "cell:acc_sat_next_n" }
 aim = ["inst:u_regs.col_err$_DFF_P_"]
 [[cell]]
 name = "acc_sat"
@@ -211,7 +211,7 @@ aim = ["inst:u_regs.col_err$_DFF_P_"]
 [[cell]]
 name = "xfe_sat_d"
 kind = "nor2"
-inputs = { A = "net:net8410", B = "cell:xfe_sat_next_n" }
+inputs = { A = "net:net8436", B = "cell:xfe_sat_next_n" }
 aim = ["inst:u_regs.col_err$_DFF_P_"]
 [[cell]]
 name = "xfe_sat"
@@ -223,7 +223,7 @@ aim = ["inst:u_regs.col_err$_DFF_P_"]
 # read path: rsp_rdata[b] takes old_d || (req_valid && read of STATUS && bit), b = 3, 4, as
 # NAND2(!old_d, !set). The old D net is late, bit 4's more than bit 3's, so it passes only an
 # INVx2 and a NAND2, and bit 4 takes the spares nearest its register first.
-# _0757_ is req_valid inverted; net8319 is !(STATUS address && !req_write && no spectrum answer).
+# _0757_ is req_valid inverted; u_regs._0283_ is !(STATUS address && !req_write && no spectrum answer).
 [[cell]]
 name = "rdata4_old_n"
 kind = "inv"
@@ -245,7 +245,7 @@ drives = ["u_regs.rsp_rdata[3]$_DFFE_PP_/D"]
 [[cell]]
 name = "rdata4_set"
 kind = "nor3"
-inputs = { A = "pin:u_ring.u_core.req_valid$_DFF_P_/QN", B = "net:net8319", C = "cell:xfe_sat" }
+inputs = { A = "pin:u_ring.u_core.req_valid$_DFF_P_/QN", B = "net:u_regs._0283_", C = "cell:xfe_sat" }
 aim = ["inst:u_regs.rsp_rdata[4]$_DFFE_PP_"]
 [[cell]]
 name = "rdata4_set_n"
@@ -255,7 +255,7 @@ aim = ["inst:u_regs.rsp_rdata[4]$_DFFE_PP_"]
 [[cell]]
 name = "rdata3_set"
 kind = "nor3"
-inputs = { A = "pin:u_ring.u_core.req_valid$_DFF_P_/QN", B = "net:net8319", C = "cell:acc_sat" }
+inputs = { A = "pin:u_ring.u_core.req_valid$_DFF_P_/QN", B = "net:u_regs._0283_", C = "cell:acc_sat" }
 aim = ["inst:u_regs.rsp_rdata[3]$_DFFE_PP_"]
 [[cell]]
 name = "rdata3_set_n"

@@ -329,7 +329,8 @@ report_macro_clocks hung
 # on layout run 16, 1,251 of the 5,257 such links had one, and none of the 10,997 links within a leaf. The
 # chains were stitched before the tree, so each run of one gate's flops is now taken again leaf by leaf:
 # leaves in the order of their flops' mean place on the chain, each leaf's flops in their chain order.
-# Synchronisers move as one unit, first stage first. A link that stays keeps its wires and link buffers.
+# Synchronisers move as one unit, first stage first, and each register with its clones after it, as the
+# clone check of the final netlist expects. A link that stays keeps its wires and link buffers.
 proc clock_source {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     if {[llength [$net getBTerms]] > 0} {
@@ -358,6 +359,10 @@ proc clock_source {net} {
 }
 
 proc follows {previous name} {
+  regsub {_clone\d+$} $previous {} register
+  if {[regexp {^(.*)_clone\d+$} $name -> base] && $base eq $register} {
+    return 1
+  }
   if {[regexp {^(.*sync[^.]*\.chain\\?\[)(\d+)(\\?\].*)$} $previous -> head index tail]} {
     return [expr {$name eq "$head[expr {$index + 1}]$tail"}]
   }

@@ -58,7 +58,7 @@ eco-equiv-final: $(ECO_DIR)/final.v eco-synth
 ECO_SIGNOFF_FILES = eco-src eco-synth $(ECO_DIR)/final.gds $(PIN_FILES)
 
 # Scan flush and X propagation on the changed layout's netlist, as on release 1.2's: the spare
-# flops that the change uses stay on their chains (scan_chains.txt of release 1.2).
+# flops that the change uses stay on their chains (scan_chains_leaf.txt of release 1.2).
 .PHONY: eco-scan-flush eco-xprop
 eco-scan-flush: $(ECO_DIR)/final.v
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO_DIR)/final.v SCAN_DIR=build/eco/scan
