@@ -503,10 +503,11 @@ link's own buffers are removed. Chain lengths, ends and pins are unchanged.
 The order that results is ``build/pnr/scan_chains_leaf.txt``, which the
 scan flush and the floorplan check of the final layout read.
 
-On layout run 16, before this step, 5,807 links joined two leaves and
-1,251 of them had a hold buffer, while no link inside a leaf had one. After
-it, about 1,060 links join two leaves (layout run 17), and the hold buffers
-of the whole layout fell from 2,773 to about 1,650.
+In the final netlist of layout run 16, made without this step, 5,257 links
+joined two leaves of one gate and 1,251 of them had a hold buffer, while no
+link inside a leaf had one. With it, 1,059 links join two leaves at the
+tree stage (5,796 before), and the hold buffers of the whole layout fell
+from 2,773 to 1,625 (layout run 17).
 
 Spare cells
 -----------

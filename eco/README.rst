@@ -3,7 +3,7 @@ Release 1.2.1 function
 
 Release 1.2.1 adds two sticky bits to STATUS and sets the metal revision in
 ID to 0x01, so that ID reads 0x4F58_0101. It is made as a metal-only change
-on the layout of release 1.2 (commit 85da1b5), so ``rtl/``, ``tb/``,
+on the layout of release 1.2 (layout run 17), so ``rtl/``, ``tb/``,
 ``tests/cases/`` and ``model/`` stay as release 1.2 has them and make can
 still rebuild that database. Every change to the RTL, the model, the
 vectors, the testbenches and the interface specification is kept here as a
@@ -239,11 +239,17 @@ Taps
 ----
 
 The description names nets of release 1.2's final netlist. Each was found
-by simulating that netlist with 4,096 random patterns on its registers, and
-comparing each net with the RTL signal computed from the same register
-values (a script outside the repository). A net was taken only where its
-patterns equal the signal's, or their complement. The equivalence proofs of
-the changed netlist against the patched RTL then check every tap.
+on the first cut's base by simulating that netlist with 4,096 random
+patterns on its registers, and comparing each net with the RTL signal
+computed from the same register values (a script outside the repository).
+A net was taken only where its patterns equal the signal's, or their
+complement. On the new base (layout run 17) each tap that repair had made
+was followed back through buffers and inverters to a net that synthesis
+named, and forward again to a net of the same sense in the new netlist
+(also outside the repository); ``net8319`` became the synthesized net that
+it buffered, and the reset tap became ``net8436``. The equivalence proofs
+of the changed netlist against the patched RTL then check every tap, and
+``scripts/eco_plan.py`` stops on a tap that the base does not hold.
 
 ================================= ==============================================
 net                               RTL signal
@@ -257,9 +263,9 @@ net                               RTL signal
 ``u_xfe.u_points._0026_``,        negative clip of the scaled I and Q,
 ``u_xfe.u_points._0072_``         inverted
 ``net6958``                       ``write_status`` of ``oxlip_regs``
-``net8319``                       ``!(STATUS address && !req_write &&
+``u_regs._0283_``                 ``!(STATUS address && !req_write &&
                                   !(spec_busy && spec_done))``
-``net8410``                       the register unit's reset
+``net8436``                       the register unit's reset
 ``_0757_``                        ``req_valid``, inverted (the register's QN)
 ``_0828_``                        ``revision[0]``, the TIELO ``u_revision[0]``
 ================================= ==============================================
@@ -267,12 +273,12 @@ net                               RTL signal
 Results of the change
 ---------------------
 
-On release 1.2's final layout, rebuilt byte for byte from a clean checkout
-(sign-off runs 10 and 11, ``runs/signoff_run10.rst``; trials in
-``runs/eco_121.rst``): 48 spares in use, 97 nets touched by the edits and
-103 rerouted, 0 router violations and 0 wiring faults; sign-off's
+On release 1.2's final layout (layout run 17), rebuilt byte for byte from a
+clean checkout (sign-off run 12, ``runs/signoff_run12.rst``; trials in
+``runs/eco_121.rst``): 48 spares in use, 98 nets touched by the edits and
+@@REROUTED@@ rerouted, 0 router violations and 0 wiring faults; sign-off's
 ``frozen`` check passes with no cell added, removed, resized or moved; the
 changed netlist is equivalent to the patched RTL (sign-off's equiv and rtl
-checks, ``make eco-equiv-final``); setup +24.9 ps at SS and hold +7.8 ps at
-FF over the whole block, and through the spares in use at least +23.8 ps
-and +17.3 ps (``runs/eco/paths_*.txt``).
+checks, ``make eco-equiv-final``); setup @@SETUP121@@ at SS and hold
+@@HOLD121@@ at FF over the whole block, and through the spares in use at
+least +41.7 ps and +16.8 ps (``runs/eco/paths_*.txt``).

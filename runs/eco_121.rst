@@ -105,3 +105,51 @@ The bound of the goal
 The configuration bounds ``nets_rerouted`` at 120: the 97 nets whose pins
 the edits change, as the plan counts them, and up to a quarter as many
 neighbours that the router moves to make way (trials 1 to 5 moved 2 to 6).
+On the new base the edits change 98 nets (trial 6), and the bound of 120
+still leaves a fifth as many for neighbours; it was not raised.
+
+
+Trial 6: the same change on release 1.2's new base
+--------------------------------------------------
+
+Release 1.2 was laid out again (layout run 17, ``runs/layout.rst``) to
+meet its hold buffer limit, so the change was made again on the new final
+layout (SHA-256 ``296b35b5e19cb326...``). Placement up to the clone stage,
+and with it every spare group, is the same as in run 16; the tree, the
+repairs and the routing are new. The description kept every cell, kind and
+aim. Four of its taps were nets that repair had made in run 16, and two of
+those had other names on the new base. They were found again as before
+(``eco/README.rst``, Taps): the STATUS read qualifier is the synthesized
+net ``u_regs._0283_`` itself, and the register unit's reset is ``net8436``,
+an INVx4 output with one load 2.5 um from the sticky bits (``net8410`` in
+run 16 was 43 um away). ``net800`` and ``net6958`` kept their names and
+their drivers.
+
+The first try on an earlier build of the new base stopped in the plan
+(``eco_plan: FAIL acc_sat_d: no net net8410 in the base``), as it must when
+a tap is gone. With the taps renamed, ``make eco-layout`` (8 threads, cores
+7 to 14) used the same 48 spares in the same 15 groups, touched 98 nets
+and routed with 0 router violations and 0 wiring faults.
+
+========================================== ================ ================
+figure                                     trial 5 (run 16) trial 6 (run 17)
+========================================== ================ ================
+spares in use                              48               48
+nets touched by the edits                  97               98
+nets rerouted (sign-off ``goals``)         103              103
+frozen (``--only frozen,goals,slack``)     pass             pass
+new paths, worst setup at SS               +23.8 ps         +41.7 ps
+new paths, worst hold at FF                +17.3 ps         +16.8 ps
+whole block, setup at SS (sign-off)        +24.9 ps         +28.4 ps
+whole block, hold at FF (sign-off)         +7.8 ps          +8.8 ps
+own proof (``make eco-equiv-final``)       EQUIVALENT       EQUIVALENT
+scan flush of the changed netlist          pass             pass
+========================================== ================ ================
+
+The whole-block slacks of trial 6 come from ``signoff run
+signoff/oxlip_rdp_eco.toml --only frozen,goals,slack`` on the working
+tree's build; that partial run's other goals errored as they must, for want
+of the figures that the checks left out. The new paths are
+``runs/eco/paths_*.txt``. The change's worst setup path is again
+``rsp_rdata[4]`` (``rdata4_d``), and its worst hold path a bank group's
+flag (``g1_saturated``).

@@ -374,3 +374,60 @@ hold buffer count is 292 over the 2,481 allowed, and is recorded as open in
 the release notes. Sign-off run 9 is on this layout, and the clean rebuild
 gave the same final DEF (SHA-256 ``6d2bf3395cb2ccc2...``).
 
+
+
+Run 17: scan chains by clock leaf
+---------------------------------
+
+Run 16 missed the hold buffer limit of release 1.2 (2,773 against 2,481).
+Its final netlist showed where they sat: 1,333 drove a scan flop's SI pin,
+765 a D pin (mostly in the FFT delay lines) and about 365 a macro input.
+Of the SI buffers, 1,275 lay on links between two leaves of one clock gate in that netlist
+(1,251 of the 5,257 such links had one), and none on the 10,997 links
+within one leaf. The chains were stitched before the tree, so the
+stitching could not know the leaves.
+
+Run 17 takes each chain again once the tree is built (``flow/cts.tcl``,
+``doc/plan.rst``, Scan): each run of one gate's flops leaf by leaf, the
+leaves in the order of their flops' mean place on the chain. A
+synchroniser and a register with its clones move as one unit. The first
+try of this split clones from their registers, and the clone check of
+``make equiv-final`` refused the netlist, because a clone must follow its
+register in the chain; the units now keep them together. Links between
+leaves fell from 5,796 to 1,059, and 5,692 links were made again with 148
+new link buffers. The stages from the tree on ran again from run 16's
+clone stage, at eight threads on cores 0 to 7.
+
+The first routing of this layout left two end-of-line markers on M2 at a
+flop pin in the bottom row, which six rounds of the router did not clear.
+The ECO stage now gives the cells under a marker that outlasts the
+router's repair two sites of room on each side, and routes the nets of
+every cell that moved again (up to three rounds). On that layout one round
+moved 3 cells and rerouted 13 nets, and the markers went to 0. Run 17, with
+the clones kept in place, routed with no marker, and the step made no
+round.
+
+======================================== ================ ================
+figure                                   run 16           run 17
+======================================== ================ ================
+scan links between two leaves (tree)     5,796            1,059
+hold buffers after the tree stage        1,542            649
+hold buffers, final                      2,773            1,625
+cells, spares aside                      92,319           91,470
+repair buffers and remapped gates        5,243            5,494
+scan link buffers                        162              212
+setup slack at SS (flow, extracted)      +30.8 ps         +30.9 ps
+hold slack at FF (flow, extracted)       +7.6 ps          +8.8 ps
+clk skew at SS                           47.2 ps          46.7 ps
+port registers from the mean, SS and FF  28.5, 12.9 ps    28.5, 13.1 ps
+SLVT share                               14.2 %           14.2 %
+correlation-register fanout              21               24
+router markers                           0                0
+======================================== ================ ================
+
+The run 17 figures are those of ``make layout-checks`` on the layout; the
+final DEF has SHA-256 ``296b35b5e19cb326...``, which the clean rebuild of
+sign-off run 12 must give again (``eco/base_1.2.sha256``). The fanout of
+the correlation registers reached the limit of 24 on
+``u_corr.u_lane[3].u_lane.x_i[0]`` (clones are made at 20 loads, and
+repair moved four loads back); it stays within the limit, with no margin.

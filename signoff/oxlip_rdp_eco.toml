@@ -27,8 +27,9 @@ keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
 
 # The change's own targets on the frozen figures: no cell added, removed, resized or moved, and
-# at most 120 nets rerouted: the 97 nets whose pins the edits change (new nets included, counted
-# by scripts/eco_plan.py) and up to a quarter as many neighbours that the router moves to make way.
+# at most 120 nets rerouted: the 98 nets whose pins the edits change (new nets included, counted
+# by scripts/eco_plan.py; 97 on the first cut's base) and up to a fifth as many neighbours that the
+# router moves to make way (2 to 6 in the trials of runs/eco_121.rst).
 [[goal]]
 figure = "cells_added"
 max = 0
