@@ -3,35 +3,35 @@ oxlip_rdp,bench_cycles,135415
 oxlip_rdp,bench_lanes,8
 oxlip_rdp,bench_latency_sample_periods,151
 oxlip_rdp,bench_samples_per_kcycle,1000
-oxlip_rdp,cell_area_um2,12888.6
+oxlip_rdp,cell_area_um2,12864.3
 oxlip_rdp,core_area_um2,48636.1
 oxlip_rdp,die_area_um2,51037.9
 oxlip_rdp,excepted_endpoints,352
 oxlip_rdp,exceptions,18
-oxlip_rdp,hold_slack_ns,0.007731
+oxlip_rdp,hold_slack_ns,0.008711
 oxlip_rdp,max_delays_ns,7.709
 oxlip_rdp,period_ns,0.709
-oxlip_rdp,power_mw,97.1136
-oxlip_rdp,setup_slack_ns,0.024861
+oxlip_rdp,power_mw,97.1825
+oxlip_rdp,setup_slack_ns,0.028397
 oxlip_rdp,synth_cells,82771
 oxlip_rdp,throughput_per_8_lanes,1000
 oxlip_rdp,timed_endpoints,73190
-oxlip_rdp,wire_length_um,596794
+oxlip_rdp,wire_length_um,608323
 oxlip_rdp-eco,bench_cycles,136515
 oxlip_rdp-eco,bench_lanes,8
 oxlip_rdp-eco,bench_latency_sample_periods,151
 oxlip_rdp-eco,bench_samples_per_kcycle,1000
-oxlip_rdp-eco,cell_area_um2,12888.6
+oxlip_rdp-eco,cell_area_um2,12864.3
 oxlip_rdp-eco,core_area_um2,48636.1
 oxlip_rdp-eco,die_area_um2,51037.9
 oxlip_rdp-eco,excepted_endpoints,352
 oxlip_rdp-eco,exceptions,18
-oxlip_rdp-eco,hold_slack_ns,0.007827
+oxlip_rdp-eco,hold_slack_ns,0.008792
 oxlip_rdp-eco,max_delays_ns,7.709
 oxlip_rdp-eco,period_ns,0.709
-oxlip_rdp-eco,power_mw,96.951
-oxlip_rdp-eco,setup_slack_ns,0.024861
+oxlip_rdp-eco,power_mw,97.0192
+oxlip_rdp-eco,setup_slack_ns,0.028399
 oxlip_rdp-eco,synth_cells,82768
 oxlip_rdp-eco,throughput_per_8_lanes,1000
 oxlip_rdp-eco,timed_endpoints,73202
-oxlip_rdp-eco,wire_length_um,598757
+oxlip_rdp-eco,wire_length_um,610264
