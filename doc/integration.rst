@@ -16,18 +16,20 @@ These notes are for release 1.2.1 (``doc/release.rst``). Its layout is
 release 1.2's with a metal-only change: the base layers (every cell, its
 master and place, the fill, the tap cells, the pins and the outline) are
 those of release 1.2, and only signal wires and vias of M1 to M7 differ
-(see Release 1.2.1 below). For chip integration nothing changes but the
-netlist, the SPEF, the timing models and the GDS, which are handed over
-again; the LEF abstract and the pin order files are as in release 1.2.
+(see Release 1.2.1 below). Release 1.2 was laid out again before this
+hand-off (layout run 17, ``runs/layout.rst``), so its base layers, netlist,
+SPEF, timing models and GDS replace those of the first cut (commit 85da1b5)
+and of release 1.2.1's first cut (commit 70e7299). The LEF abstract, the
+ports and the pin order files are unchanged.
 
 Measured figures come from the final layout of release 1.2.1 (``make
 eco-layout``, which writes ``build/eco/pnr/final.def`` from release 1.2's
-``build/pnr/final.def``). It holds 92,319 cells, 1,540 spare cells (48 of
+``build/pnr/final.def``). It holds 91,470 cells, 1,540 spare cells (48 of
 them now in use) and the 16 memory macros, built from the netlist of 82,787
 synthesized cells of release 1.2 (the frozen RTL with the changes since the
 freeze: S5, M1 and the revision tie cells). ``make views``, ``make
 views-check``, ``make strip`` and ``make eco-scan-flush`` read the figures
-from it. The power and static drop figures come from sign-off run 11 and are
+from it. The power and static drop figures come from sign-off run 12 and are
 estimates (see Supplies).
 
 Release 1.2.1
@@ -44,7 +46,8 @@ What changed for software:
   (0x4F58_0100) from 1.2.1 by it.
 
 What changed in the layout: 48 spare cells in 15 groups took the new
-functions, and 103 nets were rerouted on M1 to M7 (``runs/eco_121.rst``).
+functions, and 103 nets were rerouted on M1 to M7 (``runs/eco_121.rst``,
+trial 6).
 M8, M9, the power grid, the pins and every cell's place are unchanged, so
 the top's straps, pins and placement blockages over the block stand as for
 release 1.2.

@@ -5,20 +5,196 @@ Each release is named by the commit that chip integration checks out; a tag
 of the same name stands on that commit in the repository where the release
 was made, but a clone need not carry tags.
 
-======= ========================================== ==========================================
-release commit                                     design files as at commit
-======= ========================================== ==========================================
-1.2.1   70e729980e0cbd93436d9d59fb44f89ba64c91b3   33cbb45c3db814375183f278dc7f6d1d663e7de7
-1.2     85da1b5eb7e009130cfcbda36ba3e2c89ba4d1d5   85da1b5eb7e009130cfcbda36ba3e2c89ba4d1d5
-1.1     8e0c1b1a2c3d8dc03c0aa56d2a0db2fa5658ec6c   8e0c1b1a2c3d8dc03c0aa56d2a0db2fa5658ec6c
-1.0.1   ba1abff6716411dfbbced52de65140fffc940ec8   ba1abff6716411dfbbced52de65140fffc940ec8
-1.0     2e82029ad5a7c83fb811570ff8e0175ec960f801   e060e2ca52bbff4a276ffca4d4edd1d10efaab6c
-======= ========================================== ==========================================
+================ ========================================== ==========================================
+release          commit                                     design files as at commit
+================ ========================================== ==========================================
+1.2.1            @@RELEASE@@   dd01b896edf9e5af0649965ccf26993b9cbc4817
+1.2              @@RELEASE@@   dd01b896edf9e5af0649965ccf26993b9cbc4817
+1.2.1 first cut  70e729980e0cbd93436d9d59fb44f89ba64c91b3   33cbb45c3db814375183f278dc7f6d1d663e7de7
+1.2 first cut    85da1b5eb7e009130cfcbda36ba3e2c89ba4d1d5   85da1b5eb7e009130cfcbda36ba3e2c89ba4d1d5
+1.1              8e0c1b1a2c3d8dc03c0aa56d2a0db2fa5658ec6c   8e0c1b1a2c3d8dc03c0aa56d2a0db2fa5658ec6c
+1.0.1            ba1abff6716411dfbbced52de65140fffc940ec8   ba1abff6716411dfbbced52de65140fffc940ec8
+1.0              2e82029ad5a7c83fb811570ff8e0175ec960f801   e060e2ca52bbff4a276ffca4d4edd1d10efaab6c
+================ ========================================== ==========================================
+
+The first cuts of releases 1.2 and 1.2.1 are replaced. Their base layers
+held 2,773 hold buffers against the 2,481 that release 1.2 allowed, which a
+metal-only change cannot remove. Release 1.2 was laid out again with the
+scan chains taken leaf by leaf after the clock tree (1,625 hold buffers),
+and release 1.2.1 is the same metal-only change made again on that base.
+Function, RTL, synthesis, spare groups, pins and outline are those of the
+first cuts, and so are the views' ports and pin order. Chip integration
+takes the base layers, netlist, SPEF, timing models and GDS of this cut.
+The first cuts stay buildable from their commits, and their notes follow
+below those of this cut.
 
 Release 1.2.1
 -------------
 
-Release 1.2.1 is the block ``oxlip_rdp`` at commit 70e729980e0cbd93436d9d59fb44f89ba64c91b3, the commit
+Release 1.2.1 is the block ``oxlip_rdp`` at commit @@RELEASE@@, the
+commit that the release runs checked out. Its design files are those of
+commit dd01b89, from which sign-off run 12 built everything; the commits
+between add run records and documents. It is release 1.2 with two sticky
+saturation bits in STATUS and the ID revision set to 0x01, made as a
+metal-only change on release 1.2's layout: the base layers (every cell, its
+master and place, the fill, the pins and the outline) are those of release
+1.2, and only wires and vias of M1 to M7 changed. The released layout is the
+changed one, ``build/eco/pnr/final.def`` (sign-off configuration
+``signoff/oxlip_rdp_eco.toml``). Release 1.2 is built and signed off from
+the same commit (``make gds``, ``signoff/oxlip_rdp.toml``); ``make
+signoff`` builds and signs off both.
+
+What changed
+~~~~~~~~~~~~
+
+For software, as in the first cut: ``STATUS[3] acc_sat`` and ``STATUS[4]
+xfe_sat``, sticky saturation bits that clear when written with 1, and ID
+0x4F58_0101. Stream results, latency (151 sample periods), ports, port
+budgets and pin order are unchanged.
+
+Against the first cut of release 1.2.1, the base layers are those of
+release 1.2's new layout (layout run 17). The description of the change
+(``eco/sat_121.toml``) keeps every cell, kind and aim; two taps that repair
+had made on the first cut's base carry other names on the new one, and
+were renamed (``eco/README.rst``, Taps). The same 48 spares in 15 groups
+took the functions: 6 SDFHx1, 12 NOR2, 7 NAND2, 5 NAND3, 3 NOR3, 2 AOI21, 8
+INVx2 and 5 BUFx2. The edits changed 98 nets, and 103 nets were
+rerouted on M1 to M7 (``runs/eco_121.rst``, trial 6).
+
+Sign-off
+~~~~~~~~
+
+========================================= ============================= ==============================================
+figure                                    value                         run
+========================================= ============================= ==============================================
+verdict of release 1.2.1's configuration  SIGNOFF PASS, 29 passed       sign-off run 12 (``runs/signoff_run12.rst``)
+verdict of the release run                @@R121@@                      release runs (``runs/signoff_release_12b.rst``)
+``signoff/pending``                       empty                         run 12 and the release runs
+frozen against release 1.2's final DEF    pass: base layers, pins, pin  sign-off run 12
+                                          order, outline, ports, clock
+                                          tree; V7 to M9 unchanged
+cells added, removed, resized, moved      0, 0, 0, 0                    sign-off run 12 (goals)
+nets rerouted                             103 (goal at most 120)        sign-off run 12 (goals)
+equivalence, RTL match                    pass                          sign-off run 12
+own proof of the changed netlist          EQUIVALENT                    ``make eco-equiv-final``, run 12
+setup slack at SS, func and shift         +28.4 ps (release 1.2 +28.4)  sign-off run 12
+hold slack at FF                          +8.8 ps (release 1.2 +8.7)    sign-off run 12
+new paths, setup at SS, both modes        +41.7 ps at least             ``make eco-paths`` (``runs/eco/``)
+new paths, hold at FF, both modes         +16.8 ps at least             ``make eco-paths``
+power at TT on the workload               97.02 mW (release 1.2         sign-off run 12 (estimate)
+                                          97.18 mW, -0.2 %)
+static IR drop, VDD                       0.68 % (4.76 mV)              sign-off run 12 (estimate)
+SLVT share                                14.2 %                        ``make eco-layout-checks``
+correlation-register fanout               24 (limit 24)                 ``make eco-layout-checks``
+port registers from the mean, SS and FF   28.5 ps and 12.9 ps (limit    ``make eco-layout-checks``
+                                          30)
+latency                                   151                           bench and gate simulation, run 12
+coverage, lines and branches              99.7 %, 99.4 %                sign-off run 12
+mutants, all and control                  100 %, 90 %                   sign-off run 12
+views check, SPEF check                   pass                          own checks in run 12
+scan flush of the changed netlist         pass, eight chains            ``make eco-scan-flush``, run 12
+four-state reset test                     pass (RTL, synthesis, final)  ``make eco-xprop``, run 12
+DRC markers judged                        0 in the windows drawn        sign-off run 12
+========================================= ============================= ==============================================
+
+Still open or unchecked
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* No case of the top-level bench clips an accumulator sum, so ``acc_sat``
+  is 0 at the end of every case, and no case clips in both places as the
+  release asked: 32 periods of products reach at most 2^21 against the
+  24-bit limit (design review case E1). The unit bench of the accumulator
+  shows each bank group's flag; the top bench sees ``acc_sat`` set only
+  through that logic's equivalence with the RTL.
+* The top-level bench checks both bits at the end of each case and their
+  clearing; the edge at which each rises is checked in the unit benches
+  alone.
+* No DRC seed run was made on the changed layout; its DRC rests on the
+  draws of sign-off run 12 and the release run.
+* The spare TIEHIx1 cells cannot be used without sign-off counting an
+  added cell; a later base should tie their output to a net.
+* Sign-off's ``frozen`` table has no ``except`` list: with the base layers
+  kept, no kept item changes on the spares or the revision cell, and
+  sign-off refuses an ``except`` name that matches no change.
+
+Release 1.2
+-----------
+
+Release 1.2 is the block ``oxlip_rdp`` at commit @@RELEASE@@, the commit
+that its release run checked out, with the design files of commit dd01b89.
+It is release 1.1's block with spare cells in its base layers and a
+revision field that a metal change can move, at the same function, latency
+(151 sample periods), outline, pin order files and port budgets, with the
+testbench and its vectors as locked. It replaces the first cut (commit
+85da1b5), whose layout held 2,773 hold buffers against the 2,481 allowed.
+
+What changed
+~~~~~~~~~~~~
+
+Against release 1.1, the spare cells, the revision tie cells, the sizing
+against the 1.2.1 change, the spare flops' place on the clock tree and the
+best of eight synthesis draws are as in the first cut (see its notes
+below). Against the first cut, the layout differs in two steps:
+
+* Scan chains by clock leaf. Once the clock tree is built, each run of one
+  gate's flops in a chain is taken again leaf by leaf (``flow/cts.tcl``;
+  ``doc/plan.rst``, Scan). Links between leaves fell from 5,796 to 1,059,
+  and the hold buffers from 2,773 to 1,625. Chain lengths, ends and pins
+  are unchanged; the order is written to ``build/pnr/scan_chains_leaf.txt``.
+* Router markers that outlast the router's repair give the cells under them
+  room, and their nets are routed again, in the ECO stage (``flow/eco.tcl``).
+  On layout run 17 the step made no round.
+
+``runs/layout.rst`` (run 17) has the cause and the figures before and
+after.
+
+Sign-off
+~~~~~~~~
+
+========================================= ======================= ============================================
+figure                                    value                   run
+========================================= ======================= ============================================
+verdict of ``make signoff``, clean        SIGNOFF PASS, 28 passed sign-off run 12 (``runs/signoff_run12.rst``)
+verdict of the release run                @@R12@@                 release runs (``runs/signoff_release_12b.rst``)
+``signoff/pending``                       empty                   run 12 and the release runs
+setup slack at SS, func and shift         +28.4 ps                sign-off run 12
+hold slack at FF                          +8.7 ps                 sign-off run 12
+power at TT on the workload               97.18 mW (+1.2 %)       sign-off run 12 (estimate)
+static IR drop, VDD                       0.68 % (4.76 mV)        sign-off run 12 (estimate)
+SLVT share                                14.2 %                  ``make layout-checks``, run 12
+correlation-register fanout               24 (limit 24)           ``make layout-checks``, run 12
+port registers from the mean, SS and FF   28.5 ps, 13.1 ps        ``make layout-checks``, run 12
+hold buffers                              1,625 (limit 2,481)     layout run 17
+cells, spares aside                       91,470                  layout run 17
+spare cells                               1,540 in 77 groups      ``make spare-check``, run 12
+farthest register from a spare group      29.4 um (bound 30)      ``make spare-check``, run 12
+spares near the 1.2.1 tap points          twice the need          ``make spare-reach``, run 12
+DRC windows with five seed runs           @@DRCWIN@@              ``runs/drc_seeds.rst``
+latency                                   151                     bench and gate simulation, run 12
+coverage, lines and branches              99.7 %, 99.4 %          sign-off run 12
+mutants, all and control                  100 %, 90 %             sign-off run 12
+equivalence of the final netlist          EQUIVALENT              ``make equiv-final`` on layout run 17
+scan flush, eight chains                  pass                    ``make scan-flush``, run 12
+========================================= ======================= ============================================
+
+Still open or unchecked
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* The correlation-register fanout is 24, at the limit (21 on the first
+  cut); the port registers stand 28.5 ps from the mean at SS, against the
+  30 ps allowed.
+* DRC outside the windows that sign-off run 12, its release run and the
+  seed runs drew (``runs/drc_seeds.rst``).
+* The layout holds 91,470 cells beside the spares, 7.6 % over the 85,000
+  instances named.
+* The three smaller power fixes of release 1.1 remain undone, and the
+  memory macros' figures remain estimates. The models cannot carry the
+  common-path credit, as in release 1.0.1.
+
+Release 1.2.1, first cut (replaced)
+-----------------------------------
+
+The first cut of release 1.2.1 is the block ``oxlip_rdp`` at commit 70e729980e0cbd93436d9d59fb44f89ba64c91b3, the commit
 that sign-off run 11 and the release run checked out. Its design files are
 those of commit 33cbb45, from which sign-off run 10 built everything; the
 commits between change only the sign-off configurations (the power
@@ -134,10 +310,10 @@ Still open or unchecked
   sign-off refuses an ``except`` name that matches no change
   (``runs/eco_121.rst``, trial 4).
 
-Release 1.2
------------
+Release 1.2, first cut (replaced)
+---------------------------------
 
-Release 1.2 is the block ``oxlip_rdp`` at commit
+The first cut of release 1.2 is the block ``oxlip_rdp`` at commit
 85da1b5eb7e009130cfcbda36ba3e2c89ba4d1d5 (tag ``v1.2`` where the release was made), the commit that
 sign-off run 9 and the release run checked out. The commits after it add
 these notes, the README, run records and documents. It is release 1.1's

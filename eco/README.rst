@@ -276,9 +276,9 @@ Results of the change
 On release 1.2's final layout (layout run 17), rebuilt byte for byte from a
 clean checkout (sign-off run 12, ``runs/signoff_run12.rst``; trials in
 ``runs/eco_121.rst``): 48 spares in use, 98 nets touched by the edits and
-@@REROUTED@@ rerouted, 0 router violations and 0 wiring faults; sign-off's
+103 rerouted, 0 router violations and 0 wiring faults; sign-off's
 ``frozen`` check passes with no cell added, removed, resized or moved; the
 changed netlist is equivalent to the patched RTL (sign-off's equiv and rtl
-checks, ``make eco-equiv-final``); setup @@SETUP121@@ at SS and hold
-@@HOLD121@@ at FF over the whole block, and through the spares in use at
+checks, ``make eco-equiv-final``); setup +28.4 ps at SS and hold
++8.8 ps at FF over the whole block, and through the spares in use at
 least +41.7 ps and +16.8 ps (``runs/eco/paths_*.txt``).
