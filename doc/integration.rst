@@ -157,16 +157,17 @@ parasitics, the 5 % on-chip variation derates and the neighbours' driving
 cell at the clock port. The memory macros' clock pins are counted apart
 from the registers. ``make layout-checks`` measures these figures and writes
 them to ``runs/clock_SS.txt`` and ``runs/clock_FF.txt``. The figures below
-are those of the final layout of the release.
+are those of the final layout of the release, from ``make
+eco-layout-checks`` (``runs/eco/clock_SS.txt`` and ``runs/eco/clock_FF.txt``).
 
 ========= ====== ======================= ======================= ========= ==============
 clock     corner registers, ps           memory clock pins, ps   skew      port registers
                  (least, mean, most)     (least, mean, most)               from the mean
 ========= ====== ======================= ======================= ========= ==============
-clk       SS     344.0, 352.0, 391.1     244.1, 310.4, 330.5     47.2 ps   28.5 ps
-clk       FF     199.7, 208.0, 229.2     144.1, 185.4, 198.5     29.6 ps   13.0 ps
-ring_clk  SS     174.1, 177.0, 178.1     none                    4.0 ps    2.3 ps
-ring_clk  FF     102.6, 106.6, 107.7     none                    5.1 ps    3.8 ps
+clk       SS     343.2, 351.9, 390.0     243.7, 310.0, 329.8     46.8 ps   28.4 ps
+clk       FF     198.9, 207.9, 228.3     144.0, 185.1, 199.2     29.5 ps   12.8 ps
+ring_clk  SS     174.5, 178.1, 179.3     none                    4.8 ps    2.4 ps
+ring_clk  FF     102.9, 107.2, 108.5     none                    5.6 ps    4.2 ps
 ========= ====== ======================= ======================= ========= ==============
 
 The timing models carry the same tree as a clock tree path from the clock
@@ -174,8 +175,8 @@ pin (``min_clock_tree_path`` and ``max_clock_tree_path``), taken without a
 driver at the pin. With the neighbours' BUFx4 driver the top sees the
 arrival of the table above.
 
-``clk`` reaches 17,009 registers and ``ring_clk`` 106. The memory clock
-pins come 21 to 153 ps (SS) before the registers' mean on purpose: each
+``clk`` reaches 17,146 registers (the spare flops included) and ``ring_clk`` 106. The memory clock
+pins come 22 to 108 ps (SS) before the registers' mean on purpose: each
 macro's clock gate hangs on the tree so that it clocks the macro at least
 15 ps before the earliest register that launches its inputs, which saves
 hold buffers at the macro inputs (``doc/plan.rst``, Clock tree). The port budgets
@@ -333,8 +334,8 @@ block and of the top's grid add, so we share the 3 % between them.
 =================================================== ========= ======== ====================
 part                                                share     at 0.7 V measured
 =================================================== ========= ======== ====================
-block, from its M9 pins to any cell or macro pin    2.0 %     14 mV    4.70 mV (0.67 %),
-                                                                       sign-off run 11
+block, from its M9 pins to any cell or macro pin    2.0 %     14 mV    4.76 mV (0.68 %),
+                                                                       sign-off run 12
 top, from the bumps to every M9 strap of a slice    1.0 %     7 mV
 =================================================== ========= ======== ====================
 
@@ -343,16 +344,16 @@ sustained workload at once. Each slice draws the current of its sign-off
 power figure:
 
 =================================== ==========================
-figure                              estimate, sign-off run 11
+figure                              estimate, sign-off run 12
 =================================== ==========================
 power of one slice, TT              97.0 mW
 of which the 16 memory macros       77.2 mW
-of which the logic                  19.7 mW
+of which the logic                  19.8 mW
 current of one slice at 0.7 V       139 mA
 current of the strip (8 slices)     1.11 A
 =================================== ==========================
 
-Sign-off run 11 read the power under the sustained workload at the typical
+Sign-off run 12 read the power under the sustained workload at the typical
 corner. The memory macros have typical-only views and carry the
 specification's estimated power, so the power and the currents are
 estimates. Sign-off measures the block's own drop with the supplies fed at
@@ -510,19 +511,20 @@ files). Both slices take ``clk`` and ``ring_clk`` from one BUFx4 driver with
 no skew between them, so the top's own skew between neighbours comes off
 these figures. The functional models time the functional mode and the shift
 models the shift mode. ``runs/strip.txt`` has the figures, from the
-models of layout run 16 (release 1.2).
+models of release 1.2.1's changed layout, built in sign-off run 12's
+checkout.
 
 ====== ====== ============= ============= ============= =============
 mode   corner ring setup    ring hold     scan setup    scan hold
 ====== ====== ============= ============= ============= =============
-func   SS     4124.3 ps     374.1 ps      212.3 ps      not timed
-func   FF     4519.3 ps     194.3 ps      450.3 ps      not timed
-shift  SS     4124.3 ps     374.1 ps      4503.3 ps     142.0 ps
-shift  FF     4519.3 ps     194.3 ps      4741.3 ps     70.3 ps
+func   SS     4115.1 ps     381.2 ps      208.9 ps      not timed
+func   FF     4511.0 ps     201.5 ps      448.2 ps      not timed
+shift  SS     4115.1 ps     381.2 ps      4499.9 ps     143.1 ps
+shift  FF     4511.0 ps     201.5 ps      4739.2 ps     68.2 ps
 ====== ====== ============= ============= ============= =============
 
 In functional mode the scan joint is a ``clk`` path into the scan input,
-which the block bounds for setup only. The smallest figure, 70.3 ps of scan
+which the block bounds for setup only. The smallest figure, 68.2 ps of scan
 hold at FF, is the margin for the ``clk`` skew between neighbouring slices
 in shift.
 

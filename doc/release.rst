@@ -86,7 +86,7 @@ power at TT on the workload               97.02 mW (release 1.2         sign-off
 static IR drop, VDD                       0.68 % (4.76 mV)              sign-off run 12 (estimate)
 SLVT share                                14.2 %                        ``make eco-layout-checks``
 correlation-register fanout               24 (limit 24)                 ``make eco-layout-checks``
-port registers from the mean, SS and FF   28.5 ps and 12.9 ps (limit    ``make eco-layout-checks``
+port registers from the mean, SS and FF   28.4 ps and 12.8 ps (limit    ``make eco-layout-checks``
                                           30)
 latency                                   151                           bench and gate simulation, run 12
 coverage, lines and branches              99.7 %, 99.4 %                sign-off run 12
@@ -163,7 +163,7 @@ power at TT on the workload               97.18 mW (+1.2 %)       sign-off run 1
 static IR drop, VDD                       0.68 % (4.76 mV)        sign-off run 12 (estimate)
 SLVT share                                14.2 %                  ``make layout-checks``, run 12
 correlation-register fanout               24 (limit 24)           ``make layout-checks``, run 12
-port registers from the mean, SS and FF   28.5 ps, 13.1 ps        ``make layout-checks``, run 12
+port registers from the mean, SS and FF   28.5 ps, 12.8 ps        ``make layout-checks``, run 12
 hold buffers                              1,625 (limit 2,481)     layout run 17
 cells, spares aside                       91,470                  layout run 17
 spare cells                               1,540 in 77 groups      ``make spare-check``, run 12

@@ -35,6 +35,8 @@ run what changed                     stage      WNS ps    TNS ps    hold ps    o
 15  spare flops off the tree, three  routed     +31.0     0         +9.4       0        0    12,984 (b)
     groups by the register unit
 16  synthesis best of eight draws    GDS        see below 0         see below  0        0    12,889 (b)
+17  scan chains by clock leaf,       GDS        +28.4 (a) 0         +8.7 (a)   0        0    12,864 (b)
+    router markers given room
 === ================================ ========== ========= ========= ========== ======== ==== ============
 
 (a) sign-off's figure, worst over the func and shift modes at SS, TT and FF.
@@ -419,7 +421,7 @@ scan link buffers                        162              212
 setup slack at SS (flow, extracted)      +30.8 ps         +30.9 ps
 hold slack at FF (flow, extracted)       +7.6 ps          +8.8 ps
 clk skew at SS                           47.2 ps          46.7 ps
-port registers from the mean, SS and FF  28.5, 12.9 ps    28.5, 13.1 ps
+port registers from the mean, SS and FF  28.5, 12.9 ps    28.5, 12.8 ps
 SLVT share                               14.2 %           14.2 %
 correlation-register fanout              21               24
 router markers                           0                0

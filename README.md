@@ -63,7 +63,7 @@ needs, the sign-off command `signoff` among them, are described in
 | static IR drop per rail | <= 3 % | 0.68 % (4.76 mV) | sign-off run 12 (estimate) |
 | SLVT share | <= 32 % of cells | 14.2 % | `runs/eco/vt_share.txt` |
 | correlation-register fanout | <= 24 loads | 24 | `runs/eco/register_fanout.txt` |
-| port registers from mean clock arrival | <= 30 ps | 28.5 ps at SS, 12.9 ps at FF | `runs/eco/clock_SS.txt`, `runs/eco/clock_FF.txt` |
+| port registers from mean clock arrival | <= 30 ps | 28.4 ps at SS, 12.8 ps at FF | `runs/eco/clock_SS.txt`, `runs/eco/clock_FF.txt` |
 | die area | <= 51,038 um2, set at RTL freeze | 445.824 x 114.480 um (51,038 um2) | sign-off run 12 |
 | signals M1-M7, power M8-M9 | | met | sign-off routing |
 | DRC | no marker beyond a stock block's | none in the windows drawn | sign-off run 12, the release runs and the seed runs (`runs/drc_seeds.rst`) |
@@ -125,7 +125,7 @@ Open:
   `except` name that matches no change, and with the base layers kept no
   change falls on the spares.
 - Margins at the limits: the correlation-register fanout is 24
-  against 24, the port registers are 28.5 ps from the mean clock arrival
+  against 24, the port registers are 28.4 ps from the mean clock arrival
   at SS against 30 ps, and hold at FF has +8.8 ps in hand.
 - Two mutants of release 1.2's RTL survive (the bars are met). Both are
   equivalent at the ports: a write-finish qualifier in `u_acc` and the reset
@@ -143,7 +143,7 @@ Open:
   on typical-only views and the specification's power estimates.
 - The register clock tree is the tree builder's own from the south-middle
   entry (`doc/plan.rst`, Clock tree and Spare cells); the clk skew at SS is
-  46.7 ps. A designed trunk was tried in release 1.0 and not kept
+  46.8 ps. A designed trunk was tried in release 1.0 and not kept
   (`runs/clock_trunk.rst`).
 
 ## Using the repository
