@@ -169,7 +169,7 @@ cells, spares aside                       91,470                  layout run 17
 spare cells                               1,540 in 77 groups      ``make spare-check``, run 12
 farthest register from a spare group      29.4 um (bound 30)      ``make spare-check``, run 12
 spares near the 1.2.1 tap points          twice the need          ``make spare-reach``, run 12
-DRC windows with five seed runs           @@DRCWIN@@              ``runs/drc_seeds.rst``
+DRC windows with five seed runs           312 of 540, no marker              ``runs/drc_seeds.rst``
 latency                                   151                     bench and gate simulation, run 12
 coverage, lines and branches              99.7 %, 99.4 %          sign-off run 12
 mutants, all and control                  100 %, 90 %             sign-off run 12

@@ -77,3 +77,33 @@ stock blocks break too. The spare groups add no class of marker. What was
 not checked: the 228 windows that no draw reached, and the memory macros'
 own layouts.
 
+
+
+Release 1.2: seed runs on layout run 17
+---------------------------------------
+
+The new base of release 1.2 (layout run 17, SHA-256 ``296b35b5...``) got
+the same five draws. They ran in the working tree on its build of layout
+run 17, whose final DEF and GDS equal those of sign-off run 12, seeds 1 to
+4 with 3 jobs each on cores 8 to 13 and seed 5 with 6, side by side with
+sign-off run 12, the release run of release 1.2 and a CI run.
+``make drc-windows DRC_SEEDS="1 2 3 4 5"`` read them with sign-off run 12's
+own draw of release 1.2 (``runs/drc_windows.txt``).
+
+======================= ======= ====== ======== =========== ========= =======
+run                     seed    jobs   minutes  new windows covered   markers
+======================= ======= ====== ======== =========== ========= =======
+sign-off run 12         default all    44       108         20.0 %    46,624
+drc_seed_1              1       3      62       73          33.5 %    46,358
+drc_seed_2              2       3      61       48          42.4 %    44,406
+drc_seed_3              3       3      56       39          49.6 %    45,149
+drc_seed_4              4       3      55       31          55.4 %    45,571
+drc_seed_5              5       6      43       13          57.8 %    46,036
+======================= ======= ====== ======== =========== ========= =======
+
+The six draws checked 312 of the 540 windows (57.8 %), as on the first
+cut. Every run passed, with no judged marker. The markers fell in the same
+13 rules as on layout run 16, all in the classes that stock blocks break
+too. What was not checked: the 228 windows that no draw reached, the
+memory macros' own layouts, and release 1.2.1's changed layout beyond the
+draws of sign-off run 12 and its release run.

@@ -138,7 +138,7 @@ Open:
   their Liberty clock pin energy, so a real SRAM may save less from a gated
   clock than its model charges.
 - DRC is judged on the windows that the sign-off runs and the seed runs
-  drew (`runs/drc_seeds.rst`: @@DRCWIN@@). No seed run was made on release
+  drew (`runs/drc_seeds.rst`: five seed runs on release 1.2, 312 of 540 windows with sign-off's own draw, no judged marker). No seed run was made on release
   1.2.1's changed layout. Timing, power and drop of the memory macros rest
   on typical-only views and the specification's power estimates.
 - The register clock tree is the tree builder's own from the south-middle
@@ -183,22 +183,22 @@ checkout; build results go under `build/`.
 The steps run in two lanes side by side: the flow, release 1.2.1's change
 on it and the steps that read their results on cores 0-7, and the function
 checks and the model on the cores above. Each step counts as one test. On a
-clean checkout of commit 26ff6a7 (release 1.2.1's design files, with the
-`eco-layout-checks` target added) with `build/` empty, the whole of
-`.ci/run` took 31.3 minutes and printed `9 passed, 0 failed`; it shared the
-machine with sign-off run 10:
+clean checkout of commit 1c24fcd (the release commit) with `build/` empty,
+the whole of `.ci/run` took 32.1 minutes and printed `9 passed, 0 failed`;
+it shared the machine with the release run of release 1.2 and a DRC seed
+run:
 
 | lane | step | what it runs | minutes | ended at |
 |---|---|---|---|---|
-| 2 | `ci-signoff` | sign-off's lock, design, bench, coverage and mutants checks of release 1.2 | 11.5 | 11.5 |
-| 2 | `ci-model` | the model's unit tests and the test vectors | 0.8 | 12.3 |
-| 1 | `ci-flow` | synthesis and the layout flow to release 1.2's final netlist | 15.7 | 15.7 |
-| 1 | `ci-flow-results` | the layout's wiring, supply, router and slack results | 0.0 | 15.7 |
-| 1 | `ci-early` | sign-off's early check of the placed design | 4.9 | 20.6 |
-| 1 | `ci-floorplan` | the floorplan check | 0.1 | 20.7 |
-| 1 | `ci-equiv` | the clone check and its bad case, and the equivalence proof of the final netlist | 1.1 | 21.9 |
-| 1 | `ci-eco` | release 1.2.1's change on that layout (base hash checked), its proof against the patched RTL and its scan flush | 6.9 | 28.8 |
-| 1 | `ci-eco-function` | the patched model tests and vectors, and the patched bench through sign-off's bench check | 2.4 | 31.2 |
+| 2 | `ci-signoff` | sign-off's lock, design, bench, coverage and mutants checks of release 1.2 | 12.5 | 12.5 |
+| 2 | `ci-model` | the model's unit tests and the test vectors | 0.7 | 13.2 |
+| 1 | `ci-flow` | synthesis and the layout flow to release 1.2's final netlist | 16.1 | 16.1 |
+| 1 | `ci-flow-results` | the layout's wiring, supply, router and slack results | 0.0 | 16.2 |
+| 1 | `ci-early` | sign-off's early check of the placed design | 4.8 | 21.0 |
+| 1 | `ci-floorplan` | the floorplan check | 0.1 | 21.1 |
+| 1 | `ci-equiv` | the clone check and its bad case, and the equivalence proof of the final netlist | 1.1 | 22.2 |
+| 1 | `ci-eco` | release 1.2.1's change on that layout (base hash checked), its proof against the patched RTL and its scan flush | 7.1 | 29.3 |
+| 1 | `ci-eco-function` | the patched model tests and vectors, and the patched bench through sign-off's bench check | 2.6 | 31.9 |
 
 ## Documents
 
@@ -207,6 +207,6 @@ machine with sign-off run 10:
 - `doc/interface.rst`: ports, streams, ring packets, registers and resets, as in release 1.2; release 1.2.1's is this file with `eco/patches/60-interface.patch` applied (`make eco-src` writes it to `build/eco/src/doc/interface.rst`).
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/integration.rst`: notes for the chip integrator.
-- `doc/release.rst`: the release notes of releases 1.0, 1.0.1, 1.1, 1.2 and 1.2.1, each named by its commit.
+- `doc/release.rst`: the release notes of releases 1.0, 1.0.1, 1.1, 1.2 and 1.2.1 (with the replaced first cuts of 1.2 and 1.2.1), each named by its commit.
 - `eco/README.rst`: release 1.2.1's patches, the change's description format, the spare rule and the taps.
 - `runs/`: layout runs (`layout.rst`), sign-off records and own checks.
