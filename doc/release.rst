@@ -3,13 +3,15 @@ Oxlip-RDP releases
 
 Each release is named by the commit that chip integration checks out; a tag
 of the same name stands on that commit in the repository where the release
-was made, but a clone need not carry tags.
+was made, but a clone need not carry tags. The tags ``v1.2`` and
+``v1.2.1`` stand on the first cuts; the releases that replace them carry
+the tags ``v1.2-cut2`` and ``v1.2.1-cut2``.
 
 ================ ========================================== ==========================================
 release          commit                                     design files as at commit
 ================ ========================================== ==========================================
-1.2.1            @@RELEASE@@   dd01b896edf9e5af0649965ccf26993b9cbc4817
-1.2              @@RELEASE@@   dd01b896edf9e5af0649965ccf26993b9cbc4817
+1.2.1            1c24fcdc0f35933642e1cdc299c50bcbecaf1c39   dd01b896edf9e5af0649965ccf26993b9cbc4817
+1.2              1c24fcdc0f35933642e1cdc299c50bcbecaf1c39   dd01b896edf9e5af0649965ccf26993b9cbc4817
 1.2.1 first cut  70e729980e0cbd93436d9d59fb44f89ba64c91b3   33cbb45c3db814375183f278dc7f6d1d663e7de7
 1.2 first cut    85da1b5eb7e009130cfcbda36ba3e2c89ba4d1d5   85da1b5eb7e009130cfcbda36ba3e2c89ba4d1d5
 1.1              8e0c1b1a2c3d8dc03c0aa56d2a0db2fa5658ec6c   8e0c1b1a2c3d8dc03c0aa56d2a0db2fa5658ec6c
@@ -31,7 +33,7 @@ below those of this cut.
 Release 1.2.1
 -------------
 
-Release 1.2.1 is the block ``oxlip_rdp`` at commit @@RELEASE@@, the
+Release 1.2.1 is the block ``oxlip_rdp`` at commit 1c24fcdc0f35933642e1cdc299c50bcbecaf1c39, the
 commit that the release runs checked out. Its design files are those of
 commit dd01b89, from which sign-off run 12 built everything; the commits
 between add run records and documents. It is release 1.2 with two sticky
@@ -68,7 +70,7 @@ Sign-off
 figure                                    value                         run
 ========================================= ============================= ==============================================
 verdict of release 1.2.1's configuration  SIGNOFF PASS, 29 passed       sign-off run 12 (``runs/signoff_run12.rst``)
-verdict of the release run                @@R121@@                      release runs (``runs/signoff_release_12b.rst``)
+verdict of the release run                SIGNOFF PASS, 30 passed       release runs (``runs/signoff_release_12b.rst``)
 ``signoff/pending``                       empty                         run 12 and the release runs
 frozen against release 1.2's final DEF    pass: base layers, pins, pin  sign-off run 12
                                           order, outline, ports, clock
@@ -120,7 +122,7 @@ Still open or unchecked
 Release 1.2
 -----------
 
-Release 1.2 is the block ``oxlip_rdp`` at commit @@RELEASE@@, the commit
+Release 1.2 is the block ``oxlip_rdp`` at commit 1c24fcdc0f35933642e1cdc299c50bcbecaf1c39, the commit
 that its release run checked out, with the design files of commit dd01b89.
 It is release 1.1's block with spare cells in its base layers and a
 revision field that a metal change can move, at the same function, latency
@@ -155,7 +157,7 @@ Sign-off
 figure                                    value                   run
 ========================================= ======================= ============================================
 verdict of ``make signoff``, clean        SIGNOFF PASS, 28 passed sign-off run 12 (``runs/signoff_run12.rst``)
-verdict of the release run                @@R12@@                 release runs (``runs/signoff_release_12b.rst``)
+verdict of the release run                SIGNOFF PASS, 29 passed                 release runs (``runs/signoff_release_12b.rst``)
 ``signoff/pending``                       empty                   run 12 and the release runs
 setup slack at SS, func and shift         +28.4 ps                sign-off run 12
 hold slack at FF                          +8.7 ps                 sign-off run 12

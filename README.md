@@ -10,8 +10,8 @@ subtraction and the 64-point Doppler FFT. It is one flat ASAP7 macro,
 
 <img src="runs/layout.png" alt="floorplan of the routed oxlip_rdp: macros, cells shaded by unit, spare groups, pin groups">
 
-**Status: release 1.2.1, signed off as a metal-only change on the new base of release 1.2; both release runs passed**
-Release 1.2.1 is commit @@RELEASE@@: release 1.2 with two sticky
+**Status: releases 1.2 (new base) and 1.2.1 (metal-only change on it) signed off; both release runs passed**
+Release 1.2.1 is commit 1c24fcdc0f35933642e1cdc299c50bcbecaf1c39: release 1.2 with two sticky
 saturation bits in STATUS (`acc_sat`, `xfe_sat`) and ID revision 0x01 (ID
 0x4F58_0101), made as a metal-only change on release 1.2's layout with spare
 cells (`doc/release.rst`, `eco/README.rst`, `runs/eco_121.rst`). The
@@ -32,8 +32,8 @@ design files of this release) with `build/` empty (sign-off run 12,
 `runs/signoff_run12.rst`) rebuilt release 1.2's layout and the change on it,
 and gave SIGNOFF PASS for both configurations (28 and 29 checks
 passed), with every own check passing. The release runs (`signoff run ...
---release`) on @@RELEASE@@ gave SIGNOFF PASS for release 1.2 (@@R12@@) and
-release 1.2.1 (@@R121@@), the record check included
+--release`) on 1c24fcdc0f35933642e1cdc299c50bcbecaf1c39 gave SIGNOFF PASS for release 1.2 (29 passed) and
+release 1.2.1 (30 passed), the record check included
 (`runs/signoff_release_12b.rst`). `signoff/pending` is empty. The figures
 below come from run 12 and from the project's own checks named in the
 table, all on that build. Earlier releases: 1.1 is commit
