@@ -6,7 +6,7 @@ FFT, eight complex multiply lanes against the conjugate spectra of eight
 transmit codes, coherent accumulation over 32 code periods in twelve
 256x128 banks, and one transform engine for the range IFFT with spillover
 subtraction and the 64-point Doppler FFT. It is one flat ASAP7 macro,
-`oxlip_rdp`, at 1.41 GHz (709 ps), with 16 SRAMs and about 92,000 cells, and 1,540 spare cells in its base layers, 48 of them in use.
+`oxlip_rdp`, at 1.41 GHz (709 ps), with 16 SRAMs and about 91,500 cells, and 1,540 spare cells in its base layers, 48 of them in use.
 
 <img src="runs/layout.png" alt="floorplan of the routed oxlip_rdp: macros, cells shaded by unit, spare groups, pin groups">
 
