@@ -28,7 +28,8 @@ module oxlip_acc
   output logic [SUM_W-1:0] drain_data_q,
   input  logic drain_done,
   output logic frame_done,
-  output logic frame_dropped
+  output logic frame_dropped,
+  output logic saturated
 );
 
   localparam int FIELD_W = 2 * SUM_W;
@@ -405,8 +406,11 @@ module oxlip_acc
   // Group g takes the codes whose sums lie mostly in bank g: codes 0-2,
   // 3-4 and 5-7.
   logic group_enable;
+  logic sum_write;
+  logic [BANKS_PER_SET-1:0] group_saturated;
 
   assign group_enable = read_port_busy || read_data_busy || prod_valid || sum_valid;
+  assign sum_write = |write_hit;
 
   for (genvar g = 0; g < BANKS_PER_SET; g++) begin : u_group
     localparam int FIRST = g == 0 ? 0 : (g == 1 ? 3 : 5);
@@ -431,9 +435,15 @@ module oxlip_acc
       .set_read_data(group_read_data),
       .prod_i(prod_i[FIRST +: COUNT]),
       .prod_q(prod_q[FIRST +: COUNT]),
-      .write_data(write_word[FIRST*FIELD_W +: COUNT*FIELD_W])
+      .sum_write(sum_write),
+      .write_data(write_word[FIRST*FIELD_W +: COUNT*FIELD_W]),
+      .saturated(group_saturated[g])
     );
   end
+
+  // The group flags rise at the edge at which the port registers take the
+  // write, so the sticky bit behind them rises as the banks store the sums.
+  assign saturated = |group_saturated;
 
   // drain read port
   oxlip_acc_drain u_drain (

@@ -18,7 +18,9 @@ module oxlip_acc_group
   input  logic [SETS-1:0][CODE_COUNT*2*SUM_W-1:0] set_read_data,
   input  logic [CODE_COUNT-1:0][PROD_W-1:0] prod_i,
   input  logic [CODE_COUNT-1:0][PROD_W-1:0] prod_q,
-  output logic [CODE_COUNT*2*SUM_W-1:0] write_data
+  input  logic sum_write,
+  output logic [CODE_COUNT*2*SUM_W-1:0] write_data,
+  output logic saturated
 );
 
   localparam int PARTS = 2 * CODE_COUNT;
@@ -103,6 +105,21 @@ module oxlip_acc_group
         write_data[k*SUM_W + HALF_W +: HALF_W] <= sum[k][SUM_W-1:HALF_W];
       end
     end
+  end
+
+  // Saturation flag, set with the write register when any part clips a sum
+  // that the banks take (sum_write). It runs on the free clock, so that it
+  // falls again when the group clock stops after the last sum.
+  logic [PARTS-1:0] part_overflow;
+
+  always_comb begin
+    for (int k = 0; k < PARTS; k++) begin
+      part_overflow[k] = sum_overflow[k][0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    saturated <= sum_write && |part_overflow;
   end
 
 endmodule

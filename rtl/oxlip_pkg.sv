@@ -44,6 +44,9 @@ package oxlip_pkg;
   // scan
   localparam int SCAN_CHAINS = 8;
 
+  // version in ID[15:8], a new one for each new base
+  localparam logic [7:0] VERSION = 8'h02;
+
   // metal revision in ID[7:0], held in tie cells
   localparam int REVISION_W = 8;
   localparam logic [REVISION_W-1:0] REVISION = 8'h00;

@@ -188,6 +188,7 @@ module oxlip_rdp
   logic drain_done;
   logic acc_frame_done;
   logic acc_frame_dropped;
+  logic acc_saturated;
 
   oxlip_acc u_acc (
     .clk(clk),
@@ -210,7 +211,8 @@ module oxlip_rdp
     .drain_data_q(drain_data_q),
     .drain_done(drain_done),
     .frame_done(acc_frame_done),
-    .frame_dropped(acc_frame_dropped)
+    .frame_dropped(acc_frame_dropped),
+    .saturated(acc_saturated)
   );
 
   // transform engine
@@ -219,6 +221,7 @@ module oxlip_rdp
   logic xfe_ready;
   logic xfe_draining;
   logic xfe_col_error;
+  logic xfe_saturated;
 
   oxlip_xfe u_xfe (
     .clk(clk),
@@ -253,7 +256,8 @@ module oxlip_rdp
     .clearing(xfe_clearing),
     .ready(xfe_ready),
     .draining(xfe_draining),
-    .col_error(xfe_col_error)
+    .col_error(xfe_col_error),
+    .saturated(xfe_saturated)
   );
 
   // register ring and bridge
@@ -316,6 +320,8 @@ module oxlip_rdp
     .frame_done(acc_frame_done),
     .frame_dropped(acc_frame_dropped),
     .col_error(xfe_col_error),
+    .acc_saturated(acc_saturated),
+    .xfe_saturated(xfe_saturated),
     .clearing(xfe_clearing),
     .ready(xfe_ready),
     .draining(xfe_draining),

@@ -33,6 +33,8 @@ module oxlip_regs
   input  logic frame_done,
   input  logic frame_dropped,
   input  logic col_error,
+  input  logic acc_saturated,
+  input  logic xfe_saturated,
   input  logic clearing,
   input  logic ready,
   input  logic draining,
@@ -47,7 +49,7 @@ module oxlip_regs
   input  logic [2*SPEC_W-1:0] spec_rdata
 );
 
-  localparam logic [31:REVISION_W] ID_DESIGN = 24'h4F58_01;
+  localparam logic [31:REVISION_W] ID_DESIGN = {16'h4F58, VERSION};
   localparam logic [3:0] XFE_SHIFT_RESET = 4'd8;
   localparam logic [1:0] XFE_LEAK_RESET = 2'd3;
 
@@ -68,6 +70,8 @@ module oxlip_regs
   logic frame_err;
   logic drop_late;
   logic col_err;
+  logic acc_sat;
+  logic xfe_sat;
   logic [15:0] frames_done;
   logic [15:0] frames_dropped;
   logic [15:0] framing_errors;
@@ -182,20 +186,26 @@ module oxlip_regs
   end
 
   // sticky status
-  // An event that meets a write of 1 leaves the bit set.
-  logic [2:0] sticky_clear;
+  // An event that meets a write of 1 leaves the bit set. The saturation
+  // flags come from registers beside the accumulator groups and the engine's
+  // scaling, so they need no register here.
+  logic [4:0] sticky_clear;
 
-  assign sticky_clear = write_status ? req_wdata[2:0] : 3'd0;
+  assign sticky_clear = write_status ? req_wdata[4:0] : 5'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       frame_err <= 1'b0;
       drop_late <= 1'b0;
       col_err <= 1'b0;
+      acc_sat <= 1'b0;
+      xfe_sat <= 1'b0;
     end else begin
       frame_err <= (frame_err && !sticky_clear[0]) || framing_error_seen;
       drop_late <= (drop_late && !sticky_clear[1]) || frame_dropped_seen;
       col_err <= (col_err && !sticky_clear[2]) || col_error_seen;
+      acc_sat <= (acc_sat && !sticky_clear[3]) || acc_saturated;
+      xfe_sat <= (xfe_sat && !sticky_clear[4]) || xfe_saturated;
     end
   end
 
@@ -229,7 +239,7 @@ module oxlip_regs
   logic [31:0] status_value;
   logic [31:0] read_value;
 
-  assign status_value = {19'd0, ready, draining, clearing, idle, in_frame, 5'd0, col_err, drop_late, frame_err};
+  assign status_value = {19'd0, ready, draining, clearing, idle, in_frame, 3'd0, xfe_sat, acc_sat, col_err, drop_late, frame_err};
 
   always_comb begin
     case (index)

@@ -48,7 +48,8 @@ module oxlip_xfe
   output logic clearing,
   output logic ready,
   output logic draining,
-  output logic col_error
+  output logic col_error,
+  output logic saturated
 );
 
   // The point queue holds every read in flight: the drain latency, the read
@@ -106,7 +107,8 @@ module oxlip_xfe
     .in_q(drain_data_q),
     .out_valid(point_written),
     .out_i(scaled_i),
-    .out_q(scaled_q)
+    .out_q(scaled_q),
+    .saturated(saturated)
   );
 
   logic [2*DATA_W-1:0] point_head;

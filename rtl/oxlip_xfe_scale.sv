@@ -13,7 +13,8 @@ module oxlip_xfe_scale
   input  logic [SUM_W-1:0] in_q,
   output logic out_valid,
   output logic [DATA_W-1:0] out_i,
-  output logic [DATA_W-1:0] out_q
+  output logic [DATA_W-1:0] out_q,
+  output logic saturated
 );
 
   localparam int WIDE_W = SUM_W + 1;
@@ -37,6 +38,12 @@ module oxlip_xfe_scale
       return 16'h8000;
     end
     return rounded[DATA_W-1:0];
+  endfunction
+
+  function automatic logic clipped(input logic [WIDE_W-1:0] value);
+    logic signed [WIDE_W:0] rounded;
+    rounded = ($signed({value[WIDE_W-1], value}) + 1) >>> 1;
+    return rounded > 32767 || rounded < -32768;
   endfunction
 
   // stage clocks
@@ -89,5 +96,11 @@ module oxlip_xfe_scale
   // round and saturate
   assign out_i = round_saturate(shifted_i);
   assign out_q = round_saturate(shifted_q);
+
+  // Saturation flag, set with the point queue's write of a clipped point.
+  // It runs on the free clock, so that it falls again after the last point.
+  always_ff @(posedge clk) begin
+    saturated <= out_valid && (clipped(shifted_i) || clipped(shifted_q));
+  end
 
 endmodule

@@ -16,18 +16,21 @@ package oxlip_tb_pkg;
   localparam logic [15:0] REG_COL_ERRORS = 16'h0008;
   localparam logic [15:0] REG_SPECTRUM = 16'h0400;
 
-  localparam logic [31:0] ID_VALUE = 32'h4F58_0100;
+  localparam logic [31:0] ID_VALUE = 32'h4F58_0200;
   localparam logic [31:0] XFE_RESET = 32'h0000_0038;
 
   // STATUS bits
   localparam int STATUS_FRAME_ERR = 0;
   localparam int STATUS_DROP_LATE = 1;
   localparam int STATUS_COL_ERR = 2;
+  localparam int STATUS_ACC_SAT = 3;
+  localparam int STATUS_XFE_SAT = 4;
   localparam int STATUS_IN_FRAME = 8;
   localparam int STATUS_IDLE = 9;
   localparam int STATUS_CLEARING = 10;
   localparam int STATUS_DRAINING = 11;
   localparam int STATUS_READY = 12;
+  localparam logic [31:0] STATUS_SAT_MASK = (32'd1 << STATUS_ACC_SAT) | (32'd1 << STATUS_XFE_SAT);
 
   // ring operations
   localparam logic [1:0] OP_WRITE = 2'd0;
@@ -51,7 +54,9 @@ package oxlip_tb_pkg;
   localparam int META_COL_ERRORS = 7;
   localparam int META_PERIODS_TAKEN = 8;
   localparam int META_LATE_DROPS = 9;
-  localparam int META_LINES = 10;
+  localparam int META_ACC_SAT = 10;
+  localparam int META_XFE_SAT = 11;
+  localparam int META_LINES = 12;
 
   // The RTL elaborates eight lanes only.
   localparam int LANES = 8;

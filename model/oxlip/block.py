@@ -8,11 +8,12 @@ an input, because that depends on timing the model does not have.
 
 from dataclasses import dataclass, field
 
-from .corr import accumulate, correlate, to_signed
+from .corr import accumulate_counted, correlate, to_signed
 from .fft import bitrev, engine_fft64, inverse_range, round_shift, range_fft, sat16
 
 PERIOD_SAMPLES = 128
 FRAME_PERIODS = 64
+LATE_DROP_PERIODS = 2
 CODES = 8
 RECEIVERS = 2
 SPILL_BINS = 16
@@ -62,6 +63,8 @@ class Counts:
     col_errors: int = 0
     periods_taken: int = 0
     columns_done: int = 0
+    acc_clipped: int = 0
+    xfe_clipped: int = 0
 
 
 @dataclass
@@ -108,6 +111,7 @@ class Framer:
         self.outcome = outcome
         self.frames = []
         self.frame_numbers = []
+        self.unfinished = []
         self.frames_started = 0
         self.frame_number = 0
         self.frame = None
@@ -125,6 +129,7 @@ class Framer:
         self.last_error_cycle = cycle
         if self.frame is not None:
             self.outcome.counts.framing_dropped += 1
+            self.unfinished.append(self.frame)
         self.frame = None
         self.period = None
 
@@ -198,13 +203,19 @@ class Framer:
             self.frame = None
 
 
-def frame_sums(periods, spectrum):
-    """24-bit sums of one frame, as sums[receiver][code][bin]."""
+def frame_sums(periods, spectrum, counts=None):
+    """24-bit sums of one frame, as sums[receiver][code][bin].
+
+    With counts, the I and Q sums clipped on their way into the banks are
+    added to counts.acc_clipped.
+    """
     sums = [None, None]
     for receiver, samples in periods:
         positions = range_fft(samples)
         bins = [positions[bitrev(k, 7)] for k in range(PERIOD_SAMPLES)]
-        sums[receiver] = accumulate(sums[receiver], correlate(bins, spectrum))
+        sums[receiver], clipped = accumulate_counted(sums[receiver], correlate(bins, spectrum))
+        if counts is not None:
+            counts.acc_clipped += clipped
     return sums
 
 
@@ -218,8 +229,12 @@ class Drain:
         self.estimates = {}
 
     def profile(self, sums, settings, channel):
-        inputs = [(sat16(round_shift(i, settings.shift)), sat16(round_shift(q, settings.shift)))
-                  for i, q in sums]
+        inputs = []
+        for i, q in sums:
+            wide = (round_shift(i, settings.shift), round_shift(q, settings.shift))
+            point = (sat16(wide[0]), sat16(wide[1]))
+            self.outcome.counts.xfe_clipped += (point[0] != wide[0]) + (point[1] != wide[1])
+            inputs.append(point)
         positions = inverse_range(inputs)
         output = []
         for p, (xi, xq) in enumerate(positions):
@@ -327,10 +342,17 @@ def simulate(sample_lines, spectrum, settings, late_drops=(), column_beats=()):
     for index, periods in enumerate(framer.frames):
         if index in late_drops:
             counts.frames_dropped += 1
-            counts.periods_taken -= FRAME_PERIODS - 2
+            counts.periods_taken -= FRAME_PERIODS - LATE_DROP_PERIODS
+            frame_sums(periods[:LATE_DROP_PERIODS], spectrum, counts)
             continue
-        drain.frame(frame_sums(periods, spectrum), settings[index], framer.frame_numbers[index])
+        drain.frame(frame_sums(periods, spectrum, counts), settings[index], framer.frame_numbers[index])
         counts.frames_done += 1
+
+    # Periods of frames that are never drained still write their sums.
+    if framer.frame:
+        framer.unfinished.append(framer.frame)
+    for periods in framer.unfinished:
+        frame_sums(periods, spectrum, counts)
 
     doppler(column_beats, outcome)
     return outcome

@@ -34,17 +34,26 @@ def correlate(bins, spectrum):
 
 def accumulate(sums, products):
     """Add one period's products into sums[code][bin], saturating at 24 bits."""
+    return accumulate_counted(sums, products)[0]
+
+
+def accumulate_counted(sums, products):
+    """accumulate(), and the number of I and Q sums that it clipped."""
     if sums is None:
-        return [list(row) for row in products]
+        return [list(row) for row in products], 0
     result = []
+    clipped = 0
     for code in range(CODES):
         row = []
         for k in range(BINS):
             old_i, old_q = sums[code][k]
             add_i, add_q = products[code][k]
-            row.append((saturate(old_i + add_i, SUM_BITS), saturate(old_q + add_q, SUM_BITS)))
+            wide = (old_i + add_i, old_q + add_q)
+            point = (saturate(wide[0], SUM_BITS), saturate(wide[1], SUM_BITS))
+            clipped += (point[0] != wide[0]) + (point[1] != wide[1])
+            row.append(point)
         result.append(row)
-    return result
+    return result, clipped
 
 
 def to_signed(value, bits):

@@ -444,6 +444,8 @@ def case_files(case):
         counts.col_errors,
         counts.periods_taken,
         counts.frames_dropped,
+        int(counts.acc_clipped > 0),
+        int(counts.xfe_clipped > 0),
     ]
     files = {
         "samples.hex": lines_file([line.word() for line in case.schedule.lines], 9),
@@ -477,7 +479,9 @@ The counts in ``meta.hex`` are, in order: sample lines, column beats, range
 profile beats, Doppler beats, frames taken (all 64 periods received), frames
 dropped by a framing error, framing errors, column framing errors, code
 periods that reach the accumulator (each has its latency checked) and frames
-dropped for a late drain.
+dropped for a late drain. Two flags follow, 1 or 0: ``STATUS.acc_sat`` and
+``STATUS.xfe_sat`` as expected at the end of the case. No case sets
+``acc_sat``, because 32 products of at most 2^16 need only 22 of the 24 bits.
 
 A frame's settings must be in the registers when it is handed to the drain,
 151 cycles after its last sample. Cycles after the end of ``samples.hex``

@@ -5,6 +5,7 @@ import os
 import random
 import sys
 import unittest
+from unittest import mock
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", ".."))
 
@@ -71,6 +72,32 @@ class Accumulation(unittest.TestCase):
         products = [[(100, -100)] * 128 for _ in range(8)]
         result = corr.accumulate(sums, products)
         self.assertEqual(result[3][7], (top, -(1 << 23)))
+
+    def test_counts_clipped_sums(self):
+        top = (1 << 23) - 1
+        sums = [[(top - 5, -top)] * 128 for _ in range(8)]
+        products = [[(100, -100)] * 128 for _ in range(8)]
+        self.assertEqual(corr.accumulate_counted(sums, products)[1], 2 * 8 * 128)
+
+    def test_sums_at_the_limits_do_not_count(self):
+        top = (1 << 23) - 1
+        sums = [[(top - 100, -top + 99)] * 128 for _ in range(8)]
+        products = [[(100, -100)] * 128 for _ in range(8)]
+        result, clipped = corr.accumulate_counted(sums, products)
+        self.assertEqual(result[0][0], (top, -(1 << 23)))
+        self.assertEqual(clipped, 0)
+        self.assertEqual(corr.accumulate_counted(None, products)[1], 0)
+
+    def test_frame_never_reaches_24_bits(self):
+        # 32 products of at most 2^16 need 22 bits, so no input sets the flag
+        largest = 0
+        for xi in (-32768, 32767):
+            for xq in (-32768, 32767):
+                for si in (-2048, 2047):
+                    for sq in (-2048, 2047):
+                        largest = max(largest, *(abs(v) for v in corr.lane_product((xi, xq), (si, sq))))
+        self.assertEqual(largest, 1 << 16)
+        self.assertLess(32 * largest, (1 << 23) - 1)
 
     def test_dc_sample_sum(self):
         # a constant sample is bin 0 only: 100 << 4 = 1600, times 1024/2048 = 800 per period
@@ -221,6 +248,54 @@ class Drain(unittest.TestCase):
     def test_settings_count_must_match(self):
         with self.assertRaises(ValueError):
             block.simulate(frame_lines(), zero_spectrum(), [])
+
+
+class SaturationEvents(unittest.TestCase):
+
+    def dc_spectrum(self):
+        spectrum = zero_spectrum()
+        spectrum[0] = [(1024, 0), (-2048, 0)] + [(0, 0)] * 6
+        return spectrum
+
+    def test_transform_input_clips(self):
+        # bin 0 sums of 32 * 16376 and 32 * -32752 exceed 16 bits at shift 0
+        outcome = block.simulate(frame_lines((2047, 0)), self.dc_spectrum(), [DrainSettings(shift=0)])
+        self.assertEqual(outcome.counts.xfe_clipped, 4)
+        self.assertEqual(outcome.counts.acc_clipped, 0)
+
+    def test_transform_input_fits(self):
+        outcome = block.simulate(frame_lines((2047, 0)), self.dc_spectrum(), [DrainSettings(shift=5)])
+        self.assertEqual(outcome.counts.xfe_clipped, 0)
+        self.assertEqual(outcome.counts.acc_clipped, 0)
+
+    def test_rounding_carry_counts(self):
+        outcome = block.Outcome()
+        drain = block.Drain(outcome)
+        sums = [(65535, -65536), (65534, -65537)] + [(0, 0)] * 126
+        drain.profile(sums, DrainSettings(shift=1), 0)
+        # 65535 rounds to 32768 and -65537 to -32768
+        self.assertEqual(outcome.counts.xfe_clipped, 1)
+
+    def test_doppler_input_never_clips(self):
+        beats = column_beats(9, value=0x8000_8000_8000_8000)
+        outcome = block.simulate([], zero_spectrum(), [], column_beats=beats)
+        self.assertEqual(outcome.counts.columns_done, 1)
+        self.assertEqual(outcome.counts.xfe_clipped, 0)
+
+    def test_undrained_periods_count(self):
+        # With 16-bit sums, three periods of 16376 clip. Only the dropped
+        # frame and the unfinished one carry them.
+        spectrum = self.dc_spectrum()
+        with mock.patch.object(corr, "SUM_BITS", 16):
+            clean = block.simulate(frame_lines(), spectrum, [DrainSettings()])
+            dropped = block.simulate(frame_lines((2047, 0), periods=9) + frame_lines(), spectrum,
+                                     [DrainSettings()])
+            unfinished = block.simulate(frame_lines((2047, 0), periods=9), spectrum, [])
+        self.assertEqual(clean.counts.acc_clipped, 0)
+        self.assertEqual(dropped.counts.framing_dropped, 1)
+        self.assertGreater(dropped.counts.acc_clipped, 0)
+        self.assertEqual(unfinished.counts.frames_taken, 0)
+        self.assertEqual(unfinished.counts.acc_clipped, dropped.counts.acc_clipped)
 
 
 class Columns(unittest.TestCase):

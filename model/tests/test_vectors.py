@@ -79,7 +79,9 @@ class CommittedCases(unittest.TestCase):
 
             _, meta = read_numbers(os.path.join(folder, "meta.hex"))
             meta = [int(number, 16) for number in meta]
-            self.assertEqual(len(meta), 10)
+            self.assertEqual(len(meta), 12)
+            self.assertIn(meta[10], (0, 1))
+            self.assertIn(meta[11], (0, 1))
             self.assertEqual(meta[0], lengths["samples.hex"])
             self.assertEqual(meta[1], lengths["columns.hex"])
             self.assertEqual(meta[2], lengths["rp_expected.hex"])
@@ -91,10 +93,11 @@ class CommittedCases(unittest.TestCase):
 
     def test_case_counts(self):
         expected = {
-            "workload": {4: 3, 8: 192},
-            "framing": {4: 3, 5: 5, 6: 5, 7: 3, 8: 221},
-            "drop_late": {4: 4, 8: 194, 9: 1},
-            "fullscale": {4: 2, 8: 128},
+            "workload": {4: 3, 8: 192, 10: 0, 11: 1},
+            "framing": {4: 3, 5: 5, 6: 5, 7: 3, 8: 221, 10: 0, 11: 0},
+            "drop_late": {4: 4, 8: 194, 9: 1, 10: 0, 11: 0},
+            "fullscale": {4: 2, 8: 128, 10: 0, 11: 1},
+            "spill": {10: 0, 11: 0},
         }
         for name, counts in expected.items():
             _, meta = read_numbers(os.path.join(CASES, name, "meta.hex"))

@@ -33,6 +33,7 @@ module acc_tb;
   logic drain_done = 1'b0;
   logic frame_done;
   logic frame_dropped;
+  logic sum_saturated;
 
   oxlip_acc dut (
     .clk(clk),
@@ -55,7 +56,8 @@ module acc_tb;
     .drain_data_q(drain_data_q),
     .drain_done(drain_done),
     .frame_done(frame_done),
-    .frame_dropped(frame_dropped)
+    .frame_dropped(frame_dropped),
+    .saturated(sum_saturated)
   );
 
   int errors = 0;
@@ -111,7 +113,7 @@ module acc_tb;
   logic schedule_first [longint];
   period_tag_t schedule_lead [longint];
   longint next_lead = 0;
-  int saturate_codes = 0;
+  logic [CODES-1:0] saturate_mask = '0;
   int frames_sent = 0;
 
   task automatic send_period(input int number, input logic drop, input int gap);
@@ -136,7 +138,7 @@ module acc_tb;
         int value_q;
         value_i = $signed(PROD_W'($urandom));
         value_q = $signed(PROD_W'($urandom));
-        if (t < saturate_codes) begin
+        if (saturate_mask[t]) begin
           value_i = t[0] ? -PROD_MAX - 1 : PROD_MAX;
           value_q = t[0] ? PROD_MAX : -PROD_MAX - 1;
         end
@@ -204,6 +206,7 @@ module acc_tb;
     int address;
     logic [ACC_WORD_W-1:0] data;
     logic last_of_frame;
+    logic [2:0] group_clipped;
   } write_t;
 
   write_t expected_writes [$];
@@ -217,6 +220,11 @@ module acc_tb;
       end
     end
     return -1;
+  endfunction
+
+  // bank group of a code: codes 0-2, 3-4 and 5-7
+  function automatic int group_of(input int code);
+    return code < 3 ? 0 : (code < 5 ? 1 : 2);
   endfunction
 
   function automatic int write_set_of(input int number);
@@ -282,13 +290,19 @@ module acc_tb;
       int bin;
       write_t write;
       bin = reverse7(p);
+      write.group_clipped = 3'b000;
       for (int t = 0; t < CODES; t++) begin
+        int clipped_before;
+        clipped_before = saturated;
         if (number < RECEIVERS) begin
           running_i[number % 2][bin][t] = period.product_i[p][t];
           running_q[number % 2][bin][t] = period.product_q[p][t];
         end else begin
           running_i[number % 2][bin][t] = sat24(running_i[number % 2][bin][t] + period.product_i[p][t]);
           running_q[number % 2][bin][t] = sat24(running_q[number % 2][bin][t] + period.product_q[p][t]);
+        end
+        if (saturated != clipped_before) begin
+          write.group_clipped[group_of(t)] = 1'b1;
         end
         write.data[t*2*SUM_W +: SUM_W] = SUM_W'(running_i[number % 2][bin][t]);
         write.data[t*2*SUM_W + SUM_W +: SUM_W] = SUM_W'(running_q[number % 2][bin][t]);
@@ -353,9 +367,11 @@ module acc_tb;
 
   // Monitor at each edge: the edge number is the cycle that begins there.
   int writes_checked = 0;
+  int clipped_writes = 0;
 
   always @(posedge clk) begin
     longint edge_now;
+    logic [2:0] flags_expected;
     edge_now = cycle + 1;
     if (!rst) begin
       if (drain_pending !== (queued.size() > 0)) begin
@@ -385,6 +401,9 @@ module acc_tb;
       end
 
       // bank writes
+      // The group flags are registered with the write, so each shows in the
+      // cycle in which the banks' pins carry the clipped sum.
+      flags_expected = 3'b000;
       for (int s = 0; s < SETS; s++) begin
         if (bank_enable[s] === 1'b1 && bank_write[s] === 1'b1) begin
           if (expected_writes.size() == 0) begin
@@ -398,6 +417,7 @@ module acc_tb;
                              edge_now, s, bank_address[s], write.due, write.set, write.address,
                              write.data !== bank_data[s] ? " (data differ)" : ""));
             end
+            flags_expected |= write.group_clipped;
             if (write.last_of_frame) begin
               hand_over(s);
               expected_done.push_back(edge_now);
@@ -405,6 +425,13 @@ module acc_tb;
             writes_checked++;
           end
         end
+      end
+      if (dut.group_saturated !== flags_expected || sum_saturated !== |flags_expected) begin
+        fail($sformatf("group saturation flags %b (output %b) at edge %0d, expected %b", dut.group_saturated,
+                       sum_saturated, edge_now, flags_expected));
+      end
+      if (flags_expected != 3'b000) begin
+        clipped_writes++;
       end
       if (expected_writes.size() > 0 && expected_writes[0].due < edge_now) begin
         fail($sformatf("write due at edge %0d missing", expected_writes[0].due));
@@ -555,7 +582,10 @@ module acc_tb;
     send_frame(18, 17);
 
     // frame 5 runs periods 3 to 8 over and over, so that its sums saturate
-    saturate_codes = 2;
+    // in codes 0 and 1, or in the codes that +saturate_mask=HEX names
+    if (!$value$plusargs("saturate_mask=%h", saturate_mask)) begin
+      saturate_mask = 8'h03;
+    end
     for (int j = 0; j < 3; j++) begin
       send_period(j, 1'b0, 0);
     end
@@ -567,7 +597,7 @@ module acc_tb;
     for (int j = 9; j < PERIODS; j++) begin
       send_period(j, 1'b0, 0);
     end
-    saturate_codes = 0;
+    saturate_mask = 8'h00;
 
     // frame 6 is cut short by the start of frame 7
     send_frame(30, -1);
@@ -585,11 +615,14 @@ module acc_tb;
     if (expected_done.size() != 0 || expected_dropped.size() != 0) begin
       fail("frame_done or frame_dropped missing");
     end
+    if (clipped_writes == 0) begin
+      fail("no write carried a clipped sum");
+    end
     if (handed != 5 || dropped_late != 1) begin
       fail($sformatf("%0d frames handed over and %0d dropped, expected 5 and 1", handed, dropped_late));
     end
-    $display("%0d writes, %0d drain reads, %0d frames handed over, %0d dropped late, %0d saturated sums",
-             writes_checked, reads_checked, handed, dropped_late, saturated);
+    $display("%0d writes, %0d drain reads, %0d frames handed over, %0d dropped late, %0d saturated sums in %0d writes",
+             writes_checked, reads_checked, handed, dropped_late, saturated, clipped_writes);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

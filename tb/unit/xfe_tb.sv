@@ -49,6 +49,7 @@ module xfe_tb;
   logic ready;
   logic draining;
   logic col_error;
+  logic saturated;
 
   oxlip_xfe dut (
     .clk(clk),
@@ -83,7 +84,8 @@ module xfe_tb;
     .clearing(clearing),
     .ready(ready),
     .draining(draining),
-    .col_error(col_error)
+    .col_error(col_error),
+    .saturated(saturated)
   );
 
   // test settings
@@ -344,6 +346,20 @@ module xfe_tb;
     end
   endtask
 
+  // Transform input saturation: the flag shows for one cycle for each
+  // clipped point, three cycles after its sums arrive on the drain port.
+  localparam int SAT_FLAG_DELAY = 3;
+  longint sat_due [$];
+  int sat_points = 0;
+  int sat_flags = 0;
+  bit reset_before = 1'b1;
+
+  function automatic bit input_clipped(input logic [SUM_W-1:0] sum, input int shift);
+    longint scaled;
+    scaled = round_shift(longint'($signed(sum)), shift);
+    return sat16(scaled) != scaled;
+  endfunction
+
   // clocked driving and checking
   beat_t rp_previous;
   beat_t dop_previous;
@@ -448,6 +464,30 @@ module xfe_tb;
         read_index++;
       end
     end
+    // transform input saturation
+    // The flag register has no reset, so a point that was in flight at a
+    // reset edge can show in the first cycle after the reset.
+    if (rst) begin
+      sat_due.delete();
+    end else begin
+      bit flag_expected;
+      if (drain_data_valid && (input_clipped(drain_data_i, drain_cfg.shift) || input_clipped(drain_data_q, drain_cfg.shift))) begin
+        sat_due.push_back(now + SAT_FLAG_DELAY);
+        sat_points++;
+      end
+      flag_expected = sat_due.size() != 0 && sat_due[0] == now;
+      if (!reset_before && saturated !== flag_expected) begin
+        fail($sformatf("transform input saturation flag %b, expected %b", saturated, flag_expected));
+      end
+      if (flag_expected) begin
+        void'(sat_due.pop_front());
+      end
+      if (saturated === 1'b1) begin
+        sat_flags++;
+      end
+    end
+    reset_before = rst;
+
     if (!rst && drain_done) begin
       if (read_index != 2048 || returns.size() != 0) begin
         fail($sformatf("drain done after %0d reads with %0d returns left", read_index, returns.size()));
@@ -804,6 +844,10 @@ module xfe_tb;
     if (column_errors_seen != column_errors_expected) begin
       fail($sformatf("%0d column errors reported, %0d expected", column_errors_seen, column_errors_expected));
     end
+    if (sat_due.size() != 0) begin
+      fail($sformatf("%0d transform input saturation flags missing", sat_due.size()));
+    end
+    $display("%0d clipped transform input points, %0d saturation flags", sat_points, sat_flags);
     $display("%s: %0d sets drained, %0d profile beats, %0d good columns, %0d Doppler beats, %0d column errors, %0d cycles",
              test_name, frames_drained, rp_received, columns_good, dop_received, column_errors_seen, now);
     if (errors == 0) begin
