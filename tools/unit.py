@@ -5,7 +5,8 @@
 
 A run is LIST,TOP[,PLUSARG]... (for example regs_tb.f,regs_tb,+test=idle).
 Paths in the lists are taken from the working folder. A run passes when it
-prints BENCH PASS, shows no BENCH FAIL and poppy ends with 0. Each run's log
+prints BENCH PASS (or a bare PASS), shows no BENCH FAIL (or bare FAIL) and
+poppy ends with 0. Each run's log
 is OUT_DIR/NAME.log.
 """
 
@@ -18,12 +19,14 @@ SECONDS_PER_RUN = 600
 
 def run_name(fields):
     words = [os.path.splitext(fields[0])[0], fields[1]] + [word.lstrip("+") for word in fields[2:]]
-    return ",".join(dict.fromkeys(words))
+    return ",".join(dict.fromkeys(words)).replace("/", "_")
 
 
+# Most benches end on BENCH PASS or BENCH FAIL, the FFT benches on a bare PASS or FAIL.
 def passed(log):
     lines = [line.strip() for line in log.splitlines()]
-    return "BENCH PASS" in lines and not any("BENCH FAIL" in line for line in lines)
+    failed = any("BENCH FAIL" in line or line == "FAIL" for line in lines)
+    return ("BENCH PASS" in lines or "PASS" in lines) and not failed
 
 
 def main(argv):
