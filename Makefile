@@ -33,7 +33,7 @@ SIGNOFF_CONFIG = signoff/oxlip_rdp.toml
 # command. The makefiles below add their targets.
 OWN_CHECKS =
 
-.PHONY: FORCE all vectors vectors-check model-test bench synth signoff early ci
+.PHONY: FORCE all vectors vectors-check model-test bench synth signoff release-signoff slack-1500 early ci
 
 all: synth
 
@@ -55,8 +55,8 @@ SIGNOFF_FILES = $(SYNTH_NETLIST) build/pnr/final.def build/pnr/final.gds $(PIN_F
 
 include tools/scan.mk
 include flow/power.mk
-include eco/src.mk
 include flow/eco_metal.mk
+include tb/unit/unit.mk
 
 # model
 vectors:
@@ -69,22 +69,24 @@ model-test:
 	$(PYTHON) -m unittest discover -s model/tests
 
 # sign-off
-# Both configurations: release 1.2 (SIGNOFF_CONFIG, its final layout under build/pnr) and
-# release 1.2.1, the metal-only change on it (ECO_SIGNOFF_CONFIG, under build/eco). Each
-# sign-off run, then each own check, runs even if one before it fails, and the target fails
-# if any did. SIGNOFF_ARGS takes --record after a change that moves the figures.
+# The sign-off run, then each own check, runs even if one before it fails, and the target
+# fails if any did. SIGNOFF_ARGS takes --record after a change that moves the figures.
 SIGNOFF_ARGS ?=
-ECO_SIGNOFF_CONFIG = signoff/oxlip_rdp_eco.toml
-signoff: $(SIGNOFF_FILES) $(ECO_SIGNOFF_FILES)
+signoff: $(SIGNOFF_FILES)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/whole || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/eco || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
-# the release bars, on the released layout (release 1.2.1)
-release-signoff: $(ECO_SIGNOFF_FILES)
-	signoff run $(ECO_SIGNOFF_CONFIG) --release --out build/signoff/release
+# the release bars, on the released layout
+release-signoff: $(SIGNOFF_FILES)
+	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release
+
+# The 1.5 GHz grade: the same layout timed with the 666 ps constraints. It stays out of
+# make signoff until that grade is closed.
+GRADE_CONFIG = signoff/oxlip_rdp_1500.toml
+slack-1500: $(SIGNOFF_FILES)
+	signoff run $(GRADE_CONFIG) --only slack,electrical --out build/signoff/grade_1500
 
 early: $(PLACED_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DESIGN) --out build/early
@@ -97,7 +99,7 @@ floorplan-check-missing:
 # Two lanes run side by side. The flow and the steps that read its results
 # keep to cores 0-7 (SYNTH_CPUS, PNR_CPUS); the function checks and the model
 # take the cores above them, or share all cores on a machine of 9 or fewer.
-CI_LANES = ci-flow,ci-flow-results,ci-early,ci-floorplan,ci-equiv,ci-eco,ci-eco-function ci-signoff,ci-model
+CI_LANES = ci-flow,ci-flow-results,ci-early,ci-floorplan,ci-equiv ci-signoff,ci-model,ci-unit
 CI_STEPS = $(subst $(comma), ,$(CI_LANES))
 CI_CPUS := $(shell n=$$(nproc); if [ $$n -gt 9 ]; then echo 8-$$((n - 1)); else echo 0-$$((n - 1)); fi)
 
@@ -110,6 +112,8 @@ ci-signoff:
 	taskset -c $(CI_CPUS) signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/so
 
 ci-model: model-test vectors-check
+
+ci-unit: unit
 
 ci-flow:
 	$(MAKE) --no-print-directory $(ROUTE_TARGET)
@@ -133,17 +137,6 @@ ci-equiv:
 
 ci-floorplan:
 	$(MAKE) --no-print-directory $(FLOORPLAN_CHECK)
-
-# Release 1.2.1: the metal-only change on the layout that ci-flow built (its hash checked), the
-# proof of its netlist against the patched RTL, and its scan flush; then the patched model,
-# vectors and bench, the bench through sign-off as its bench check runs it.
-ci-eco:
-	@test -e $(FINAL_NETLIST) || { echo "$(FINAL_NETLIST) is missing: the flow did not reach it"; exit 1; }
-	$(MAKE) --no-print-directory eco-layout eco-equiv-final eco-scan-flush
-
-ci-eco-function:
-	$(MAKE) --no-print-directory eco-model-test eco-vectors-check
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/ci/eco_so
 
 equiv-routed: $(ROUTED_NETLIST)
 

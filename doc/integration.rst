@@ -12,7 +12,10 @@ clocks, resets, scan chains and supplies, and the views we hand over. What
 the ports do is specified in the interface specification, and the inside of
 the block in the specification.
 
-These notes are for release 1.2.1 (``doc/release.rst``). Its layout is
+These notes are for release 1.2.1 (``doc/release.rst``), which builds from
+commit 1c24fcd, where the make targets and files named below stand. Main's
+sources now carry release 1.2.1's function for release 1.3, a new base, and
+these notes will follow its layout. Release 1.2.1's layout is
 release 1.2's with a metal-only change: the base layers (every cell, its
 master and place, the fill, the tap cells, the pins and the outline) are
 those of release 1.2, and only signal wires and vias of M1 to M7 differ

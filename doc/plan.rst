@@ -592,8 +592,12 @@ cells, one a bit (``u_revision[b]``, wrapper ``oxlip_tie``), which the RTL
 instantiates and which every stage keeps. A bit of value 0 is a TIELOx1. A
 metal change flips it by moving the loads of its net behind a spare
 inverter whose input stays on that cell, and a bit of 1 is flipped the same
-way. The revision is 0x00 in release 1.2, so ID reads 0x4F58_0100 as before.
-Release 1.2.1 flips bit 0 so (ID 0x4F58_0101). The plan first named the
+way. ID[15:8] holds the version (``VERSION`` in ``oxlip_pkg``), which
+changes with each new base. Release 1.2's base is version 0x01 with
+revision 0x00 (ID 0x4F58_0100), and release 1.2.1 flips revision bit 0 on
+it (ID 0x4F58_0101). Release 1.3 is a new base, version 0x02 with revision
+0x00 (ID 0x4F58_0200), so that a metal change on either base reads an ID of
+its own. The interface specification lists the ID of every release. The plan first named the
 group's TIEHIx1 for a flip, but those cells have no net in release 1.2, and
 sign-off's ``frozen`` check counts a cell that gains its first net as an
 added cell (``runs/eco_121.rst``); an inverter already sits on its group's

@@ -1,19 +1,25 @@
-# Release 1.2.1: the metal-only change on release 1.2's final layout, under build/eco/pnr
+# Metal-only change on a released base, under build/eco/pnr
 #
-# The start is release 1.2's final database, which a clean checkout rebuilds; its DEF must
-# match the hash in eco/base_1.2.sha256. scripts/eco_plan.py reads the change's description
-# and chooses the spares; flow/eco_metal.tcl makes the edits and routes the touched nets.
+# A change names its description (ECO_DESCRIPTION) and the SHA-256 of the base's final DEF
+# (ECO_BASE_HASH). The start is the base's final database, which a clean checkout of the base's
+# commit rebuilds byte for byte. scripts/eco_plan.py reads the description and chooses the
+# spares; flow/eco_metal.tcl makes the edits and routes the touched nets. eco/README.rst says
+# what a change brings beside these (its patched sources, proof and sign-off configuration).
 
 ECO_DIR = build/eco/pnr
-ECO_DESCRIPTION = eco/sat_121.toml
-ECO_BASE_HASH = eco/base_1.2.sha256
+ECO_DESCRIPTION ?=
+ECO_BASE_HASH ?=
 ECO_BASE_DEF = $(PNR_DIR)/final.def
 ECO_BASE_DB = $(PNR_DIR)/5_eco.odb
 
-.PHONY: eco-base-check eco-plan eco-layout
+.PHONY: eco-inputs eco-base-check eco-plan eco-layout
 
-# release 1.2's final layout, byte for byte
-eco-base-check: $(ECO_BASE_DEF)
+eco-inputs:
+	@test -n "$(ECO_DESCRIPTION)" -a -f "$(ECO_DESCRIPTION)" || { echo "ECO_DESCRIPTION names no change description"; exit 1; }
+	@test -n "$(ECO_BASE_HASH)" -a -f "$(ECO_BASE_HASH)" || { echo "ECO_BASE_HASH names no hash file of the base"; exit 1; }
+
+# the base's final layout, byte for byte
+eco-base-check: $(ECO_BASE_DEF) eco-inputs
 	cd $(PNR_DIR) && sha256sum -c $(abspath $(ECO_BASE_HASH))
 
 $(STAMPS)/eco_plan.stamp: $(ECO_BASE_DEF) FORCE
@@ -43,39 +49,16 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def scripts/merge_gds.py
 
 eco-layout: $(ECO_DIR)/final.gds
 
-# The project's own proof of the changed layout's netlist against the patched RTL, with the
-# patched synthesis as hints and release 1.2's register clones merged as in equiv-final. The
-# proof reads a copy in which the spare flops that the change uses carry their RTL registers'
-# names (scripts/eco_rename.py), so that they pair by name; the layout keeps the spare names.
-.PHONY: eco-equiv-final
-eco-equiv-final: $(ECO_DIR)/final.v eco-synth
-	mkdir -p build/eco/eq
-	$(PYTHON) scripts/eco_rename.py $(ECO_DIR)/final.v $(ECO_DIR)/eco_plan_registers.tsv build/eco/eq/final_named.v
-	$(ECO_MAKE) EQ_ROOT=$(shell mkdir -p build/eco/eq && realpath build/eco/eq) CLONE_LIST=$(abspath $(CLONE_LIST)) \
-	  FINAL_NETLIST=$(abspath build/eco/eq/final_named.v) equiv-final
-
-# files that the sign-off of release 1.2.1 reads
-ECO_SIGNOFF_FILES = eco-src eco-synth $(ECO_DIR)/final.gds $(PIN_FILES)
-
-# Scan flush and X propagation on the changed layout's netlist, as on release 1.2's: the spare
-# flops that the change uses stay on their chains (scan_chains_leaf.txt of release 1.2).
-.PHONY: eco-scan-flush eco-xprop
+# Scan flush on the changed layout's netlist: the spare flops that a change uses stay on their
+# chains (scan_chains_leaf.txt of the base).
+.PHONY: eco-scan-flush
 eco-scan-flush: $(ECO_DIR)/final.v
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO_DIR)/final.v SCAN_DIR=build/eco/scan
 
-# The RTL and synthesis runs take the patched sources; the run on the changed netlist stays in
-# this make, whose stamps hold release 1.2's layout (a sub-make with the patched sources would
-# see release 1.2's layout stages as out of date and redo them from the patched netlist).
-eco-xprop: $(ECO_DIR)/final.v eco-synth
-	$(ECO_MAKE) xprop-rtl xprop-synth XPROP_DIR=build/eco/xprop XPROP_SYNTH=$(ECO_SYNTH_DIR)/oxlip_rdp.v
-	$(MAKE) --no-print-directory xprop-final XPROP_DIR=build/eco/xprop XPROP_FINAL=$(ECO_DIR)/final.v
-
-OWN_CHECKS += eco-base-check eco-equiv-final eco-scan-flush eco-xprop
-
-# The layout figures of release 1.2, measured on the changed layout: SLVT share, fanout of the
+# The base's layout figures, measured on the changed layout: SLVT share, fanout of the
 # correlation registers, and the clock report (port registers against the mean arrival), each
-# corner in a run of its own. The figures go to runs/eco/.
-ECO_RUNS_DIR = runs/eco
+# corner in a run of its own. The figures go to build/eco/runs; a change copies them to runs/.
+ECO_RUNS_DIR = build/eco/runs
 .PHONY: eco-layout-checks
 eco-layout-checks: $(ECO_DIR)/final.def
 	mkdir -p $(ECO_RUNS_DIR)

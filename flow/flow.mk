@@ -222,10 +222,8 @@ PICTURE_SCRIPTS = scripts/layout_picture.py scripts/defread.py scripts/pins.py
 
 layout-picture: $(RUNS_DIR)/layout.png
 
-# The picture is of the released layout, release 1.2.1's metal-only change (flow/eco_metal.mk),
-# with the spare groups that it uses in a colour of their own.
-$(RUNS_DIR)/layout.png: build/eco/pnr/final.def build/eco/pnr/eco_plan.txt $(PICTURE_SCRIPTS)
-	$(PYTHON_EXE) scripts/layout_picture.py $(PLATFORM_DIR) $< $@ build/eco/pnr/eco_plan.txt
+$(RUNS_DIR)/layout.png: $(PNR_DIR)/final.def $(PICTURE_SCRIPTS)
+	$(PYTHON_EXE) scripts/layout_picture.py $(PLATFORM_DIR) $< $@
 
 # names that the top Makefile uses
 PLACED_DESIGN = $(PNR_DIR)/2_clone.def

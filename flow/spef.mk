@@ -11,7 +11,7 @@ VIEWS_WORK ?= $(VIEWS_DIR)/work
 VIEWS_CPUS ?= 13-14
 VIEW_DEF ?= $(PNR_DIR)/final.def
 VIEW_CORNERS ?= ss ff
-SIGNOFF_TIMING ?= build/signoff/eco
+SIGNOFF_TIMING ?= build/signoff/whole
 SPEF_CPUS ?= $(VIEWS_CPUS)
 
 # spef_run PLATFORM CORNER SPEF LOG: one extraction

@@ -12,11 +12,11 @@ VIEWS_DIR = build/views
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_THREADS = 2
 VIEWS_CPUS ?= 13-14
-# The views are those of the released layout: release 1.2.1, the metal-only change on release
-# 1.2's layout (flow/eco_metal.mk), timed against its sign-off run. Release 1.2's own come with
-# VIEW_LAYOUT=build/pnr VIEW_DB=build/pnr/5_eco.odb SIGNOFF_TIMING=build/signoff/whole.
-VIEW_LAYOUT ?= build/eco/pnr
-VIEW_DB ?= $(VIEW_LAYOUT)/eco_3_detail.odb
+# The views are those of the final layout, timed against its sign-off run. Those of a
+# metal-only change come with VIEW_LAYOUT=build/eco/pnr VIEW_DB=build/eco/pnr/eco_3_detail.odb
+# SIGNOFF_TIMING=build/signoff/eco.
+VIEW_LAYOUT ?= build/pnr
+VIEW_DB ?= $(VIEW_LAYOUT)/5_eco.odb
 VIEW_DEF ?= $(VIEW_LAYOUT)/final.def
 VIEW_NETLIST ?= $(VIEW_LAYOUT)/final.v
 VIEW_GDS ?= $(VIEW_LAYOUT)/final.gds
@@ -113,7 +113,7 @@ pins-check-fault: $(VIEW_DEF)
 # timed on the parasitics of the last sign-off run (SIGNOFF_TIMING) and held
 # to its report. The figures go to runs/views.txt.
 VIEWS_CHECK_DIR = build/views-check
-SIGNOFF_TIMING ?= build/signoff/eco
+SIGNOFF_TIMING ?= build/signoff/whole
 VIEWS_TOLERANCE_PS = 5
 VIEW_SDC_CHECKS = $(foreach mode,$(VIEW_MODES),$(VIEWS_CHECK_DIR)/sdc_$(mode).log)
 model_tables = $(foreach name,model_own own model block,$(VIEWS_CHECK_DIR)/$(name)_$(1)_$(2).tsv)
