@@ -1,7 +1,14 @@
 # Oxlip-RDP functional mode (ps, fF)
 
+# core clock period (ps)
+# The 1.5 GHz grade's func_1500.sdc sets it first and then reads this file.
+# Every bound below of one core period follows it.
+if {![info exists clk_period]} {
+    set clk_period 709
+}
+
 # clocks
-create_clock -name clk -period 709 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 set_clock_uncertainty -setup 21 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
@@ -62,7 +69,7 @@ set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 # resets
 # Both resets are asynchronous at the port and enter only their synchronisers,
 # so the path to the first stage is bounded to one core period, not timed to an edge.
-set_max_delay 709 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # A synchroniser's first stage has no hold requirement against an asynchronous input.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
@@ -70,9 +77,9 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # The two clocks are asynchronous and meet only in the ring node's bridge. Its
 # request, answer and reset levels pass synchronisers, and its bundles are held
 # stable around them. Every path between the clocks is bounded to one core period.
-set_max_delay 709 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Same bound in the other direction, from the ring node into the core.
-set_max_delay 709 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # A hold check has no meaning between asynchronous clocks. The bound above stays.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Same for the paths from the ring node into the core.

@@ -10,8 +10,10 @@ specification and the RTL, and the bench run or sign-off check that covers
 it. Bench runs are named by their plusargs (``test=NAME``). Case M1 came
 from the review of the gated memory clocks (release 1.1). Case E1 came from
 working the saturation bits of release 1.2.1 through the accumulator's
-number formats. That change is a metal-only ECO, so its RTL and tests are
-the patch set in ``eco/`` and its checks are the ``eco-`` targets.
+number formats. Those bits are in the sources from release 1.3 on. Cases
+G1 to G5 came from the review of the 1.5 GHz grade's plan (the
+specification's Speed grade section), read against the run records of
+release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -238,5 +240,55 @@ the patch set in ``eco/`` and its checks are the ``eco-`` targets.
        group (codes 0-1, 3-4 and 5-7). The top-level bench checks
        ``acc_sat`` at 0 and ``xfe_sat`` at the model's value at the end of
        every case, then clears each bit alone.
-     - ``make eco-unit`` (``acc_tb`` with ``saturate_mask`` 03, 18 and e0;
-       ``regs_tb``; ``xfe_tb``); ``make eco-bench`` (all 12 runs)
+     - ``make unit`` (``acc_tb`` with ``saturate_mask`` 03, 18 and e0;
+       ``regs_tb``; ``xfe_tb``); ``make bench`` (all 12 runs)
+   * - G1
+     - The worst setup path at 709 ps runs from the ``dop_tready`` input
+       into the Doppler skid buffer (+28.4 ps, sign-off run 12). With its
+       absolute budget of 390 ps it keeps 666 - 390 - 21 = 255 ps and
+       reads about -14.6 ps at 666 ps. The datapath paths at +39 to +43 ps
+       sit where the Vt recovery stops (40 ps), not where logic depth
+       ends, so a list of datapath paths alone plans the wrong work.
+     - S
+     - The grade is planned from a fresh path list of release 1.3's base
+       timed at 666 ps, grouped by class with the ``tready`` inputs into
+       the skid buffers first. Datapath RTL changes only where sizing and
+       Vt cannot reach.
+     - ``make paths-1500`` and ``make slack-1500`` on release 1.3's layout
+       (``runs/paths_1500.rst``)
+   * - G2
+     - A new base that kept ID 0x4F58_0101 would collide: the first metal
+       change on it and a second metal change on release 1.2's base would
+       both read 0x4F58_0102.
+     - S
+     - A new base is a new version: release 1.3 reads 0x4F58_0200
+       (version 0x02, revision 0x00). The interface specification lists
+       the ID of every release.
+     - ``make bench`` (ID check against 0x4F58_0200 in every run);
+       ``regs_tb``
+   * - G3
+     - Two configurations on one layout cannot read different periods
+       while both name one ``func.sdc``, and the bounds written as one
+       core period (709 ps) in it would not follow.
+     - M
+     - ``func.sdc`` takes the period from ``clk_period`` (709 ps unless
+       set), and every bound of one core period follows it.
+       ``func_1500.sdc`` sets 666 ps and reads ``func.sdc``. Each
+       configuration names its own.
+     - ``make slack-1500`` (sign-off's ``sdc`` figures: period 0.666 ns);
+       ``make signoff`` (0.709 ns)
+   * - G4
+     - The CI had no time record against its aim of 30 minutes (32.1
+       minutes on the release 1.2 commit), and its steps stop only at 165
+       minutes.
+     - M
+     - Each CI run's time is recorded against the 30-minute aim in the
+       README's CI table.
+     - README, CI table
+   * - G5
+     - The 1.5 GHz power and drop would rest on the 1.41 GHz macro
+       estimates, about 4.4 mW low.
+     - M
+     - The 1.5 GHz limits scale the specification's macro estimates by
+       709/666 (5.32 mW and 2.13 mW).
+     - ``signoff/oxlip_rdp_1500.limits.toml``; ``make slack-1500``

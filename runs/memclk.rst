@@ -74,8 +74,8 @@ stage: -29.0 ps) and +10.0 ps of hold with 2,413 hold buffers (run 10's:
 Sign-off on run 1
 -----------------
 
-``signoff run signoff/oxlip_rdp.toml --only slack,electrical,power --out
-/var/cache/oxlip/memclk/so1`` on run 1's final DEF wrote its timing before
+``signoff run signoff/oxlip_rdp.toml --only slack,electrical,power``, with an
+``--out`` folder of its own in the build area, on run 1's final DEF wrote its timing before
 this record was closed. Its worst slacks, from ``timing/*/*/sta.tsv``:
 
 ============ ========== ==========

@@ -1,20 +1,11 @@
-# Oxlip-RDP sign-off: what the configurations of release 1.2 (oxlip_rdp.toml) and of its
-# metal-only change, release 1.2.1 (oxlip_rdp_eco.toml), share
+# Oxlip-RDP sign-off: what the configurations of the 1.41 GHz grade (oxlip_rdp.toml) and the
+# 1.5 GHz grade (oxlip_rdp_1500.toml) share. Each names its own mode constraints.
 patience = 2
 
 # hand-off: the committed pin order files against those of the final layout
 [[rebuilt]]
 committed = "views/pins_*.csv"
 built = "build/views/pins_*.csv"
-
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 # memory macros: the kit's LEF and Liberty, our own simulation models
 [[macro]]

@@ -1,0 +1,23 @@
+# Oxlip-RDP sign-off configuration of the 1.5 GHz grade: the same layout as oxlip_rdp.toml,
+# timed with the 666 ps core clock. It stays out of make signoff until that grade is closed.
+include = ["signoff/oxlip_rdp_1500.limits.toml", "signoff/oxlip_rdp.common.toml"]
+design = "design.json"
+
+[files]
+synth = "build/synth/oxlip_rdp.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
+
+# modes
+# func_1500.sdc sets the core period of 666 ps and then reads func.sdc.
+[[mode]]
+name = "func"
+sdc = ["constraints/func_1500.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# The bench's sustained run gives the activity for power and drop.
+[power]
+workload = "test=workload"
