@@ -166,24 +166,42 @@ close $sites_out
 
 # Late fixes gather in the register unit (status, settings, counters and their read path), so it gets
 # more groups about the centre of its registers (SPARE_UNIT_GROUPS, UNIT:COUNT separated by commas).
+# The unit's registers can stand on both sides of a macro, so that their mean falls on the macro:
+# the groups aim at the register nearest that mean instead.
 foreach entry [split $::env(SPARE_UNIT_GROUPS) ,] {
   lassign [split $entry :] unit extra
   set sum_x 0.0
   set sum_y 0.0
-  set count 0
+  set places {}
   foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]] && [string match "${unit}.*" [$inst getName]]} {
       set box [$inst getBBox]
-      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-      incr count
+      set place_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set place_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set sum_x [expr {$sum_x + $place_x}]
+      set sum_y [expr {$sum_y + $place_y}]
+      lappend places [list $place_x $place_y]
     }
   }
-  if {$count == 0} {
+  if {[llength $places] == 0} {
     error "spares: no registers of $unit"
   }
+  set mean_x [expr {$sum_x / [llength $places]}]
+  set mean_y [expr {$sum_y / [llength $places]}]
+  set nearest {}
+  set nearest_distance 1e18
+  foreach place $places {
+    lassign $place place_x place_y
+    set distance [expr {abs($place_x - $mean_x) + abs($place_y - $mean_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest_distance $distance
+      set nearest $place
+    }
+  }
+  puts [format "spares: %s registers' mean (%.2f, %.2f), nearest register at (%.2f, %.2f)" \
+    $unit $mean_x $mean_y {*}$nearest]
   for {set index 0} {$index < $extra} {incr index} {
-    lappend centres [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    lappend centres $nearest
   }
 }
 
