@@ -202,6 +202,10 @@ empty:
 | commit | result | minutes |
 |---|---|---|
 | 1c24fcd (releases 1.2 and 1.2.1, with the change's two steps) | 9 passed, 0 failed | 32.1 |
+| c347be0 (release 1.2.1's function in the sources) | 8 passed, 0 failed | 20.2 (steps 20.0; lane 1 ended at 20.0, lane 2 at 14.0) |
+
+The run on c347be0 shared the machine with a layout run and a sign-off run
+of the bench, coverage and mutants checks.
 
 ## Documents
 
