@@ -442,6 +442,16 @@ One level of the tree is worth 30 to 40 ps, and the wire from the tap to
 the macro differs from level to level, so the leads come out between about
 2 and 140 ps at the tree stage of layout run 12.
 
+The port budgets count from the mean clock arrival, so the registers on
+port paths must arrive within 30 ps of it. The tree builder sometimes gives a
+leaf a BUFx4 behind another BUFx4: on release 1.3's first layout the leaf of
+``u_smp_in.sample_valid`` carried 14 sinks at 88 ps of slew, and that
+register came 32.3 ps after the mean at SS. Once the tree and the macro
+gates stand, every port register more than 15 ps after the mean (late
+arrival, SS) has the buffers smaller than BUFx12 on its clock path, up to
+the first BUFx12, made BUFx12. Buffers above that point clock much of the
+tree and are left alone.
+
 A trunk from the pin to one tap in each span (west end, each macro group,
 east end), with the builder only below the taps, was tried and not kept. It
 reached its taps through three cells at 113 to 151 ps, so the tree ended no
@@ -547,15 +557,25 @@ also fits the channels between macros. Groups are placed after the first
 global placement, where the registers already stand near their final
 places. ``scripts/spare_sites.py`` bins the registers in squares of 5 um and
 picks group centres until every register lies within 20 um of one, taking
-each time the centre that covers the most registers still uncovered. A few
+each time the centre that covers the most registers still uncovered. With
+the bin, that is 25 um at the first placement. The timing-driven placement
+that follows moves some registers further, and on release 1.3's first
+layout three ended beyond the 30 um bound (30.8 um at most). A cover of
+18 um gave 109 groups instead of 78 and still left seven beyond it. So once
+placement ends, each register more than 27 um from every group moves
+straight towards its nearest group until it stands 26 um from it, and the
+legaliser takes it from there. That leaves 3 um for the clock tree, repair
+and routing stages. A few
 pockets between macros are out of that reach of any row long enough for a
 group, and take the nearest group. Each group takes the free row segment
 nearest its centre and is locked there, and the placement that follows moves
 the logic around it.
 
 The register unit holds the status, settings, counters and read path where
-late fixes gather, so it gets three groups beyond the cover, about the
-centre of its registers. On layout run 16 this gave 77 groups, 1,540 cells
+late fixes gather, so it gets three groups beyond the cover, at its
+register nearest the mean place of its registers. (The mean itself can fall
+on a macro: on release 1.3's netlist it lay inside a bank of group 1.) On
+layout run 16 this gave 77 groups, 1,540 cells
 and 156 um2, about 1.2 % of the standard-cell area and 1.6 % of the cells.
 The largest distance from a register to the centre of its nearest group is
 measured on the final layout by ``make spare-check`` (``runs/spares.txt``),

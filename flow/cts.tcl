@@ -324,6 +324,76 @@ for {set round 0} {$round < 4} {incr round} {
 estimate_parasitics -placement
 report_macro_clocks hung
 
+# Clock of late port registers
+# Port budgets count from the mean clock arrival, and the registers on port paths must arrive within 30 ps
+# of it. On the first layout of release 1.3, u_smp_in.sample_valid was 32.3 ps late at SS: its leaf was a
+# BUFx4 with 14 sinks and 88 ps of slew, fed by another BUFx4. Each clock buffer smaller than BUFx12 below
+# the first BUFx12 above a port register that arrives more than PORT_LATE ps after the mean becomes a
+# BUFx12 (late arrivals, so the slow corner where two are loaded). Buffers above that point also clock
+# much of the tree and are left alone.
+set port_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match scan_* [get_full_name $port]]} {
+    lappend port_inputs $port
+  }
+}
+set port_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_* [get_full_name $port]]} {
+    lappend port_outputs $port
+  }
+}
+set port_registers [concat [get_fanout -from $port_inputs -endpoints_only -only_cells] \
+  [get_fanin -to $port_outputs -startpoints_only -only_cells]]
+set total 0.0
+set count 0
+foreach pin [all_registers -rise_clock clk -clock_pins] {
+  if {[string match fake* [get_property [get_property $pin instance] ref_name]]} {
+    continue
+  }
+  set late [get_property $pin arrival_max_rise]
+  if {$late ne ""} {
+    set total [expr {$total + $late}]
+    incr count
+  }
+}
+set mean [expr {$total / $count}]
+set strong [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set upsized {}
+set late_registers 0
+foreach cell $port_registers {
+  if {![string match SDF* [get_property $cell ref_name]]} {
+    continue
+  }
+  set clock_pin [get_pins [get_full_name $cell]/CLK]
+  set late [get_property $clock_pin arrival_max_rise]
+  if {$late eq "" || $late - $mean <= $::env(PORT_LATE)} {
+    continue
+  }
+  incr late_registers
+  set net [[[$block findInst [get_full_name $cell]] findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^BUFx} $master] || $master eq "BUFx12_ASAP7_75t_L"} {
+      break
+    }
+    if {![dict exists $upsized [$inst getName]]} {
+      dict set upsized [$inst getName] $master
+      $inst swapMaster $strong
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+puts [format "cts: clk mean %.1f ps, %d port registers, %d more than %s ps late; clock buffers made BUFx12: %s" \
+  $mean [llength $port_registers] $late_registers $::env(PORT_LATE) [dict keys $upsized]]
+detailed_placement
+estimate_parasitics -placement
+
 # Scan chains by leaf
 # A scan link between two leaves of one gate shares only the tree above them and often needs a hold buffer:
 # on layout run 16, 1,251 of the 5,257 such links had one, and none of the 10,997 links within a leaf. The

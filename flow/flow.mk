@@ -30,7 +30,11 @@ FLOORPLAN_SETTINGS = \
   PDN_SPECTRUM_PITCH=2.88 \
   PDN_SPILL_PITCH=2.16
 # Every register gets a spare group within 20 um of its bin of 5 um, so within 25 um, at the first
-# placement; the plan's bound of 30 um leaves 5 um for later moves (doc/plan.rst, Spare cells).
+# placement. The placement that follows moves registers further: on release 1.3's first layout three
+# ended beyond the plan's bound of 30 um (30.8 um at most), and a cover of 18 um gave more groups and
+# still seven (31.4 um). So once placement ends, a register beyond SPARE_PULL of every group is drawn
+# to 1 um inside it, towards its nearest group. Every register then stands within SPARE_PULL, which
+# leaves 3 um of the bound for the later stages (doc/plan.rst, Spare cells).
 PLACE_SETTINGS = \
   PLACE_DENSITY=0.60 \
   BAND_DENSITY=60 \
@@ -38,6 +42,7 @@ PLACE_SETTINGS = \
   SPARE_RADIUS=20 \
   SPARE_BIN=5 \
   SPARE_WINDOW=10 \
+  SPARE_PULL=27 \
   SPARE_UNIT_GROUPS=u_regs:3
 # Clones are made at 20 loads, four under the limit of 24: later repairs have
 # moved up to four loads back onto a cloned register.
@@ -53,6 +58,7 @@ CTS_SETTINGS = \
   CTS_CLUSTER_DIAMETER=40 \
   CTS_CLUSTER_SIZE=30 \
   CTS_MACRO_BUFFER=BUFx12_ASAP7_75t_L \
+  PORT_LATE=15 \
   SETUP_MARGIN=30 \
   HOLD_MARGIN=10
 ROUTE_SETTINGS = \

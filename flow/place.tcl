@@ -43,6 +43,51 @@ improve_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
+
+# registers out of the spares' reach
+# The groups were placed by the registers of the first placement, and the placement since has moved
+# some registers further away. Each register beyond SPARE_PULL (Manhattan, centre to group centre) of
+# every group moves straight towards its nearest group until it stands 1 um inside SPARE_PULL.
+set groups {}
+set spare_table [open $::env(RESULTS_DIR)/spares.tsv]
+gets $spare_table
+while {[gets $spare_table line] >= 0} {
+  lassign [split $line \t] group group_x group_y
+  lappend groups [list $group_x $group_y]
+}
+close $spare_table
+set dbu [$block getDbUnitsPerMicron]
+set pull $::env(SPARE_PULL)
+set pulled {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set nearest {}
+  set distance 1e9
+  foreach group $groups {
+    lassign $group group_x group_y
+    set reach [expr {abs($x - $group_x) + abs($y - $group_y)}]
+    if {$reach < $distance} {
+      set distance $reach
+      set nearest $group
+    }
+  }
+  if {$distance <= $pull} {
+    continue
+  }
+  lassign $nearest group_x group_y
+  set share [expr {($distance - $pull + 1.0) / $distance}]
+  set origin [$inst getLocation]
+  $inst setLocation [expr {[lindex $origin 0] + round(($group_x - $x) * $share * $dbu)}] \
+    [expr {[lindex $origin 1] + round(($group_y - $y) * $share * $dbu)}]
+  lappend pulled [format "%s %.1f" [$inst getName] $distance]
+}
+puts "place: [llength $pulled] registers beyond $pull um of every spare group moved towards their nearest: $pulled"
+detailed_placement
 check_placement
 
 estimate_parasitics -placement
