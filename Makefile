@@ -31,7 +31,7 @@ SIGNOFF_CONFIG = signoff/oxlip_rdp.toml
 
 # Checks of the project's own that make signoff runs beside the sign-off
 # command. The makefiles below add their targets.
-OWN_CHECKS =
+OWN_CHECKS = equiv-synth equiv-final
 
 .PHONY: FORCE all vectors vectors-check model-test bench synth signoff release-signoff slack-1500 early ci
 
@@ -56,6 +56,7 @@ SIGNOFF_FILES = $(SYNTH_NETLIST) build/pnr/final.def build/pnr/final.gds $(PIN_F
 include tools/scan.mk
 include flow/power.mk
 include flow/eco_metal.mk
+include flow/paths1500.mk
 include tb/unit/unit.mk
 
 # model

@@ -1,0 +1,55 @@
+# Failing endpoints of the routed layout at the 1.5 GHz grade's core period (666 ps), by class
+#
+# Each mode and corner is timed in an openroad run of its own. The full tables of
+# failing endpoints stay under PATHS_1500_BUILD; the class tables and the ten worst
+# setup paths go to PATHS_1500_RUNS. Shift mode is timed too, for completeness, since
+# its constraints don't depend on the core period.
+
+PATHS_1500_DEF ?= build/pnr/final.def
+PATHS_1500_SPEF ?= $(dir $(PATHS_1500_DEF))final.spef
+PATHS_1500_BUILD ?= build/paths_1500
+PATHS_1500_RUNS ?= runs/paths_1500
+PATHS_1500_CPUS ?= 11-14
+PATHS_1500_SDC_func = constraints/func_1500.sdc
+PATHS_1500_SDC_shift = constraints/shift.sdc
+PATHS_1500_CORNERS = SS FF
+PATHS_1500_NAMES = $(foreach mode,func shift,$(foreach corner,$(PATHS_1500_CORNERS),$(mode)_$(corner)))
+PATHS_1500_SDC_FILES = constraints/func_1500.sdc constraints/func.sdc constraints/shift.sdc
+
+paths_1500_mode = $(word 1,$(subst _, ,$(1)))
+paths_1500_corner = $(word 2,$(subst _, ,$(1)))
+
+.PHONY: paths-1500 paths-1500-fault
+.NOTINTERMEDIATE: $(PATHS_1500_BUILD)/%_setup.tsv $(PATHS_1500_BUILD)/%_hold.tsv $(PATHS_1500_RUNS)/worst_setup_%.txt
+
+paths-1500: $(foreach name,$(PATHS_1500_NAMES),$(PATHS_1500_RUNS)/classes_$(name).txt)
+
+$(PATHS_1500_BUILD)/%_setup.tsv $(PATHS_1500_BUILD)/%_hold.tsv $(PATHS_1500_RUNS)/worst_setup_%.txt: \
+    $(PATHS_1500_DEF) $(PATHS_1500_SPEF) scripts/endpoint_slack.tcl $(PATHS_1500_SDC_FILES)
+	mkdir -p $(PATHS_1500_BUILD) $(PATHS_1500_RUNS)
+	PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DEF=$(PATHS_1500_DEF) REPORT_SPEF=$(PATHS_1500_SPEF) \
+	  REPORT_SDC=$(PATHS_1500_SDC_$(call paths_1500_mode,$*)) CORNER=$(call paths_1500_corner,$*) \
+	  SETUP_TSV=$(PATHS_1500_BUILD)/$*_setup.tsv HOLD_TSV=$(PATHS_1500_BUILD)/$*_hold.tsv \
+	  REPORT=$(PATHS_1500_RUNS)/worst_setup_$*.txt \
+	  taskset -c $(PATHS_1500_CPUS) openroad -no_init -no_splash -exit scripts/endpoint_slack.tcl \
+	  > $(PATHS_1500_BUILD)/$*.log 2>&1 || { tail -20 $(PATHS_1500_BUILD)/$*.log; exit 1; }
+
+$(PATHS_1500_RUNS)/classes_%.txt: $(PATHS_1500_BUILD)/%_setup.tsv $(PATHS_1500_BUILD)/%_hold.tsv scripts/path_classes.py
+	$(PYTHON) scripts/path_classes.py $(PATHS_1500_BUILD)/$*_setup.tsv $(PATHS_1500_BUILD)/$*_hold.tsv $@
+
+# The script must refuse an empty table and a table with one row cut short.
+PATHS_1500_FAULT_DIR = $(PATHS_1500_BUILD)/fault
+paths-1500-fault: $(PATHS_1500_BUILD)/func_SS_setup.tsv $(PATHS_1500_BUILD)/func_SS_hold.tsv
+	rm -rf $(PATHS_1500_FAULT_DIR)
+	mkdir -p $(PATHS_1500_FAULT_DIR)
+	touch $(PATHS_1500_FAULT_DIR)/empty.tsv
+	awk -F'\t' 'BEGIN { OFS = "\t" } !/^#/ && $$1 != "check" && !cut { NF = 7; cut = 1 } { print }' \
+	  $(PATHS_1500_BUILD)/func_SS_setup.tsv > $(PATHS_1500_FAULT_DIR)/cut.tsv
+	for table in empty cut; do \
+	  if $(PYTHON) scripts/path_classes.py $(PATHS_1500_FAULT_DIR)/$$table.tsv $(PATHS_1500_BUILD)/func_SS_hold.tsv \
+	    $(PATHS_1500_FAULT_DIR)/classes_$$table.txt > $(PATHS_1500_FAULT_DIR)/$$table.log 2>&1; then \
+	    echo "paths-1500-fault: the script passed the $$table table"; exit 1; fi; \
+	  cat $(PATHS_1500_FAULT_DIR)/$$table.log; \
+	done
+	grep -q 'empty.tsv: no header line' $(PATHS_1500_FAULT_DIR)/empty.log
+	grep -q 'cut.tsv line [0-9]*: 7 fields, 18 expected' $(PATHS_1500_FAULT_DIR)/cut.log
