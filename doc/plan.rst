@@ -647,6 +647,110 @@ func    ``clk`` 709 ps, ``ring_clk`` 5.0 ns, ``scan_en`` = 0
 shift   both clocks 5.0 ns, ``scan_en`` = 1
 ======= ===================================================================
 
+Timing
+------
+
+Timing is signed off at SS with the clocks propagated, 5 % OCV on cells
+and nets, and 10 % on the memory macros, whose views are typical only. The
+functional constraints are ``constraints/func.sdc``, which sets the core
+period from ``clk_period`` (709 ps) and bounds the resets and the bridge
+crossings by one core period. ``constraints/func_1500.sdc`` sets 666 ps
+for the 1.5 GHz grade and reads the same file, so every bound of one core
+period follows. The port budgets of both grades are the same figures in ps.
+
+A register-to-register path in ``clk`` is budgeted like this. Clock to QN
+of an SDFHx1 at SS is 62 to 99 ps with the late derate, and its setup time
+25 ps. OCV on the clock latency that launch and capture do not share is
+what the 5 % derates cost after their common point. For two registers under
+one leaf that is a few ps; for registers under different clock gates, whose
+paths part at about 157 ps, it is 15 to 20 ps after the credit for the
+shared part.
+
+======================================== ========== ==========
+item                                     709 ps     666 ps
+======================================== ========== ==========
+period                                   709        666
+setup uncertainty                        -21        -21
+setup time, SDFHx1                       -25        -25
+OCV on unshared clock latency            -17        -17
+clock to QN, SDFHx1, late                -99        -99
+left for logic and wire (late)           547        504
+the same without the 5 % data derate     521        480
+======================================== ========== ==========
+
+Each port interface keeps its figure outside the block, counted from the
+mean clock arrival at the registers, so the block's share is the period
+less that figure and the uncertainty. The share holds the path from the pin
+to the register's setup (inputs) or from the clock to the pin (outputs). A
+port path is timed against a register at the mean arrival, so no credit is
+given for the clock path it shares with the port register, and the 5 %
+derates on both clock paths stay in its slack: 27 ps on the ``tready``
+paths of release 1.3's base at 666 ps.
+
+======================================= ======== ============ ============
+interface                               outside  block 709 ps block 666 ps
+======================================= ======== ============ ============
+samples ``smp_*`` in                    285      403          360
+columns ``col_*`` in, ``rp_tready`` in  320      368          325
+``col_tready`` out, profiles ``rp_*``   320      368          325
+out
+Doppler ``dop_*`` out, ``dop_tready``   390      298          255
+in
+ring ``ring_*`` (``ring_clk``, 5 ns)    2000     2979         2979
+======================================= ======== ============ ============
+
+The macros take 218 ps from clock to output and need 50 ps of setup at
+their inputs (typical views, 10 % derate). A read leaves 666 - 21 - 240 -
+25 = 380 ps at 666 ps (423 ps at 709 ps) for the wire and logic to the
+capturing register. A write or address path leaves 666 - 21 - 50 = 595 ps
+for clock to QN, logic and wire, less the lead of the macro clock over the
+registers that launch into it (15 ps or more by design, Memory clocks).
+
+Speed grade at 666 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+The 1.5 GHz grade uses release 1.3's layout, its function, registers,
+latency of 151, outline, pins, macros and spares. ``make paths-1500`` timed
+that layout with the 666 ps constraints (``runs/paths_1500.rst``). At FF,
+and in shift mode at both corners, nothing fails. At SS, 326 setup
+endpoints fail, by 11.3 ps at worst and 687 ps in total, and no hold
+endpoint fails. Each class gets the fix below. None of them is made in
+release 1.3, and none needs an RTL change, so latency 151 and the bench's
+cycle-for-cycle behaviour stay.
+
+=============================== ===== ======== ======== ===========================================
+class                           count worst ps total ps fix proposed
+=============================== ===== ======== ======== ===========================================
+``tready`` inputs into the skid 3     -4.5     -12.0    Sizing: ``dop_tready`` loads the enables
+buffers                                                 of the Doppler skid buffer's 78-bit spare
+                                                        register; a buffer tree sized for those
+                                                        loads, with the skid registers placed at
+                                                        the north pins. ``rp_tready`` passes at
+                                                        +2.7 ps.
+other port paths                1     -0.4     -0.4     Sizing of ``col_tvalid``'s enable tree
+                                                        into the column queue.
+macro reads and writes          2     -2.8     -5.3     Placement: the ``c_tag`` registers of the
+                                                        spillover write data beside the macro's
+                                                        pin edge.
+datapath ``u_rfft``             76    -11.3    -218.6   Clock and hold repair: the stage 7 delay
+                                                        line's input path carries three HB1 hold
+                                                        buffers (76 ps) on the tail that it
+                                                        shares with a short path, and its capture
+                                                        clock is 34 ps earlier than the launch.
+                                                        The hold buffers go on the short branch
+                                                        and the delay line's gate taps the tree
+                                                        one level later; SLVT on the adder chain.
+datapath ``u_corr``             163   -6.5     -290.4   Vt: the ECO stage moved cells to LVT where
+                                                        the slack at 709 ps was over 40 ps, and
+                                                        these paths lose 43 ps at 666 ps. The
+                                                        recovery is run against the 666 ps
+                                                        constraints.
+datapath ``u_acc``              17    -3.3     -29.8    Vt, as for ``u_corr``.
+datapath ``u_xfe``              63    -7.2     -127.9   Vt, as for ``u_corr`` (twiddle ROM into
+                                                        the multiplier).
+control                         1     -2.7     -2.7     Sizing of the ``frames_dropped`` counter.
+=============================== ===== ======== ======== ===========================================
+
 Floorplan
 ---------
 

@@ -5,8 +5,10 @@
 # setup paths go to PATHS_1500_RUNS. Shift mode is timed too, for completeness, since
 # its constraints don't depend on the core period.
 
+# The parasitics are those that sign-off extracted for make slack-1500, which read up to 4 ps
+# better than the flow's own final.spef on the worst paths of release 1.3's base.
 PATHS_1500_DEF ?= build/pnr/final.def
-PATHS_1500_SPEF ?= $(dir $(PATHS_1500_DEF))final.spef
+PATHS_1500_SPEF ?= build/signoff/grade_1500/parasitics/SS.spef
 PATHS_1500_BUILD ?= build/paths_1500
 PATHS_1500_RUNS ?= runs/paths_1500
 PATHS_1500_CPUS ?= 11-14
@@ -23,6 +25,9 @@ paths_1500_corner = $(word 2,$(subst _, ,$(1)))
 .NOTINTERMEDIATE: $(PATHS_1500_BUILD)/%_setup.tsv $(PATHS_1500_BUILD)/%_hold.tsv $(PATHS_1500_RUNS)/worst_setup_%.txt
 
 paths-1500: $(foreach name,$(PATHS_1500_NAMES),$(PATHS_1500_RUNS)/classes_$(name).txt)
+
+$(PATHS_1500_SPEF):
+	@echo "$@ is missing: run make slack-1500 first"; exit 1
 
 $(PATHS_1500_BUILD)/%_setup.tsv $(PATHS_1500_BUILD)/%_hold.tsv $(PATHS_1500_RUNS)/worst_setup_%.txt: \
     $(PATHS_1500_DEF) $(PATHS_1500_SPEF) scripts/endpoint_slack.tcl $(PATHS_1500_SDC_FILES)

@@ -37,10 +37,20 @@ run what changed                     stage      WNS ps    TNS ps    hold ps    o
 16  synthesis best of eight draws    GDS        see below 0         see below  0        0    12,889 (b)
 17  scan chains by clock leaf,       GDS        +28.4 (a) 0         +8.7 (a)   0        0    12,864 (b)
     router markers given room
+18  release 1.3 netlist (83,548      GDS        +30.8     0         +10.2      0        0    12,860 (b)
+    cells), spares by a register
+19  port register clock buffers      GDS        +31.9     0         +7.0       0        0    12,850 (b)
+20  spare cover of 18 um (not kept)  GDS        +32.8     0         +9.2       0        0    12,933 (b)
+21  registers drawn into the spares' GDS        +31.0     0         +10.2      0        0    12,829 (b)
+    reach (release 1.3)
 === ================================ ========== ========= ========= ========== ======== ==== ============
 
 (a) sign-off's figure, worst over the func and shift modes at SS, TT and FF.
-(b) with the spare cells (150 um2 in runs 13 and 14, 156 um2 from run 15).
+(b) with the spare cells (150 um2 in runs 13 and 14, 156 um2 from run 15,
+158 um2 in runs 18, 19 and 21, 221 um2 in run 20).
+
+Runs 18 to 21 give the flow's own slack on the extracted wires of the ECO
+stage; sign-off's figures for run 21 are in ``runs/signoff_run13.rst``.
 
 Run 1: first pass of the real netlist
 -------------------------------------
@@ -433,3 +443,76 @@ sign-off run 12 must give again (``eco/base_1.2.sha256``). The fanout of
 the correlation registers reached the limit of 24 on
 ``u_corr.u_lane[3].u_lane.x_i[0]`` (clones are made at 20 loads, and
 repair moved four loads back); it stays within the limit, with no margin.
+
+Runs 18 to 21: release 1.3's base
+---------------------------------
+
+Release 1.3 carries release 1.2.1's function in the sources, so its base
+was laid out anew from synthesis with release 1.2's flow. Synthesis gave
+83,548 cells, 17,094 of them registers, 28,490.8 um2, with the clock met
+by 4 ps on its own estimate (release 1.2: 82,787 cells). ``make
+equiv-synth`` proved it EQUIVALENT to the RTL. The runs went through ``make
+gds`` at eight threads on cores 0 to 7.
+
+The first placement stopped in the spare step: the register unit's three
+extra groups aim at the mean place of its registers, and that mean fell
+inside bank ``u_acc.u_set_0.u_bank_1`` at (191.8, 86.2) um, with no free
+row segment within 10 um. The groups now aim at the unit's register
+nearest that mean, (182.4, 86.1) um.
+
+Run 18 then routed with no router marker and no overflow, but our own
+checks failed twice. ``u_smp_in.sample_valid`` was clocked 32.3 ps after the
+mean at SS (limit 30), and three registers stood more than 30 um from a
+spare group (30.8 um at most, ``u_acc.u_group[1].u_datapath.write_data[15]``).
+The clock path of the port register showed the first cause::
+
+   clkbuf_leaf_15_clk/Y (BUFx12)    fanout 5    slew 38.4   944.8
+   clkbuf_5_0__f_clk/Y  (BUFx4)     fanout 1    slew 28.5   984.4
+   clkbuf_leaf_35_clk/Y (BUFx4)     fanout 14   slew 87.6  1039.4
+   u_smp_in.sample_valid$_DFF_P_/CLK                       1041.3
+
+The tree builder had given this leaf two BUFx4 in a row, 105 ps in the two.
+Run 19 makes every buffer smaller than BUFx12 on the clock path of a port
+register more than 15 ps after the mean, up to the first BUFx12, a BUFx12
+once the tree and the macro gates stand (six buffers in run 19). The port
+registers came to 13.4 ps (SS) and 11.8 ps (FF) from the mean, and the
+``clk`` skew fell from 60.1 to 45.2 ps at SS.
+
+The spare distance stayed at 30.8 um. The groups are placed by the
+registers of the first global placement, and the timing-driven placement
+after it moves some registers further. Run 20 tried a cover of 18 um
+instead of 20. It gave 109 groups instead of 78, and the 218 spare flops on
+the ungated tree made the tree later and wider (mean insertion 365.8 ps,
+skew 73.2 ps at SS). Seven registers were still beyond 30 um (31.4 um), and
+the floorplan check on the clone stage found chain 2 broken at
+``u_corr.u_lane[3].u_lane.x_q[6]``. That break was not looked into, since
+the run was not kept. Run 21 keeps the cover at 20 um and, once placement
+ends, draws each register more than 27 um from every group straight towards
+its nearest group until it stands 26 um from it. That moved 22 registers,
+30.1 um away at most, and the legaliser placed them. The farthest register
+of the final layout is 27.0 um from its group.
+
+====================================== ========== ========== ========== ==========
+figure                                 run 18     run 19     run 20     run 21
+====================================== ========== ========== ========== ==========
+cells, spares aside                    91,833     91,541     91,588     91,473
+spare groups                           78         78         109        78
+hold buffers, final                    1,459      1,101      1,179      1,126
+scan links between two leaves (tree)   927        n/a        n/a        932
+setup slack at SS (flow, extracted)    +30.8 ps   +31.9 ps   +32.8 ps   +31.0 ps
+hold slack at FF (flow, extracted)     +10.2 ps   +7.0 ps    +9.2 ps    +10.2 ps
+clk mean insertion at SS               323.2 ps   324.3 ps   365.8 ps   323.6 ps
+clk skew at SS, FF                     60.1 ps    45.2, 30.4 73.2, 45.2 42.6, 29.9
+port registers from the mean, SS, FF   32.3 ps    13.4, 11.8 25.0, 12.2 12.2, 8.5
+farthest register from a spare group   30.8 um    30.8 um    31.4 um    27.0 um
+SLVT share                             13.1 %     13.0 %     11.1 %     13.2 %
+correlation-register fanout            21         21         20         21
+router markers, overflow               0, 0       0, 0       0, 0       0, 0
+====================================== ========== ========== ========== ==========
+
+Run 21 is release 1.3's base: 93,033 placed cells, of which 1,560 are
+spare cells (78 groups of 20), 1,126 hold buffers and 158 scan link
+buffers; the ECO stage swapped 11,368 cells from SLVT to LVT. The figures
+are those of ``make layout-checks`` on the layout (``runs/clock_*.txt``,
+``runs/spares.txt``, ``runs/vt_share.txt``, ``runs/register_fanout.txt``).
+
