@@ -710,45 +710,53 @@ Speed grade at 666 ps
 ~~~~~~~~~~~~~~~~~~~~~
 
 The 1.5 GHz grade uses release 1.3's layout, its function, registers,
-latency of 151, outline, pins, macros and spares. ``make paths-1500`` timed
-that layout with the 666 ps constraints (``runs/paths_1500.rst``). At FF,
-and in shift mode at both corners, nothing fails. At SS, 326 setup
-endpoints fail, by 11.3 ps at worst and 687 ps in total, and no hold
-endpoint fails. Each class gets the fix below. None of them is made in
-release 1.3, and none needs an RTL change, so latency 151 and the bench's
-cycle-for-cycle behaviour stay.
+latency of 151, outline, pins, macros and spares. ``make slack-1500`` and
+``make paths-1500`` timed that layout with the 666 ps constraints
+(``runs/paths_1500.rst``). At FF, and in shift mode at both corners,
+nothing fails. At SS, 31 setup endpoints fail, by 18.2 ps at worst and
+137 ps in total, and no hold endpoint fails. Each class gets the fix below.
+None of them is made in release 1.3, and none needs an RTL change, so
+latency 151 and the bench's cycle-for-cycle behaviour stay.
 
 =============================== ===== ======== ======== ===========================================
 class                           count worst ps total ps fix proposed
 =============================== ===== ======== ======== ===========================================
-``tready`` inputs into the skid 3     -4.5     -12.0    Sizing: ``dop_tready`` loads the enables
-buffers                                                 of the Doppler skid buffer's 78-bit spare
-                                                        register; a buffer tree sized for those
-                                                        loads, with the skid registers placed at
-                                                        the north pins. ``rp_tready`` passes at
-                                                        +2.7 ps.
-other port paths                1     -0.4     -0.4     Sizing of ``col_tvalid``'s enable tree
-                                                        into the column queue.
-macro reads and writes          2     -2.8     -5.3     Placement: the ``c_tag`` registers of the
-                                                        spillover write data beside the macro's
-                                                        pin edge.
-datapath ``u_rfft``             76    -11.3    -218.6   Clock and hold repair: the stage 7 delay
-                                                        line's input path carries three HB1 hold
-                                                        buffers (76 ps) on the tail that it
-                                                        shares with a short path, and its capture
-                                                        clock is 34 ps earlier than the launch.
-                                                        The hold buffers go on the short branch
-                                                        and the delay line's gate taps the tree
-                                                        one level later; SLVT on the adder chain.
-datapath ``u_corr``             163   -6.5     -290.4   Vt: the ECO stage moved cells to LVT where
+``tready`` inputs into the skid 3     -3.6     -9.0     Sizing: ``dop_tready`` loads the enables of
+buffers                                                 the Doppler skid buffer's 78-bit spare
+                                                        register. A buffer tree sized for those
+                                                        loads, with the skid registers kept at the
+                                                        north pins. ``rp_tready`` passes at
+                                                        +6.2 ps. Both carry 27 ps of OCV on
+                                                        unshared clock latency, which a port path
+                                                        timed against a reference register does
+                                                        not get back.
+datapath ``u_rfft``, stage 1    8     -18.2    -61.3    Placement and cloning:
+control                                                 ``u_smp_in.sample_valid`` and ``padding``
+                                                        reach the stage 1 clock gate enables,
+                                                        position counter and delay line through
+                                                        about 15 repair buffers, inverters and
+                                                        gates, and a gate enable is captured
+                                                        at the gate's early clock (173 ps). The
+                                                        flow's clone step takes these two
+                                                        registers too, with a clone placed beside
+                                                        the stage 1 gates.
+datapath ``u_rfft``, stage 7    11    -7.4     -59.1    Clock and hold repair: the stage 7 delay
+delay line                                              line's input path carries three HB1 hold
+                                                        buffers (75 ps) on the tail that it shares
+                                                        with a short path, and its capture clock is
+                                                        34 ps earlier than the launch. The hold
+                                                        buffers go on the short branch, and the
+                                                        delay line's gate taps the tree one level
+                                                        later.
+datapath ``u_rfft``, twiddle 2  2     -1.3     -1.7     Vt, as for ``u_xfe``.
+datapath ``u_corr``             1     -0.5     -0.5     Vt: the ECO stage moved cells to LVT where
                                                         the slack at 709 ps was over 40 ps, and
                                                         these paths lose 43 ps at 666 ps. The
                                                         recovery is run against the 666 ps
                                                         constraints.
-datapath ``u_acc``              17    -3.3     -29.8    Vt, as for ``u_corr``.
-datapath ``u_xfe``              63    -7.2     -127.9   Vt, as for ``u_corr`` (twiddle ROM into
+datapath ``u_acc``              2     -1.0     -2.0     Vt, as for ``u_corr``.
+datapath ``u_xfe``              4     -1.1     -3.8     Vt, as for ``u_corr`` (twiddle ROM into
                                                         the multiplier).
-control                         1     -2.7     -2.7     Sizing of the ``frames_dropped`` counter.
 =============================== ===== ======== ======== ===========================================
 
 Floorplan
