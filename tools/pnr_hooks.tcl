@@ -49,6 +49,26 @@ proc pnr_step {step args} {
       # opens, dead ends, rings and joints by metal alone
       return [check_wiring]
     }
+    wiring_fault_nets {
+      # the nets of those faults, from the lines that check_wiring prints (KIND NET LAYER (X, Y))
+      sta::redirect_string_begin
+      set count [check_wiring -verbose]
+      set text [sta::redirect_string_end]
+      set nets {}
+      foreach line [split $text \n] {
+        if {[llength $line] >= 2 && ![string match {\[*} [string trim $line]]} {
+          set net [[ord::get_db_block] findNet [lindex $line 1]]
+          if {$net eq "NULL"} {
+            error "pnr_step: no net in the wiring fault line '$line'"
+          }
+          dict set nets $net 1
+        }
+      }
+      if {$count > 0 && [dict size $nets] == 0} {
+        error "pnr_step: $count wiring faults but no net read from their lines"
+      }
+      return [dict keys $nets]
+    }
     default {
       error "pnr_step: no step $step"
     }
