@@ -107,6 +107,7 @@ foreach net [$block getNets] {
 
 # spare flops on their nearest ungated leaf
 set spare_reach 0
+set spare_leaves {}
 foreach clock_pin $spare_clock_pins {
   lassign [$clock_pin getAvgXY] found pin_x pin_y
   set best ""
@@ -126,10 +127,55 @@ foreach clock_pin $spare_clock_pins {
     error "cts: no ungated leaf of clk for [[$clock_pin getInst] getName]"
   }
   $clock_pin connect $best
+  dict lappend spare_leaves $best [list $clock_pin $best_distance]
   set spare_reach [expr {max($spare_reach, $best_distance)}]
 }
 puts [format "cts: spare flops hung on ungated leaves, the farthest %.1f um from its leaf's sinks" \
   [expr {double($spare_reach) / [$block getDbUnitsPerMicron]}]]
+
+# clock buffers of far spare flops
+# Most registers are behind clock gates, so one ungated leaf can be the nearest for many spare groups. On
+# release 1.3's first layouts the leaf of the sample registers took 12 groups over the west end, up to
+# 103 um from its sinks, and its clock pins reached 77 ps of slew at TT (sign-off's limit is 60). The spare
+# flops more than SPARE_LEAF_REACH from their leaf's sinks take a BUFx12 of their own instead, driven from
+# the net that drives the leaf and placed at their mean place, so they keep the leaf's level in the tree.
+set dbu [$block getDbUnitsPerMicron]
+set leaf_reach [expr {round($::env(SPARE_LEAF_REACH) * $dbu)}]
+set spare_buffers 0
+foreach leaf [lsort [dict keys $spare_leaves]] {
+  set far {}
+  foreach entry [dict get $spare_leaves $leaf] {
+    lassign $entry clock_pin distance
+    if {$distance > $leaf_reach} {
+      lappend far $clock_pin
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  set leaf_buffer [[$leaf getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set sum_x 0
+  set sum_y 0
+  foreach clock_pin $far {
+    lassign [$clock_pin getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] "spare_clock_buffer_$spare_buffers"]
+  set net [odb::dbNet_create $block "spare_clock_net_$spare_buffers"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  foreach clock_pin $far {
+    $clock_pin disconnect
+    $clock_pin connect $net
+  }
+  puts "cts: [llength $far] spare flops of [$leaf getName] on spare_clock_buffer_$spare_buffers"
+  incr spare_buffers
+}
 
 # Each macro clock gate drives a buffer of its own, which is stronger than a leaf's: it drives the macro's
 # 25 fF clock pin and the wire to it. The gate takes its clock from the path to the nearest ungated leaf, one

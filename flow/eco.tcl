@@ -140,6 +140,23 @@ for {set round 0} {$round < 3} {incr round} {
   puts "eco: router markers, round [expr {$round + 1}]: [llength $cells] cells given room, [llength $moved] moved, [dict size $nets] nets routed again"
 }
 
+# wiring faults that the router leaves
+# A net with a loop, an open or a dead end is routed again from its guides: on one layout of release 1.3
+# the incremental route of the scan_en pins left a loop on an M2 wire of scan_en_buffer_net_0_673.
+for {set round 0} {$round < 2} {incr round} {
+  set nets [router_step wiring_fault_nets]
+  if {[llength $nets] == 0} {
+    break
+  }
+  global_route -start_incremental
+  foreach net $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(RESULTS_DIR)/5_eco_drc.rpt -verbose 1
+  puts "eco: wiring faults, round [expr {$round + 1}]: [llength $nets] nets routed again: [lmap net $nets {$net getName}]"
+}
+
 # threshold voltage recovery: SLVT cells to LVT where setup slack allows, on the extracted wires
 source [file dirname [info script]]/vt_swap.tcl
 router_step timing_extraction $rules

@@ -88,8 +88,16 @@ def write_budgets(sdc, reference_path, out):
     reference = read_reference(reference_path)
     names = {}
     lines = ["# port budgets at the model's clock pins"]
+    in_period = False
     with open(sdc) as stream:
         for line in port_lists(stream):
+            # the core period's default, which the clock and the bounds read
+            if line.startswith("if {![info exists clk_period]}"):
+                in_period = True
+            if in_period:
+                lines.append(line)
+                in_period = line != "}"
+                continue
             alias = re.match(r"set (\w+) \[at_mean_arrival (\w+)\]$", line)
             if alias:
                 names[alias.group(1)] = alias.group(2)
