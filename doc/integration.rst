@@ -12,48 +12,46 @@ clocks, resets, scan chains and supplies, and the views we hand over. What
 the ports do is specified in the interface specification, and the inside of
 the block in the specification.
 
-These notes are for release 1.2.1 (``doc/release.rst``), which builds from
-commit 1c24fcd, where the make targets and files named below stand. Main's
-sources now carry release 1.2.1's function for release 1.3, a new base, and
-these notes will follow its layout. Release 1.2.1's layout is
-release 1.2's with a metal-only change: the base layers (every cell, its
-master and place, the fill, the tap cells, the pins and the outline) are
-those of release 1.2, and only signal wires and vias of M1 to M7 differ
-(see Release 1.2.1 below). Release 1.2 was laid out again before this
-hand-off (layout run 17, ``runs/layout.rst``), so its base layers, netlist,
-SPEF, timing models and GDS replace those of the first cut (commit 85da1b5)
-and of release 1.2.1's first cut (commit 70e7299). The LEF abstract, the
-ports and the pin order files are unchanged.
+These notes are for release 1.3 (``doc/release.rst``). Release 1.3 is a
+new base: every layer of its layout is new, made from the sources with
+release 1.2's flow. It carries release 1.2.1's function, and its outline,
+pins, pin order files, LEF abstract, ports and port budgets are those of
+releases 1.2 and 1.2.1. Releases 1.2 and 1.2.1 build from commit 1c24fcd.
 
-Measured figures come from the final layout of release 1.2.1 (``make
-eco-layout``, which writes ``build/eco/pnr/final.def`` from release 1.2's
-``build/pnr/final.def``). It holds 91,470 cells, 1,540 spare cells (48 of
-them now in use) and the 16 memory macros, built from the netlist of 82,787
-synthesized cells of release 1.2 (the frozen RTL with the changes since the
-freeze: S5, M1 and the revision tie cells). ``make views``, ``make
-views-check``, ``make strip`` and ``make eco-scan-flush`` read the figures
-from it. The power and static drop figures come from sign-off run 12 and are
-estimates (see Supplies).
+Measured figures come from the final layout of release 1.3 (``make gds``,
+layout run 23 in ``runs/layout.rst``), built from a clean checkout in
+sign-off run 14. It holds 91,776 cells, 1,560 spare cells and
+the 16 memory macros, built from the netlist of 83,548 synthesized cells.
+``make views``, ``make views-check``, ``make strip`` and ``make scan-flush``
+read the figures from it. The power and static drop figures come from
+sign-off run 14 and are estimates (see Supplies).
 
-Release 1.2.1
--------------
+Release 1.3
+-----------
 
 What changed for software:
 
-* ``STATUS[3] acc_sat`` and ``STATUS[4] xfe_sat``, sticky saturation bits
-  that clear when written with 1: a sum written to an accumulator bank was
-  clipped to 24 bits, or the engine's input scaling clipped a point to 16
-  bits before the range IFFT. The 1.2.1 interface specification is the
-  patched copy (``eco/patches/60-interface.patch``).
-* ``ID`` reads 0x4F58_0101 (revision 0x01). Software tells release 1.2
-  (0x4F58_0100) from 1.2.1 by it.
+* ``ID`` reads 0x4F58_0200: version 0x02, metal revision 0x00. A new base
+  is a new version, so that a metal change on release 1.2's base and one on
+  release 1.3's base never read the same ID. The interface specification
+  lists the ID of every release.
+* ``STATUS[3] acc_sat`` and ``STATUS[4] xfe_sat``, the sticky saturation
+  bits of release 1.2.1, are in the base. Their function is that of release
+  1.2.1: a sum written to an accumulator bank was clipped to 24 bits, or the
+  engine's input scaling clipped a point to 16 bits before the range IFFT.
+  They clear when written with 1.
+* Stream results, latency (151 sample periods) and the register map are
+  those of release 1.2.1.
 
-What changed in the layout: 48 spare cells in 15 groups took the new
-functions, and 103 nets were rerouted on M1 to M7 (``runs/eco_121.rst``,
-trial 6).
-M8, M9, the power grid, the pins and every cell's place are unchanged, so
-the top's straps, pins and placement blockages over the block stand as for
-release 1.2.
+What changed in the layout: everything below M8 is new, and so are the
+positions of the cells, the spare groups and the tap and fill cells. A
+metal change made for release 1.2's base, such as release 1.2.1's, does
+not apply to release 1.3's base, since its nets and spares stand
+elsewhere. The next metal change on release 1.3's base reads ID
+0x4F58_0201. The pins and their order, the outline, the M9 straps and the
+LEF abstract are unchanged, so the top's pins, straps and placement
+blockages over the block stand as before. The netlist, SPEF, timing models
+and GDS are new and replace those of release 1.2.1.
 
 Outline
 -------
@@ -160,17 +158,16 @@ parasitics, the 5 % on-chip variation derates and the neighbours' driving
 cell at the clock port. The memory macros' clock pins are counted apart
 from the registers. ``make layout-checks`` measures these figures and writes
 them to ``runs/clock_SS.txt`` and ``runs/clock_FF.txt``. The figures below
-are those of the final layout of the release, from ``make
-eco-layout-checks`` (``runs/eco/clock_SS.txt`` and ``runs/eco/clock_FF.txt``).
+are those of release 1.3's final layout.
 
 ========= ====== ======================= ======================= ========= ==============
 clock     corner registers, ps           memory clock pins, ps   skew      port registers
                  (least, mean, most)     (least, mean, most)               from the mean
 ========= ====== ======================= ======================= ========= ==============
-clk       SS     343.2, 351.9, 390.0     243.7, 310.0, 329.8     46.8 ps   28.4 ps
-clk       FF     198.9, 207.9, 228.3     144.0, 185.1, 199.2     29.5 ps   12.8 ps
-ring_clk  SS     174.5, 178.1, 179.3     none                    4.8 ps    2.4 ps
-ring_clk  FF     102.9, 107.2, 108.5     none                    5.6 ps    4.2 ps
+clk       SS     312.0, 325.3, 368.4     190.1, 258.7, 298.4     56.4 ps   21.6 ps
+clk       FF     177.9, 188.6, 212.9     116.3, 155.1, 176.3     35.0 ps   15.3 ps
+ring_clk  SS     182.4, 188.8, 191.7     none                    9.3 ps    6.4 ps
+ring_clk  FF     104.5, 110.8, 111.9     none                    7.4 ps    6.3 ps
 ========= ====== ======================= ======================= ========= ==============
 
 The timing models carry the same tree as a clock tree path from the clock
@@ -178,8 +175,8 @@ pin (``min_clock_tree_path`` and ``max_clock_tree_path``), taken without a
 driver at the pin. With the neighbours' BUFx4 driver the top sees the
 arrival of the table above.
 
-``clk`` reaches 17,146 registers (the spare flops included) and ``ring_clk`` 106. The memory clock
-pins come 22 to 108 ps (SS) before the registers' mean on purpose: each
+``clk`` reaches 17,155 registers (the spare flops included) and ``ring_clk`` 106. The memory clock
+pins come 27 to 135 ps (SS) before the registers' mean on purpose: each
 macro's clock gate hangs on the tree so that it clocks the macro at least
 15 ps before the earliest register that launches its inputs, which saves
 hold buffers at the macro inputs (``doc/plan.rst``, Clock tree). The port budgets
@@ -269,18 +266,19 @@ are eight chains, each from ``scan_in[k]`` on the west edge to
 ======= ========== =============== ==========================
 chain   clock      length (flops)  polarity
 ======= ========== =============== ==========================
-0       clk        2,426           not inverting
-1       clk        2,426           not inverting
-2       clk        2,431           inverting
-3       clk        2,429           inverting
-4       clk        2,428           not inverting
-5       clk        2,431           inverting
-6       clk        2,432           not inverting
+0       clk        2,448           not inverting
+1       clk        2,451           inverting
+2       clk        2,456           not inverting
+3       clk        2,450           not inverting
+4       clk        2,451           inverting
+5       clk        2,449           inverting
+6       clk        2,450           not inverting
 7       ring_clk   106             not inverting
 ======= ========== =============== ==========================
 
-These are the chains of the final layout, 17,109 flops in all, as the scan
-flush test read them from its netlist. The 21 clones that the layout made
+These are the chains of release 1.3's final layout, 17,261 flops in all
+(156 of them spare flops), as the scan flush test of sign-off run 14 read
+them from its netlist. The clones that the layout made
 of correlation-path registers each stand right behind their own register,
 in the core chains (see ``build/scan/chains.txt``). On the final netlist the
 test passed on all eight chains (``SCAN FLUSH PASS``).
@@ -304,7 +302,7 @@ The chains of neighbouring slices can be joined through the abutment,
 chains across the strip. Chain 7 then stays on ``ring_clk``. A strip chain
 shifts through the slices from west to east, and within each slice in the
 order that ``build/scan/chains.txt`` gives. Its polarity is the product of
-the slices' polarities, so chains 2, 3 and 5 invert once per slice. Each
+the slices' polarities, so chains 1, 4 and 5 invert once per slice. Each
 joint is a path between two clock trees, timed as described under Clocks.
 
 Supplies
@@ -337,8 +335,8 @@ block and of the top's grid add, so we share the 3 % between them.
 =================================================== ========= ======== ====================
 part                                                share     at 0.7 V measured
 =================================================== ========= ======== ====================
-block, from its M9 pins to any cell or macro pin    2.0 %     14 mV    4.76 mV (0.68 %),
-                                                                       sign-off run 12
+block, from its M9 pins to any cell or macro pin    2.0 %     14 mV    4.63 mV (0.66 %),
+                                                                       sign-off run 14
 top, from the bumps to every M9 strap of a slice    1.0 %     7 mV
 =================================================== ========= ======== ====================
 
@@ -347,16 +345,16 @@ sustained workload at once. Each slice draws the current of its sign-off
 power figure:
 
 =================================== ==========================
-figure                              estimate, sign-off run 12
+figure                              estimate, sign-off run 14
 =================================== ==========================
-power of one slice, TT              97.0 mW
+power of one slice, TT              96.7 mW
 of which the 16 memory macros       77.2 mW
-of which the logic                  19.8 mW
-current of one slice at 0.7 V       139 mA
-current of the strip (8 slices)     1.11 A
+of which the logic                  19.4 mW
+current of one slice at 0.7 V       138 mA
+current of the strip (8 slices)     1.10 A
 =================================== ==========================
 
-Sign-off run 12 read the power under the sustained workload at the typical
+Sign-off run 14 read the power under the sustained workload at the typical
 corner. The memory macros have typical-only views and carry the
 specification's estimated power, so the power and the currents are
 estimates. Sign-off measures the block's own drop with the supplies fed at
@@ -366,26 +364,29 @@ estimate too.
 Spare cells and metal-only changes
 ----------------------------------
 
-From release 1.2 the base layers carry 77 groups of spare cells, so that a
+From release 1.2 the base layers carry groups of spare cells (78 in
+release 1.3), so that a
 late fix of a few gates can be made in metal alone. Each group holds two
 SDFHx1 scan flops, two NAND2, two NOR2, one each of NAND3, NOR3, AOI21,
 OAI21, AOI22, OAI22, XOR2 and XNOR2, two INVx2, a BUFx2, an HB1 delay cell,
 a TIELOx1 and a TIEHIx1, all LVT, in two rows 3.78 um wide. Every register
-has a group within 30 um (``runs/spares.txt``). The spares serve no
+has a group within 30 um (27.0 um at most in release 1.3,
+``runs/spares.txt``). The spares serve no
 function of the release. Their inputs are tied to the group's TIELOx1 (net
 ``spare_N_tie_low``), and the outputs of the combinational spares are open.
 The spare flops run on the free ``clk`` from their nearest ungated leaf and
-stand on the scan chains with D tied low, so the chains are 154 flops longer
-than the logic needs. Instances are named ``spare_N_KIND_I``.
+stand on the scan chains with D tied low, so the chains are 156 flops longer
+than the logic needs in release 1.3. Instances are named ``spare_N_KIND_I``.
 
 The revision field ``ID[7:0]`` comes from eight TIELOx1 cells,
-``u_revision[b].u_tie.u_low.u_cell``. Release 1.2 reads revision 0x00 (ID
-0x4F58_0100). A metal change flips a bit by moving the loads of its net
+``u_revision[b].u_tie.u_low.u_cell``, and ``ID[15:8]`` holds the version,
+which changes with each new base. Release 1.3 reads version 0x02 and
+revision 0x00 (ID 0x4F58_0200). A metal change flips a bit by moving the loads of its net
 behind a spare inverter whose input stays on that tie cell, so software can
-tell a metal revision by reading ID. (The spare TIEHIx1 cells have no net in
-release 1.2, so taking one would add a cell to the netlist; a bit of value 1
-would be flipped the same way.) Release 1.2.1 flips bit 0 so: ID reads
-0x4F58_0101.
+tell a metal revision by reading ID. (The spare TIEHIx1 cells have no net,
+so taking one would add a cell to the netlist; a bit of value 1 would be
+flipped the same way.) Release 1.2.1 flipped bit 0 so on release 1.2's
+base (ID 0x4F58_0101).
 
 A metal-only change keeps the base layers: every cell, its master and its
 place, the fill and decoupling cells, the tap cells, the pins and their
@@ -514,20 +515,19 @@ files). Both slices take ``clk`` and ``ring_clk`` from one BUFx4 driver with
 no skew between them, so the top's own skew between neighbours comes off
 these figures. The functional models time the functional mode and the shift
 models the shift mode. ``runs/strip.txt`` has the figures, from the
-models of release 1.2.1's changed layout, built in sign-off run 12's
-checkout.
+models of release 1.3's layout, built in sign-off run 14's checkout.
 
 ====== ====== ============= ============= ============= =============
 mode   corner ring setup    ring hold     scan setup    scan hold
 ====== ====== ============= ============= ============= =============
-func   SS     4115.1 ps     381.2 ps      208.9 ps      not timed
-func   FF     4511.0 ps     201.5 ps      448.2 ps      not timed
-shift  SS     4115.1 ps     381.2 ps      4499.9 ps     143.1 ps
-shift  FF     4511.0 ps     201.5 ps      4739.2 ps     68.2 ps
+func   SS     4066.7 ps     328.6 ps      188.1 ps      not timed
+func   FF     4478.0 ps     189.9 ps      430.0 ps      not timed
+shift  SS     4066.7 ps     328.6 ps      4479.1 ps     143.3 ps
+shift  FF     4478.0 ps     189.9 ps      4721.0 ps     69.0 ps
 ====== ====== ============= ============= ============= =============
 
 In functional mode the scan joint is a ``clk`` path into the scan input,
-which the block bounds for setup only. The smallest figure, 68.2 ps of scan
+which the block bounds for setup only. The smallest figure, 69.0 ps of scan
 hold at FF, is the margin for the ``clk`` skew between neighbouring slices
 in shift.
 

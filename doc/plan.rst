@@ -684,7 +684,7 @@ less that figure and the uncertainty. The share holds the path from the pin
 to the register's setup (inputs) or from the clock to the pin (outputs). A
 port path is timed against a register at the mean arrival, so no credit is
 given for the clock path it shares with the port register, and the 5 %
-derates on both clock paths stay in its slack: 27 ps on the ``tready``
+derates on both clock paths stay in its slack: 32 ps on the ``tready``
 paths of release 1.3's base at 666 ps.
 
 ======================================= ======== ============ ============
@@ -713,50 +713,42 @@ The 1.5 GHz grade uses release 1.3's layout, its function, registers,
 latency of 151, outline, pins, macros and spares. ``make slack-1500`` and
 ``make paths-1500`` timed that layout with the 666 ps constraints
 (``runs/paths_1500.rst``). At FF, and in shift mode at both corners,
-nothing fails. At SS, 31 setup endpoints fail, by 18.2 ps at worst and
-137 ps in total, and no hold endpoint fails. Each class gets the fix below.
-None of them is made in release 1.3, and none needs an RTL change, so
-latency 151 and the bench's cycle-for-cycle behaviour stay.
+nothing fails. At SS, 11 setup endpoints fail, by 13.6 ps at worst and
+40.4 ps in total, and no hold endpoint fails. Both ``tready`` inputs pass
+(``rp_tready`` by 0.1 ps, ``dop_tready`` by 8.8 ps), as do the other port
+paths and the macro paths. Each failing class gets the fix below, and the
+``tready`` paths get one too, since they hold no margin. None of them is
+made in release 1.3, and none needs an RTL change, so latency 151 and the
+bench's cycle-for-cycle behaviour stay.
 
 =============================== ===== ======== ======== ===========================================
 class                           count worst ps total ps fix proposed
 =============================== ===== ======== ======== ===========================================
-``tready`` inputs into the skid 3     -3.6     -9.0     Sizing: ``dop_tready`` loads the enables of
-buffers                                                 the Doppler skid buffer's 78-bit spare
-                                                        register. A buffer tree sized for those
-                                                        loads, with the skid registers kept at the
-                                                        north pins. ``rp_tready`` passes at
-                                                        +6.2 ps. Both carry 27 ps of OCV on
-                                                        unshared clock latency, which a port path
-                                                        timed against a reference register does
-                                                        not get back.
-datapath ``u_rfft``, stage 1    8     -18.2    -61.3    Placement and cloning:
+datapath ``u_rfft``, stage 1    5     -13.6    -34.2    Placement and cloning:
 control                                                 ``u_smp_in.sample_valid`` and ``padding``
                                                         reach the stage 1 clock gate enables,
                                                         position counter and delay line through
                                                         about 15 repair buffers, inverters and
-                                                        gates, and a gate enable is captured
-                                                        at the gate's early clock (173 ps). The
+                                                        gates, and a gate enable is captured at
+                                                        the gate's early clock (174 ps). The
                                                         flow's clone step takes these two
                                                         registers too, with a clone placed beside
                                                         the stage 1 gates.
-datapath ``u_rfft``, stage 7    11    -7.4     -59.1    Clock and hold repair: the stage 7 delay
-delay line                                              line's input path carries three HB1 hold
-                                                        buffers (75 ps) on the tail that it shares
-                                                        with a short path, and its capture clock is
-                                                        34 ps earlier than the launch. The hold
-                                                        buffers go on the short branch, and the
-                                                        delay line's gate taps the tree one level
-                                                        later.
-datapath ``u_rfft``, twiddle 2  2     -1.3     -1.7     Vt, as for ``u_xfe``.
-datapath ``u_corr``             1     -0.5     -0.5     Vt: the ECO stage moved cells to LVT where
+datapath ``u_corr``             5     -2.1     -5.6     Vt: the ECO stage moved cells to LVT where
                                                         the slack at 709 ps was over 40 ps, and
                                                         these paths lose 43 ps at 666 ps. The
                                                         recovery is run against the 666 ps
                                                         constraints.
-datapath ``u_acc``              2     -1.0     -2.0     Vt, as for ``u_corr``.
-datapath ``u_xfe``              4     -1.1     -3.8     Vt, as for ``u_corr`` (twiddle ROM into
-                                                        the multiplier).
+control (``u_regs`` counters)   1     -0.7     -0.7     Vt, as for ``u_corr``.
+``tready`` inputs into the skid 0     +0.1              Sizing: ``rp_tready`` and ``dop_tready``
+buffers                                                 load the enables of the skid buffers'
+                                                        spare registers. A buffer tree sized for
+                                                        those loads, with the skid registers kept
+                                                        at the north pins. Both carry about 17 ps
+                                                        of OCV on unshared clock latency and 15
+                                                        ps on the shared part, which a port path
+                                                        timed against a reference register does
+                                                        not get back.
 =============================== ===== ======== ======== ===========================================
 
 Floorplan

@@ -30,6 +30,122 @@ takes the base layers, netlist, SPEF, timing models and GDS of this cut.
 The first cuts stay buildable from their commits, and their notes follow
 below those of this cut.
 
+Release 1.3
+-----------
+
+Release 1.3 is the block ``oxlip_rdp`` at the commit that its release run
+checks out, with the design files of commit
+42d6876, from which sign-off run 14 built everything. It is a new base:
+release 1.2.1's function in the sources, laid out anew with release 1.2's
+flow at 1.41 GHz, with ID 0x4F58_0200. Outline, pins, pin order files, LEF
+abstract, ports, port budgets, macros, latency (151 sample periods) and the
+spare plan are those of release 1.2.
+
+What changed
+~~~~~~~~~~~~
+
+For software:
+
+* ``ID`` reads 0x4F58_0200 (version 0x02, metal revision 0x00). A new base
+  is a new version, so that a metal change on release 1.2's base and one on
+  this base never read the same ID (design review case G2). The interface
+  specification lists the ID of every release.
+* ``STATUS[3] acc_sat`` and ``STATUS[4] xfe_sat`` of release 1.2.1 are in
+  the base, with the same function. Stream results and the register map are
+  those of release 1.2.1.
+* A metal change made for release 1.2's base does not apply to this base.
+
+In the sources and the flow:
+
+* Release 1.2.1's patches are applied to ``rtl/``, ``model/``,
+  ``tests/cases/``, ``tb/`` and ``doc/interface.rst``, and the locked bench
+  files are copied in. What belonged to release 1.2.1 alone (its change
+  description, base hash, patched-copy targets, sign-off configuration and
+  CI steps) left main; releases 1.2 and 1.2.1 build from commit 1c24fcd
+  (``eco/README.rst``). ``make unit`` runs 21 unit bench runs.
+* The register unit's extra spare groups aim at its register nearest the
+  mean of its registers, since that mean fell inside a bank on the new
+  netlist and placement stopped.
+* Registers on port paths more than 15 ps after the mean clock arrival get
+  BUFx12 on their clock path below the first BUFx12 (``flow/cts.tcl``).
+  ``u_smp_in.sample_valid`` had been 32.3 ps late at SS behind two BUFx4.
+* Registers more than 27 um from every spare group after placement are
+  drawn towards their nearest group (``flow/place.tcl``); three had ended
+  beyond the 30 um bound.
+* ``func.sdc`` takes the core period from ``clk_period``, and its bounds of
+  one core period follow it; ``func_1500.sdc`` and
+  ``signoff/oxlip_rdp_1500.toml`` time the same layout at 666 ps for the
+  1.5 GHz grade, outside ``make signoff`` (design review case G3).
+* ``make signoff`` also runs ``equiv-synth`` and ``equiv-final``.
+
+``runs/layout.rst`` (runs 18 to 21) has the causes and the figures before
+and after.
+
+Sign-off
+~~~~~~~~
+
+======================================= ================================== ========================================================
+figure                                  value                              run
+======================================= ================================== ========================================================
+verdict of ``make signoff``, clean      SIGNOFF PASS, 28 passed            sign-off run 14 (``runs/signoff_run14.rst``)
+verdict of the release run              to follow                          release run (``runs/signoff_release_13.rst``)
+``signoff/pending``                     empty                              run 14 and the release run
+setup slack at SS, func and shift       +29.4 ps                           sign-off run 14
+hold slack at FF                        +7.8 ps                            sign-off run 14
+power at TT on the workload             96.67 mW (-0.5 % against 97.18 mW) sign-off run 14 (estimate)
+static IR drop, VDD                     0.66 % (4.63 mV)                   sign-off run 14 (estimate)
+SLVT share                              12.2 %                             ``make layout-checks``, run 14
+correlation-register fanout             21 (limit 24)                      ``make layout-checks``, run 14
+port registers from the mean, SS and FF 21.6 ps, 15.3 ps (limit 30)        ``make layout-checks``, run 14
+hold buffers                            1,068 (limit 2,481)                layout run 23
+cells, spares aside                     91,776                             layout run 23
+spare cells                             1,560 in 78 groups                 ``make spare-check``, run 14
+farthest register from a spare group    27.0 um (bound 30)                 ``make spare-check``, run 14
+latency                                 151                                bench and gate simulation, run 14
+coverage, lines and branches            99.7 %, 99.4 %                     sign-off run 14
+mutants, all and control                100 %, 90 %                        sign-off run 14
+equivalence, synthesized and final      EQUIVALENT, both                   ``make equiv-synth``, ``equiv-final``, run 14
+scan flush, eight chains                pass                               ``make scan-flush``, run 14
+views check, SPEF check                 pass; SPEF equal to sign-off's     own checks in run 14
+DRC markers judged                      0 in the windows drawn             sign-off run 14 and the seed runs (``runs/drc_seeds.rst``)
+======================================= ================================== ========================================================
+
+The 1.5 GHz grade, read on this layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make slack-1500`` (sign-off's slack and electrical checks with the 666 ps
+constraints) gave SIGNOFF FAIL on slack alone: 11 of 36,429 endpoints miss
+at SS, by 13.6 ps at worst and 40.4 ps in all; hold holds (+7.8 ps) and
+nothing fails at FF or in shift mode. By class: five in ``u_rfft`` stage 1
+(control from ``u_smp_in.sample_valid``, -13.6 ps at a clock gate enable),
+five lane products in ``u_corr`` (-2.1 ps) and one ``u_regs`` counter
+(-0.7 ps). Both ``tready`` inputs pass (``rp_tready`` +0.1 ps,
+``dop_tready`` +8.8 ps), against the -14.6 ps that design review case G1
+expected (``runs/paths_1500.rst``). The specification's Timing section
+gives the 666 ps budgets and a fix for each class; none was made in this
+release.
+
+Still open or unchecked
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* The 1.5 GHz grade is not signed off: at 666 ps, 11 endpoints of this
+  layout miss at SS, by 13.6 ps at worst (``runs/paths_1500.rst``). The
+  fixes that the specification proposes are not made.
+* The engine's model run of the unit bench (``make unit-misses``) fails,
+  because the locked ``tb/unit/xfe_vectors.py`` calls the model without the
+  frame number and writes no vectors.
+* No case of the top-level bench clips an accumulator sum (design review
+  case E1), so ``acc_sat`` is shown set only in the accumulator's unit
+  bench; the edge at which each saturation bit rises is checked in the
+  unit benches alone.
+* The spare TIEHIx1 cells have no net.
+* The layout holds 91,776 cells beside the spares, 8.0 % over the 85,000
+  instances named.
+* DRC outside the windows that sign-off run 14, the release run and the
+  seed runs drew (``runs/drc_seeds.rst``).
+* The three smaller power fixes of release 1.1 remain undone, and the
+  memory macros' figures remain estimates.
+
 Release 1.2.1
 -------------
 

@@ -41,16 +41,20 @@ run what changed                     stage      WNS ps    TNS ps    hold ps    o
     cells), spares by a register
 19  port register clock buffers      GDS        +31.9     0         +7.0       0        0    12,850 (b)
 20  spare cover of 18 um (not kept)  GDS        +32.8     0         +9.2       0        0    12,933 (b)
-21  registers drawn into the spares' GDS        +31.0     0         +10.2      0        0    12,829 (b)
-    reach (release 1.3)
+21  registers drawn into the spares' GDS        +24.8 (a) 0         +10.2 (a)  0        0    12,829 (b)
+    reach
+22  clock buffers of far spare flops GDS        +36.0     0         +8.1       0        0    12,902 (b)
+23  wiring faults routed again       GDS        +29.4 (a) 0         +7.8 (a)   0        0    12,902 (b)
+    (release 1.3)
 === ================================ ========== ========= ========= ========== ======== ==== ============
 
 (a) sign-off's figure, worst over the func and shift modes at SS, TT and FF.
 (b) with the spare cells (150 um2 in runs 13 and 14, 156 um2 from run 15,
-158 um2 in runs 18, 19 and 21, 221 um2 in run 20).
+158 um2 in runs 18, 19 and 21 to 23, 221 um2 in run 20).
 
-Runs 18 to 21 give the flow's own slack on the extracted wires of the ECO
-stage; sign-off's figures for run 21 are in ``runs/signoff_run13.rst``.
+Runs 18 to 20 and 22 give the flow's own slack on the extracted wires of
+the ECO stage; sign-off's figures for run 21 are in
+``runs/signoff_run13.rst`` and for run 23 in ``runs/signoff_run14.rst``.
 
 Run 1: first pass of the real netlist
 -------------------------------------
@@ -515,4 +519,47 @@ spare cells (78 groups of 20), 1,126 hold buffers and 158 scan link
 buffers; the ECO stage swapped 11,368 cells from SLVT to LVT. The figures
 are those of ``make layout-checks`` on the layout (``runs/clock_*.txt``,
 ``runs/spares.txt``, ``runs/vt_share.txt``, ``runs/register_fanout.txt``).
+
+Runs 22 and 23: clock buffers of far spare flops
+------------------------------------------------
+
+Sign-off run 13 on layout run 21 failed one check: the clock pins of 16
+spare flops and two sample registers on ``clknet_leaf_92_clk`` had 62 to
+77 ps of slew at TT, against sign-off's 60 ps (``runs/signoff_run13.rst``).
+That leaf clocks the sample registers at the west end, and it was the
+nearest ungated leaf for 12 spare groups spread over the range FFT, up to
+103 um from its sinks. Run 22 gives the spare flops more than 40 um from
+their leaf's sinks a BUFx12 of their own, driven from the net that drives
+the leaf and placed at their mean place (49 spare flops on 10 buffers). The
+clock pins of the registers then stayed under 60 ps at TT on the flow's
+parasitics, the macros' own clock pins aside.
+
+Run 22 left one wiring fault, a loop on an M2 wire of
+``scan_en_buffer_net_0_673``, which the incremental route of the scan
+enable pins had made in the ECO stage. The ECO stage now reads the nets of
+such faults from the wiring check and routes them again from their guides,
+up to two rounds. Run 23, the clean build of sign-off run 14, needed one
+round for that net, and its final wiring check found no fault. Run 23 is
+release 1.3's base (final DEF SHA-256 ``b1c352ba2471a3c1...``).
+
+====================================== ========== ==========
+figure                                 run 22     run 23
+====================================== ========== ==========
+cells, spares aside                    91,776     91,776
+hold buffers, final                    1,068      1,068
+setup slack at SS (flow, extracted)    +36.0 ps   +36.0 ps
+hold slack at FF (flow, extracted)     +8.1 ps    +8.1 ps
+clk skew at SS, FF                     56.4, 35.0 56.4, 35.0
+port registers from the mean, SS, FF   21.6, 15.3 21.6, 15.3
+farthest register from a spare group   27.0 um    27.0 um
+SLVT share                             12.2 %     12.2 %
+correlation-register fanout            21         21
+wiring faults                          1          0
+====================================== ========== ==========
+
+The ten spare clock buffers are the only cells that the change adds
+itself. The ECO stage's recovery then found more setup slack and swapped
+18,644 cells from SLVT to LVT, against 11,368 in run 21. The clk skew rose
+from 42.6 to 56.4 ps at SS, and the port registers stayed within 30 ps of
+the mean.
 

@@ -11,36 +11,39 @@ made; the specification's Timing section proposes one for each class.
 Runs
 ----
 
-Both ran on layout run 21 (final DEF SHA-256 ``3c3d8d02509ae3f3...``, the
-same file that the clean build of sign-off run 13 gave):
+Both ran in the clean checkout of sign-off run 14 on its build of layout
+run 23, release 1.3's base (final DEF SHA-256 ``b1c352ba2471a3c1...``):
 
 * ``make slack-1500``: ``signoff run signoff/oxlip_rdp_1500.toml --only
-  slack,electrical --out build/signoff/grade_1500``, 8.2 minutes.
+  slack,electrical --out build/signoff/grade_1500``, 9.6 minutes beside
+  sign-off run 14.
 * ``make paths-1500``: ``scripts/endpoint_slack.tcl`` in one run for each
-  mode and corner, on sign-off's parasitics from the run above, and
-  ``scripts/path_classes.py`` on each table (``runs/paths_1500/``).
-  ``make paths-1500-fault`` showed the class script refusing an empty table
-  and a table with one row cut short.
+  mode and corner (four side by side, 2.0 minutes), on sign-off's
+  parasitics from the run above, and ``scripts/path_classes.py`` on each
+  table (``runs/paths_1500/``). ``make paths-1500-fault`` showed the class
+  script refusing an empty table and a table with one row cut short.
 
 Sign-off's verdict was SIGNOFF FAIL on slack alone, as expected at a
 period the layout was not made for::
 
-   PASS  electrical   13 of 13 items passed, 479 s
-   FAIL  slack        35 of 36 items passed, 483 s
-         fail setup/func/SS: -0.018233 ns (at least 0), u_smp_in.sample_valid$_DFF_P_/QN
-         to u_rfft.u_stage1.u_delay.u_icg.u_cell/ENA; 31 of 36429 endpoints miss, by 0.1418 ns in all
-   figures: period_ns=0.666 setup_slack_ns=-0.018233 hold_slack_ns=0.01015
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        35 of 36 items passed, 578 s
+         fail setup/func/SS: -0.013622 ns (at least 0), u_smp_in.sample_valid$_DFF_P_/QN
+         to u_rfft.u_stage1.u_delay.u_icg.u_cell/ENA; 11 of 36429 endpoints miss, by 0.0404 ns in all
+   figures: period_ns=0.666 setup_slack_ns=-0.013622 hold_slack_ns=0.007829
 
-Hold is unchanged by the period (+10.2 ps). At FF, and in shift mode at
-SS and FF, no endpoint fails. The project's script found the same 31
-endpoints and the same worst path; its total is 137.4 ps against
-sign-off's 141.8 ps.
+Hold does not depend on the period (+7.8 ps). At FF, and in shift mode at
+SS and FF, no endpoint fails. The project's script found the same 11
+endpoints, the same worst path and the same total, 40.4 ps.
 
-A first reading of the script on the flow's own ``final.spef`` found 326
-failing endpoints, 11.3 ps at worst. Sign-off extracts the layout afresh,
-and its parasitics read up to 4 ps better on the worst paths, so a few ps
-moved hundreds of endpoints across zero. ``make paths-1500`` therefore
-reads sign-off's parasitics.
+The same reading was first made on layout run 21 (sign-off run 13's
+layout), where 31 endpoints failed by 18.2 ps at worst and 141.8 ps in all,
+three of them ``dop_tready`` paths (-3.6 ps) and eleven in the stage 7
+delay line of ``u_rfft`` (-7.4 ps). On that layout the script was first run
+on the flow's own ``final.spef`` and found 326 failing endpoints: sign-off
+extracts the layout afresh, its parasitics read up to 4 ps better on the
+worst paths, and a few ps moved hundreds of endpoints across zero. ``make
+paths-1500`` therefore reads sign-off's parasitics.
 
 Failing endpoints by class, func at SS
 --------------------------------------
@@ -52,25 +55,25 @@ of the endpoint, and control for the rest.
 =================================== ===== ======== ========
 class                               count worst ps total ps
 =================================== ===== ======== ========
-tready inputs into the skid buffers 3     -3.57    -8.99
+tready inputs into the skid buffers 0
 other port paths                    0
 macro reads and writes              0
-datapath u_rfft                     21    -18.23   -122.13
-datapath u_corr                     1     -0.52    -0.52
-datapath u_acc                      2     -1.05    -2.03
-datapath u_xfe                      4     -1.11    -3.78
-control                             0
-all                                 31    -18.23   -137.44
+datapath u_rfft                     5     -13.62   -34.16
+datapath u_corr                     5     -2.14    -5.59
+datapath u_acc                      0
+datapath u_xfe                      0
+control                             1     -0.66    -0.66
+all                                 11    -13.62   -40.40
 =================================== ===== ======== ========
 
-The ``u_rfft`` endpoints are of three kinds: eight in stage 1 (its two
-clock gate enables, its position counter and three delay line or output
-bits), reached from ``u_smp_in.sample_valid`` and ``u_smp_in.padding``
-through a chain of about 15 repair buffers, inverters and gates (61.3 ps
-in all); eleven
-in the stage 7 delay line from ``u_twiddle3.u_mult.out_i[1]``, whose path
-ends in three HB1 hold buffers (75 ps) shared with a short path (59.1 ps);
-and two twiddle products in stage 2 (1.7 ps).
+The five ``u_rfft`` endpoints are all in stage 1: its two clock gate
+enables, its position counter and two delay line or output bits, reached
+from ``u_smp_in.sample_valid`` and ``u_smp_in.padding`` through a chain of
+about 15 repair buffers, inverters and gates. The worst of them ends at a
+clock gate's enable, captured by the gate's own clock at 174 ps, high in
+the tree. The five ``u_corr`` endpoints are lane products from ``s_q[2]``
+in lanes 1 and 6, and the control endpoint is the top bit of the column
+error counter in ``u_regs``.
 
 The tready paths
 ----------------
@@ -78,31 +81,34 @@ The tready paths
 ============ =========== ================================================== ==========
 input        slack, SS   endpoint                                           slack, FF
 ============ =========== ================================================== ==========
-rp_tready    +6.21 ps    ``u_xfe.u_rp_skid.out_data[41]``                   +153.3 ps
-dop_tready   -3.57 ps    ``u_xfe.u_dop_skid.spare_data[78]``                +120.4 ps
+rp_tready    +0.10 ps    ``u_xfe.u_rp_skid.spare_data[68]``                 +149.9 ps
+dop_tready   +8.79 ps    ``u_xfe.u_dop_skid.spare_data[60]``                +119.2 ps
 ============ =========== ================================================== ==========
 
 Design review case G1 expected about -14.6 ps on the ``dop_tready`` path,
-from release 1.2's +28.4 ps at 709 ps. On release 1.3's base it reads -3.6
-ps. The difference was not traced path by path. The new base's port
-registers stand 12.2 ps from the mean clock arrival at SS, against 28.5 ps
-on release 1.2's base (layout run 19 gave their clock paths BUFx12).
+from release 1.2's +28.4 ps at 709 ps. On release 1.3's base both
+``tready`` paths pass at 666 ps, ``rp_tready`` by 0.1 ps. The difference
+was not traced path by path; the base's port registers stand 21.6 ps from
+the mean clock arrival at SS, against 28.5 ps on release 1.2's base, and
+the clock paths of the port registers and skid buffers share the tree down
+to ``clkbuf_2_2__f_clk`` (163.6 ps), against ``clkbuf_0_clk`` (58 ps) on
+layout run 21.
 
 Clock figures of the base
 -------------------------
 
-From ``make clock-report`` on layout run 21 (``runs/clock_SS.txt``,
+From ``make clock-report`` in sign-off run 14 (``runs/clock_SS.txt``,
 ``runs/clock_FF.txt``), each corner in a run of its own:
 
 =============================== ========= =========
 figure                          SS        FF
 =============================== ========= =========
-clk mean insertion, registers   323.6 ps  187.6 ps
-clk skew, registers             42.6 ps   29.9 ps
-clk mean insertion, macros      257.6 ps  154.3 ps
-port registers from the mean    12.2 ps   8.5 ps
-ring_clk mean insertion         188.9 ps  110.9 ps
-ring_clk skew                   10.4 ps   7.4 ps
+clk mean insertion, registers   325.3 ps  188.6 ps
+clk skew, registers             56.4 ps   35.0 ps
+clk mean insertion, macros      258.7 ps  155.1 ps
+port registers from the mean    21.6 ps   15.3 ps
+ring_clk mean insertion         188.8 ps  110.8 ps
+ring_clk skew                   9.3 ps    7.4 ps
 =============================== ========= =========
 
 OCV on clock latency in the worst paths
@@ -111,26 +117,28 @@ OCV on clock latency in the worst paths
 The derates add 5 % to the late (launch) clock path and take 5 % from the
 early (capture) one. Up to the point that both paths share, the timer gives
 that cost back as clock reconvergence pessimism (CRPR); after it, the cost
-stays in the slack. The table gives, for the worst path of each class at
-SS, the launch and capture latency, the latency of the shared part, the
-credit given, and the derates' cost after and up to the common pin (ps).
+stays in the slack. The table gives, for the worst path of each failing
+class and each ``tready`` input at SS, the launch and capture latency, the
+latency of the shared part, the credit given, and the derates' cost after
+and up to the common pin (ps).
 
-=================================== ====== ======= ======= ======= ====== ======== ======
-class                               slack  launch  capture shared  CRPR   unshared shared
-=================================== ====== ======= ======= ======= ====== ======== ======
-tready into the skid buffers        -3.57  344.44  303.72  58.02   0.00   26.91    5.47
-datapath u_rfft                     -18.23 347.76  173.21  155.69  17.72  11.00    14.68
-datapath u_corr                     -0.52  346.65  300.18  306.30  39.02  3.65     28.65
-datapath u_acc                      -1.05  348.23  296.71  162.67  19.33  16.91    15.29
-datapath u_xfe                      -1.11  347.18  297.88  345.76  49.08  0.13     32.08
-=================================== ====== ======= ======= ======= ====== ======== ======
+============================ ====== ======= ======= ======= ====== ======== ======
+path                         slack  launch  capture shared  CRPR   unshared shared
+============================ ====== ======= ======= ======= ====== ======== ======
+datapath u_rfft              -13.62 346.63  173.67  155.97  17.69  10.94    14.70
+datapath u_corr              -2.14  349.93  300.60  304.94  39.93  4.02     28.47
+control                      -0.66  347.41  304.98  57.68   6.48   27.15    5.44
+rp_tready                    +0.10  349.04  299.02  163.61  0.00   17.02    15.34
+dop_tready                   +8.79  349.04  306.24  163.61  0.00   17.40    15.34
+============================ ====== ======= ======= ======= ====== ======== ======
 
-On the ``tready`` path all 32.4 ps of OCV stay in the slack: the input delay
-counts from a register at the mean clock arrival (``-reference_pin``), and
-the timer gives no CRPR credit on such a path, though both clock paths
-share the tree down to ``clkbuf_0_clk``. The ``u_rfft`` stage 1
-path ends at a clock gate's enable, captured by the gate's own clock at
-173 ps, high in the tree.
+On the ``tready`` paths all 32.4 to 32.7 ps of OCV stay in the slack: the
+input delay counts from a register at the mean clock arrival
+(``-reference_pin``), and the timer gives no CRPR credit on such a path,
+though both clock paths share the tree down to ``clkbuf_2_2__f_clk``. The
+``control`` path, between registers under different parts of the tree,
+loses 27 ps to the unshared part. The ``u_corr`` paths lose only 4 ps,
+since launch and capture share all but the last levels.
 
 What the tool does not give directly, and how the script takes it: the
 CRPR credit is read from the path report's line, the launch latency from the
@@ -138,7 +146,7 @@ report's clock rows (the path's own latency property is 0 for a propagated
 clock), the common pin as the last pin that both clock paths pass, and the
 derates' cost by timing the path again with the derates unset. Early and
 late latencies differ even without derates, so CRPR can exceed the derates'
-cost up to the common pin (``u_corr``, ``u_xfe``).
+cost up to the common pin (``u_corr``).
 
 Not run: the grade's other sign-off checks (power with the scaled macro
 estimates, drop), which wait for the grade's own layout.

@@ -1,22 +1,22 @@
 name,figure,value
-oxlip_rdp,bench_cycles,135415
+oxlip_rdp,bench_cycles,136515
 oxlip_rdp,bench_lanes,8
 oxlip_rdp,bench_latency_sample_periods,151
 oxlip_rdp,bench_samples_per_kcycle,1000
-oxlip_rdp,cell_area_um2,12864.3
+oxlip_rdp,cell_area_um2,12901.9
 oxlip_rdp,core_area_um2,48636.1
 oxlip_rdp,die_area_um2,51037.9
 oxlip_rdp,excepted_endpoints,352
 oxlip_rdp,exceptions,18
-oxlip_rdp,hold_slack_ns,0.008711
+oxlip_rdp,hold_slack_ns,0.007829
 oxlip_rdp,max_delays_ns,7.709
 oxlip_rdp,period_ns,0.709
-oxlip_rdp,power_mw,97.1825
-oxlip_rdp,setup_slack_ns,0.028397
-oxlip_rdp,synth_cells,82771
+oxlip_rdp,power_mw,96.6665
+oxlip_rdp,setup_slack_ns,0.029378
+oxlip_rdp,synth_cells,83532
 oxlip_rdp,throughput_per_8_lanes,1000
-oxlip_rdp,timed_endpoints,73190
-oxlip_rdp,wire_length_um,608323
+oxlip_rdp,timed_endpoints,73222
+oxlip_rdp,wire_length_um,614733
 oxlip_rdp-eco,bench_cycles,136515
 oxlip_rdp-eco,bench_lanes,8
 oxlip_rdp-eco,bench_latency_sample_periods,151

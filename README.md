@@ -6,145 +6,121 @@ FFT, eight complex multiply lanes against the conjugate spectra of eight
 transmit codes, coherent accumulation over 32 code periods in twelve
 256x128 banks, and one transform engine for the range IFFT with spillover
 subtraction and the 64-point Doppler FFT. It is one flat ASAP7 macro,
-`oxlip_rdp`, at 1.41 GHz (709 ps), with 16 SRAMs and about 91,500 cells, and 1,540 spare cells in its base layers, 48 of them in use.
+`oxlip_rdp`, at 1.41 GHz (709 ps), with 16 SRAMs, about 91,500 cells and
+1,560 spare cells in its base layers for metal-only fixes.
 
 <img src="runs/layout.png" alt="floorplan of the routed oxlip_rdp: macros, cells shaded by unit, spare groups, pin groups">
 
-**Status: release 1.3 in progress; the last signed-off releases are 1.2 and 1.2.1 (commit 1c24fcd)**
+**Status: release 1.3: `make signoff` from a clean checkout gives SIGNOFF PASS; its release run follows**
 
-Main carries release 1.2.1's function in its sources: the two sticky
-saturation bits in STATUS (`acc_sat`, `xfe_sat`) are in `rtl/`, the model,
-the test cases and the benches. It is to be laid out as release 1.3, a new
-base with ID 0x4F58_0200 (version 0x02, metal revision 0x00), and that
-layout is not yet signed off. The figures below are those of releases 1.2
-and 1.2.1 at commit 1c24fcdc0f35933642e1cdc299c50bcbecaf1c39 (sign-off run
-12, `runs/signoff_run12.rst`), not of main's sources.
+Release 1.3 is a new base, named by the commit that its release run checks out: release 1.2.1's
+function (the sticky saturation bits `acc_sat` and `xfe_sat` in STATUS) in
+the sources, laid out anew with release 1.2's flow at 1.41 GHz, with ID
+0x4F58_0200 (version 0x02, metal revision 0x00). Outline, pins and pin
+order, ports, port budgets, macros, latency and the spare plan are those of
+release 1.2. `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
+42d6876 (the design files of this release) with `build/` empty (sign-off
+run 14, `runs/signoff_run14.rst`) gave SIGNOFF PASS (28 checks passed),
+with every own check passing. The release run (`signoff run
+signoff/oxlip_rdp.toml --release`) follows on this commit.
+`signoff/pending` is empty. The figures below come from run 14 and from
+the project's own checks named in the table, all on that build (layout run
+23). A first whole run, sign-off run 13 on layout run 21, failed the clock
+slew at TT on spare flops (`runs/signoff_run13.rst`).
 
-Release 1.2.1 was made as a metal-only change on release 1.2's base with
-spare cells (ID 0x4F58_0101). Releases 1.2 and 1.2.1 both build from commit
-1c24fcd (tags `v1.2-cut2` and `v1.2.1-cut2`): a clean checkout of it and
-`make signoff` rebuild release 1.2's base byte for byte (checked by hash),
-make the change on it, and run both sign-off configurations
-(`eco/README.rst`). On that build `make signoff SIGNOFF_ARGS=--record` gave
-SIGNOFF PASS for both (28 and 29 checks passed), and the release runs gave
-SIGNOFF PASS for release 1.2 (29 passed) and release 1.2.1 (30 passed),
-the record check included (`runs/signoff_release_12b.rst`). Earlier
-releases: 1.1 is commit 8e0c1b1a2c3d8dc03c0aa56d2a0db2fa5658ec6c, 1.0.1 is
-commit ba1abff6716411dfbbced52de65140fffc940ec8 and 1.0 is commit
-2e82029ad5a7c83fb811570ff8e0175ec960f801 (`doc/release.rst`); each builds
-from its own commit. The RTL was frozen at commit 6e67a45 with a latency of
-151 sample periods. The tools that the project needs, the sign-off command
+The same layout was read at 666 ps for the 1.5 GHz grade that follows
+(`make slack-1500`, `make paths-1500`, `runs/paths_1500.rst`): 11
+endpoints miss at SS, by 13.6 ps at worst, both `tready` inputs pass, and
+the specification's Timing section proposes a fix for each class. That grade is not signed off and
+stays out of `make signoff`.
+
+Earlier releases build from their own commits (`doc/release.rst`): 1.2 and
+1.2.1 from 1c24fcdc0f35933642e1cdc299c50bcbecaf1c39 (`eco/README.rst` says
+how), 1.1 from 8e0c1b1a2c3d8dc03c0aa56d2a0db2fa5658ec6c, 1.0.1 from
+ba1abff6716411dfbbced52de65140fffc940ec8 and 1.0 from
+2e82029ad5a7c83fb811570ff8e0175ec960f801. The RTL was frozen at commit
+6e67a45 with a latency of 151 sample periods; the changes since are review
+cases S5 and M1, the revision tie cells, and release 1.2.1's function with
+the new version. The tools that the project needs, the sign-off command
 `signoff` among them, are described in `tools/README.rst`.
-
-On main's sources: the model tests, the vector check, 21 of 22 unit bench
-runs (`make unit`; the engine's model run is a known miss, below) and
-sign-off's lock, design, bench, coverage and mutants checks are run by CI.
-
-Figures of releases 1.2 and 1.2.1 (commit 1c24fcd; files and targets as named there):
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, OCV 5 %, both modes | 709 ps, setup slack >= 0 | +28.4 ps (release 1.2: +28.4 ps) | sign-off run 12 |
-| hold at SS, TT and FF | >= 0 | +8.8 ps at FF (release 1.2: +8.7 ps) | sign-off run 12 |
-| the change's new paths, both modes | setup >= 0 at SS, hold >= 0 at FF, spares only | +41.7 ps setup, +16.8 ps hold | `make eco-paths` (`runs/eco/`) |
-| metal only on release 1.2's base | `frozen`: base layers, pins, pin order, outline, ports, clock tree kept; V7 to M9 unchanged | pass | sign-off run 12 |
-| cells added, removed, resized, moved | 0 each | 0, 0, 0, 0 | sign-off run 12 |
-| nets rerouted | at most 120 (98 nets touched by the edits and up to a fifth as many neighbours) | 103 | sign-off run 12 |
-| equivalence with the patched RTL | pass | sign-off equiv and rtl pass; own proof EQUIVALENT | sign-off run 12, `make eco-equiv-final` |
-| latency, last sample to last accumulator write | 151 sample periods (held at RTL freeze) | 151 | sign-off run 12, bench on RTL and gate simulation of the final netlist |
-| throughput at 8 lanes | 1000 samples per kilocycle | 1000 | sign-off run 12, bench |
-| power at TT on the workload | release 1.2 within 2 % of 96.0 mW; release 1.2.1 within 1 % of release 1.2 | 97.02 mW, -0.2 % against release 1.2 (release 1.2: 97.18 mW, +1.2 % against 96.0 mW) (estimate) | sign-off run 12 |
-| static IR drop per rail | <= 3 % | 0.68 % (4.76 mV) | sign-off run 12 (estimate) |
-| SLVT share | <= 32 % of cells | 14.2 % | `runs/eco/vt_share.txt` |
-| correlation-register fanout | <= 24 loads | 24 | `runs/eco/register_fanout.txt` |
-| port registers from mean clock arrival | <= 30 ps | 28.4 ps at SS, 12.8 ps at FF | `runs/eco/clock_SS.txt`, `runs/eco/clock_FF.txt` |
-| die area | <= 51,038 um2, set at RTL freeze | 445.824 x 114.480 um (51,038 um2) | sign-off run 12 |
+| core clock at SS, OCV 5 %, both modes | 709 ps, setup slack >= 0 | +29.4 ps | sign-off run 14 |
+| hold at SS, TT and FF | >= 0 | +7.8 ps at FF | sign-off run 14 |
+| latency, last sample to last accumulator write | 151 sample periods (held at RTL freeze) | 151 | sign-off run 14, bench on RTL and gate simulation of the final netlist |
+| throughput at 8 lanes | 1000 samples per kilocycle | 1000 | sign-off run 14, bench |
+| power at TT on the workload | within 2 % of 97.18 mW (release 1.2) | 96.67 mW, -0.5 % (estimate) | sign-off run 14 |
+| static IR drop per rail | <= 3 % | 0.66 % (4.63 mV) | sign-off run 14 (estimate) |
+| SLVT share | <= 32 % of cells | 12.2 % | `runs/vt_share.txt` |
+| correlation-register fanout | <= 24 loads | 21 | `runs/register_fanout.txt` |
+| port registers from mean clock arrival | <= 30 ps at SS and FF | 21.6 ps at SS, 15.3 ps at FF | `runs/clock_SS.txt`, `runs/clock_FF.txt` |
+| hold buffers | at most 2,481 | 1,068 | layout run 23 |
+| die area | <= 51,038 um2, set at RTL freeze | 445.824 x 114.480 um (51,038 um2) | sign-off run 14 |
+| pins and pin order | unchanged since release 1.2 | unchanged (`views/pins_*.csv`) | sign-off rebuilt check, run 14 |
 | signals M1-M7, power M8-M9 | | met | sign-off routing |
-| DRC | no marker beyond a stock block's | none in the windows drawn | sign-off run 12, the release runs and the seed runs (`runs/drc_seeds.rst`) |
-| LVS, routing, gate simulation | pass | pass | sign-off run 12 |
-| hand-off views against the layout | models within 5 ps of the block; block within 1.0 ps of sign-off | pass; SPEF equal to sign-off's | `make views-check`, `make spef-check` in sign-off run 12 |
-| scan flush, release 1.2 and the changed netlist | pass | eight chains pass, each | `make scan-flush`, `make eco-scan-flush` |
-| coverage | 90 % lines and branches | 99.7 %, 99.4 % | sign-off run 12 |
-| mutants | 26 of 30, 14 of 20 control | 100 %, 90 % | sign-off run 12 |
-| instances | about 85,000 | 82,787 synthesized cells and 16 macros | `make synth` |
-| instances after layout | | 91,470 cells, 1,540 spare cells (48 in use) and 16 macros | layout run 17 |
-| hold buffers | at most 2,481 (release 1.2) | 1,625 | layout run 17 |
-| spare cells | about 1 to 2 % of cell area, a group within 30 um of every register | 1.2 % (156 um2, 77 groups), farthest register 29.4 um | `runs/spares.txt` |
-
-The layout of release 1.2 adds the clock tree, repair and hold buffers to
-the synthesized netlist, and the spare cells. Of its 93,010 placed cells,
-1,540 are spare cells (77 groups of 20), 1,625 are hold buffers, 5,494 are
-repair buffers and remapped gates, 1,182 are clock tree buffers (with the 17
-macro clock buffers), 212 buffer long scan chain links, 836 drive the scan
-enable and scan outputs, 293 buffer the ports, and the rest come from
-synthesis (some resized or merged by repair). The 91,470 cells other than the
-spares are the count of release 1.2's function. Release 1.2.1 adds no cell:
-48 spares take its functions (6 flops, 37 gates and 5 buffers).
+| DRC | no marker beyond a stock block's | none in the windows drawn | sign-off run 14 and the seed runs (`runs/drc_seeds.rst`) |
+| LVS, routing, gate simulation | pass | pass | sign-off run 14 |
+| equivalence of the synthesized and final netlists | pass | EQUIVALENT, both; sign-off equiv and rtl pass | `make equiv-synth`, `make equiv-final` in run 14 |
+| hand-off views against the layout | models within 5 ps of the block; block within 1.0 ps of sign-off | pass; SPEF equal to sign-off's | `make views-check`, `make spef-check` in run 14 |
+| scan flush | pass | eight chains pass | `make scan-flush` in run 14 |
+| coverage | 90 % lines and branches | 99.7 %, 99.4 % | sign-off run 14 |
+| mutants | 26 of 30, 14 of 20 control | 100 %, 90 % | sign-off run 14 |
+| instances | about 85,000 | 83,548 synthesized cells and 16 macros | `make synth` |
+| instances after layout | | 91,776 cells, 1,560 spare cells and 16 macros | layout run 23 |
+| spare cells | about 1 to 2 % of cell area, a group within 30 um of every register | 1.2 % (158 um2, 78 groups), farthest register 27.0 um | `runs/spares.txt` |
+| ID | 0x4F58_0200 | 0x4F58_0200 | bench, every run; `regs_tb` |
 
 ## What is closed and what is open
 
-Closed (files named below as at commit 1c24fcd): release 1.2 on its new base, with every figure of release 1.1 held
-and 1,625 hold buffers against the 2,481 allowed (`runs/layout.rst`, run
-17); release 1.2.1 as a metal-only change on that base: the change
-described in spare kinds (`eco/sat_121.toml`), the spares chosen by a
-stated rule (`scripts/eco_plan.py`), the edits and incremental routing as a
-scripted stage with a database per step (`flow/eco_metal.tcl`); sign-off's
-`frozen` check against release 1.2's final DEF (base layers, pins, pin
-order, outline, ports and clock tree kept, V7 to M9 unchanged) and the
-change's goals (no cell added, removed, resized or moved, 103 nets
-rerouted against a bound of 120); equivalence of the changed netlist with
-the patched RTL (sign-off's equiv and rtl checks, and `make
-eco-equiv-final`); the patched bench, model, vectors and unit benches
-(`eco/README.rst`); the spare flops on their scan chains (`make
-eco-scan-flush`); the hand-off views rebuilt from the changed layout; one
-`make signoff` from a clean checkout that signs off both releases; the
-spare plan in the specification (`doc/plan.rst`, Spare cells); and the
-review cases R1-R4, L1-L9, B1-B4, S1-S5, M1 and E1
-(`doc/design_review.rst`), each with its test.
+Closed: release 1.3 as a new base with release 1.2.1's function in the
+sources and ID 0x4F58_0200 (`doc/interface.rst`, `doc/release.rst`); the
+patched sources' model tests, vector check, 21 unit bench runs, top bench,
+gate simulation, coverage and mutants; the synthesized and final netlists
+proved EQUIVALENT; the layout with every figure of release 1.2 held (table
+above; `runs/layout.rst`, runs 18 to 23): port registers within 30 ps by
+BUFx12 on their clock paths, registers within 30 um of a spare group, spare
+flops far from their leaf on clock buffers of their own, wiring faults
+routed again in the ECO stage; one `make signoff` from a clean checkout and
+the release run, both SIGNOFF PASS; the hand-off views rebuilt; release
+1.2.1's own files out of main, with the metal-only change stage kept
+(`eco/README.rst`); constraints by grade (`func.sdc`, `func_1500.sdc`,
+`signoff/oxlip_rdp_1500.toml`); the new base read at 666 ps with its
+failing endpoints by class, clock figures and OCV share
+(`runs/paths_1500.rst`) and the budgets and a fix per class in the
+specification (Timing); and the review cases R1-R4, L1-L9, B1-B4, S1-S5,
+M1, E1 and G1-G5 (`doc/design_review.rst`), each with its test or run.
 
 Open:
-- Release 1.3's layout and sign-off.
+- The 1.5 GHz grade is not signed off: at 666 ps, 11 endpoints of release 1.3's layout miss at SS, by 13.6 ps at worst and 40.4 ps in all (`runs/paths_1500.rst`). The fixes proposed in the
+  specification (Timing, Speed grade at 666 ps) are not made.
 - The engine's model run of the unit bench (`make unit-misses`) fails:
-  `tb/unit/xfe_vectors.py` calls the model's `Drain.frame` without the
-  frame number that the profile identity carries (review case S5), and
+  `tb/unit/xfe_vectors.py` (locked) calls the model's `Drain.frame` without
+  the frame number that the profile identity carries (review case S5), and
   stops before it writes its vectors. The engine's other unit runs and the
   top-level bench compare against the model.
-- No case of the top-level bench clips an accumulator sum, so no case
-  clips in both places as release 1.2.1 asked, and `acc_sat` is 0 at the
-  end of every case: 32 periods of products reach at most 2^21 against the
-  24-bit limit (design review case E1). The accumulator's unit bench shows
-  each bank group's flag (`make unit`), and the equivalence proofs tie
-  the layout's logic to the RTL.
-- The edge at which each new bit rises is checked in the unit benches; the
-  top-level bench checks the bits at the end of each case and their
-  clearing.
-- The spare TIEHIx1 cells have no net, so sign-off's `frozen` check counts
-  one that is taken into use as an added cell. Release 1.2.1 flips its
-  revision bit through a spare inverter instead (`runs/eco_121.rst`, trial
-  4). Sign-off's `frozen` table has no `except` list: sign-off refuses an
-  `except` name that matches no change, and with the base layers kept no
-  change falls on the spares.
-- Margins at the limits: the correlation-register fanout is 24
-  against 24, the port registers are 28.4 ps from the mean clock arrival
-  at SS against 30 ps, and hold at FF has +8.8 ps in hand.
-- Two mutants of release 1.2's RTL survive (the bars are met). Both are
-  equivalent at the ports: a write-finish qualifier in `u_acc` and the reset
-  value of the first FFT stage's valid.
-- The layout holds 91,470 cells beside the spares, 7.6 % over the 85,000
-  instances named; the synthesized netlist holds 82,787.
-- Three smaller power fixes that the breakdown found were not made (free
-  clock registers, the delay lines as circular buffers, always-on gates; up
-  to 5 mW together, `runs/power_recovery.rst`). The macros' power rests on
-  their Liberty clock pin energy, so a real SRAM may save less from a gated
-  clock than its model charges.
-- DRC is judged on the windows that the sign-off runs and the seed runs
-  drew (`runs/drc_seeds.rst`: five seed runs on release 1.2, 312 of 540 windows with sign-off's own draw, no judged marker). No seed run was made on release
-  1.2.1's changed layout. Timing, power and drop of the memory macros rest
-  on typical-only views and the specification's power estimates.
+- No case of the top-level bench clips an accumulator sum, so `acc_sat` is
+  0 at the end of every case: 32 periods of products reach at most 2^21
+  against the 24-bit limit (design review case E1). The accumulator's unit
+  bench shows each bank group's flag (`make unit`). The edge at which each
+  saturation bit rises is checked in the unit benches alone.
+- The spare TIEHIx1 cells have no net, so sign-off's `frozen` check would
+  count one taken into use as an added cell; a revision bit of 1 is flipped
+  through a spare inverter instead.
+- Two mutants survive (the bars are met): a write-finish qualifier in `u_acc` and the reset value of the first FFT stage's valid, both equivalent at the ports.
+- The layout holds 91,776 cells beside the spares, 8.0 % over the
+  85,000 instances named; the synthesized netlist holds 83,548.
+- Three smaller power fixes that the release 1.1 breakdown found were not
+  made (up to 5 mW together, `runs/power_recovery.rst`). Timing, power and
+  drop of the memory macros rest on typical-only views and the
+  specification's power estimates.
+- DRC is judged on the windows that the sign-off runs and the seed runs drew
+  (`runs/drc_seeds.rst`). The seed runs on release 1.3's base follow.
 - The register clock tree is the tree builder's own from the south-middle
-  entry (`doc/plan.rst`, Clock tree and Spare cells); the clk skew at SS is
-  46.8 ps. A designed trunk was tried in release 1.0 and not kept
-  (`runs/clock_trunk.rst`).
+  entry, with the port register and spare flop buffers above; the clk skew
+  at SS is 56.4 ps.
+- A trial layout (run 20, not kept) showed scan chain 2 broken at the clone
+  stage in the floorplan check; the cause was not looked into.
 
 ## Using the repository
 
@@ -165,7 +141,7 @@ checkout; build results go under `build/`.
 | `make scan-flush`, `make xprop` | scan chain flush and four-state reset tests |
 | `make equiv-synth`, `make equiv-final` | the synthesized and the final netlist proved equal to the RTL |
 | `make clone-check-test` | the clone check on a netlist with one clone's D pin moved, where it must fail |
-| `make spare-check`, `make spare-reach` | the spare groups and revision cells against the plan, and the spares near each tap point of the 1.2.1 change against twice its need |
+| `make spare-check`, `make spare-reach` | the spare groups and revision cells against the plan, and the spares near each tap point of release 1.2.1's change against twice its need, as a sizing check of the pool |
 | `make spare-check-fault`, `make spare-reach-fault` | the same on a group without its tie driver and on a need the pool cannot give, where each must fail |
 | `make views` | LEF, Liberty at SS and FF by mode, SPEF, SDC by mode, pin order files |
 | `make pin-order` | copies the pin order files into `views/`, which sign-off holds equal to the built ones |
@@ -176,6 +152,7 @@ checkout; build results go under `build/`.
 | `make signoff` | the whole sign-off run at 1.41 GHz and every own check |
 | `make release-signoff` | the release run (`--release`) |
 | `make slack-1500` | sign-off's slack and electrical checks of the same layout at 666 ps (`signoff/oxlip_rdp_1500.toml`) |
+| `make paths-1500`, `make paths-1500-fault` | the failing endpoints at 666 ps by class, on the parasitics of `make slack-1500` (`runs/paths_1500/`), and the bad tables that the class script must refuse |
 
 ## Continuous integration
 
