@@ -12,7 +12,8 @@ clocks, resets, scan chains and supplies, and the views we hand over. What
 the ports do is specified in the interface specification, and the inside of
 the block in the specification.
 
-These notes are for release 1.3 (``doc/release.rst``). Release 1.3 is a
+These notes are for release 1.3, commit 57a3268 (``doc/release.rst``).
+Release 1.3 is a
 new base: every layer of its layout is new, made from the sources with
 release 1.2's flow. It carries release 1.2.1's function, and its outline,
 pins, pin order files, LEF abstract, ports and port budgets are those of

@@ -5,11 +5,13 @@ Each release is named by the commit that chip integration checks out; a tag
 of the same name stands on that commit in the repository where the release
 was made, but a clone need not carry tags. The tags ``v1.2`` and
 ``v1.2.1`` stand on the first cuts; the releases that replace them carry
-the tags ``v1.2-cut2`` and ``v1.2.1-cut2``.
+the tags ``v1.2-cut2`` and ``v1.2.1-cut2``, and release 1.3 the tag
+``v1.3``.
 
 ================ ========================================== ==========================================
 release          commit                                     design files as at commit
 ================ ========================================== ==========================================
+1.3              57a3268fd0504ea721fe0d7c8c138e4068758cc0   42d6876e018f15cc488da6f71ad4f9a225d908e1
 1.2.1            1c24fcdc0f35933642e1cdc299c50bcbecaf1c39   dd01b896edf9e5af0649965ccf26993b9cbc4817
 1.2              1c24fcdc0f35933642e1cdc299c50bcbecaf1c39   dd01b896edf9e5af0649965ccf26993b9cbc4817
 1.2.1 first cut  70e729980e0cbd93436d9d59fb44f89ba64c91b3   33cbb45c3db814375183f278dc7f6d1d663e7de7
@@ -33,8 +35,8 @@ below those of this cut.
 Release 1.3
 -----------
 
-Release 1.3 is the block ``oxlip_rdp`` at the commit that its release run
-checks out, with the design files of commit
+Release 1.3 is the block ``oxlip_rdp`` at commit 57a3268fd0504ea721fe0d7c8c138e4068758cc0, the commit that
+its release run checked out, with the design files of commit
 42d6876, from which sign-off run 14 built everything. It is a new base:
 release 1.2.1's function in the sources, laid out anew with release 1.2's
 flow at 1.41 GHz, with ID 0x4F58_0200. Outline, pins, pin order files, LEF
@@ -88,7 +90,7 @@ Sign-off
 figure                                  value                              run
 ======================================= ================================== ========================================================
 verdict of ``make signoff``, clean      SIGNOFF PASS, 28 passed            sign-off run 14 (``runs/signoff_run14.rst``)
-verdict of the release run              to follow                          release run (``runs/signoff_release_13.rst``)
+verdict of the release run              SIGNOFF PASS, 29 passed            release run (``runs/signoff_release_13.rst``)
 ``signoff/pending``                     empty                              run 14 and the release run
 setup slack at SS, func and shift       +29.4 ps                           sign-off run 14
 hold slack at FF                        +7.8 ps                            sign-off run 14
@@ -141,8 +143,9 @@ Still open or unchecked
 * The spare TIEHIx1 cells have no net.
 * The layout holds 91,776 cells beside the spares, 8.0 % over the 85,000
   instances named.
-* DRC outside the windows that sign-off run 14, the release run and the
-  seed runs drew (``runs/drc_seeds.rst``).
+* DRC outside the windows that sign-off run 14, the release run and seeds
+  1 and 2 drew (230 of 540 windows, ``runs/drc_seeds.rst``). Seeds 3 to 5
+  were stopped unfinished for lack of time.
 * The three smaller power fixes of release 1.1 remain undone, and the
   memory macros' figures remain estimates.
 

@@ -107,3 +107,32 @@ cut. Every run passed, with no judged marker. The markers fell in the same
 too. What was not checked: the 228 windows that no draw reached, the
 memory macros' own layouts, and release 1.2.1's changed layout beyond the
 draws of sign-off run 12 and its release run.
+
+
+Release 1.3: seed runs on layout run 23
+---------------------------------------
+
+Release 1.3's base (layout run 23, SHA-256 ``b1c352ba2471a3c1...``) got
+the same draws in the clean checkout of sign-off run 14, on its build. Seeds
+1 and 2 ran with 2 jobs each beside sign-off run 14, ``make slack-1500``
+and the release run. Seeds 3, 4 and 5 were started with 2 jobs each beside
+the release run and stopped after 20 minutes, with 16, 16 and 15 of their
+108 windows done, for lack of time before the release. A stopped run is no
+pass, so they are not counted. ``make drc-windows DRC_SEEDS="1 2"`` read
+seeds 1 and 2 with sign-off run 14's own draw (``runs/drc_windows.txt``).
+
+======================= ======= ====== ======== =========== ========= =======
+run                     seed    jobs   minutes  new windows covered   markers
+======================= ======= ====== ======== =========== ========= =======
+sign-off run 14         default all    32       108         20.0 %    47,646
+drc_seed_1              1       2      58       78          34.4 %    48,578
+drc_seed_2              2       2      58       44          42.6 %    47,360
+======================= ======= ====== ======== =========== ========= =======
+
+The three draws checked 230 of the 540 windows (42.6 %). Every run passed,
+with no judged marker, and the markers fell in 14 rules, all in the classes
+that stock blocks break too: the 13 of layout run 17 and GATE.ACTIVE.S.4,
+which one window of sign-off run 14's draw met once, as layout run 10's
+draws did. What was not checked: the 310 windows that no draw reached,
+among them those that seeds 3 to 5 would have added (about 80 on release
+1.2's base), and the memory macros' own layouts.

@@ -11,9 +11,9 @@ subtraction and the 64-point Doppler FFT. It is one flat ASAP7 macro,
 
 <img src="runs/layout.png" alt="floorplan of the routed oxlip_rdp: macros, cells shaded by unit, spare groups, pin groups">
 
-**Status: release 1.3: `make signoff` from a clean checkout gives SIGNOFF PASS; its release run follows**
+**Status: release 1.3 signed off: `make signoff` from a clean checkout and the release run, both SIGNOFF PASS**
 
-Release 1.3 is a new base, named by the commit that its release run checks out: release 1.2.1's
+Release 1.3 is a new base at commit 57a3268fd0504ea721fe0d7c8c138e4068758cc0 (tag `v1.3` here): release 1.2.1's
 function (the sticky saturation bits `acc_sat` and `xfe_sat` in STATUS) in
 the sources, laid out anew with release 1.2's flow at 1.41 GHz, with ID
 0x4F58_0200 (version 0x02, metal revision 0x00). Outline, pins and pin
@@ -22,7 +22,8 @@ release 1.2. `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
 42d6876 (the design files of this release) with `build/` empty (sign-off
 run 14, `runs/signoff_run14.rst`) gave SIGNOFF PASS (28 checks passed),
 with every own check passing. The release run (`signoff run
-signoff/oxlip_rdp.toml --release`) follows on this commit.
+signoff/oxlip_rdp.toml --release`) on 57a3268 gave SIGNOFF PASS
+(29 passed, record 20 of 20; `runs/signoff_release_13.rst`).
 `signoff/pending` is empty. The figures below come from run 14 and from
 the project's own checks named in the table, all on that build (layout run
 23). A first whole run, sign-off run 13 on layout run 21, failed the clock
@@ -115,7 +116,10 @@ Open:
   drop of the memory macros rest on typical-only views and the
   specification's power estimates.
 - DRC is judged on the windows that the sign-off runs and the seed runs drew
-  (`runs/drc_seeds.rst`). The seed runs on release 1.3's base follow.
+  (`runs/drc_seeds.rst`): on release 1.3's base, sign-off run 14 and seeds
+  1 and 2 cover 230 of 540 windows, with no judged marker. Seeds 3 to 5
+  were stopped unfinished for lack of time and are not counted (312
+  windows were covered on release 1.2's base).
 - The register clock tree is the tree builder's own from the south-middle
   entry, with the port register and spare flop buffers above; the clk skew
   at SS is 56.4 ps.
@@ -191,6 +195,6 @@ of the bench, coverage and mutants checks.
 - `doc/interface.rst`: ports, streams, ring packets, registers and resets, with the ID of every release.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/integration.rst`: notes for the chip integrator.
-- `doc/release.rst`: the release notes of releases 1.0, 1.0.1, 1.1, 1.2 and 1.2.1 (with the replaced first cuts of 1.2 and 1.2.1), each named by its commit.
+- `doc/release.rst`: the release notes of releases 1.0 to 1.3 (with the replaced first cuts of 1.2 and 1.2.1), each named by its commit.
 - `eco/README.rst`: what a metal-only change needs, its description format and the spare rule.
 - `runs/`: layout runs (`layout.rst`), sign-off records and own checks.
