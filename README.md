@@ -184,9 +184,13 @@ empty:
 |---|---|---|
 | 1c24fcd (releases 1.2 and 1.2.1, with the change's two steps) | 9 passed, 0 failed | 32.1 |
 | c347be0 (release 1.2.1's function in the sources) | 8 passed, 0 failed | 20.2 (steps 20.0; lane 1 ended at 20.0, lane 2 at 14.0) |
+| 57a3268 (release 1.3) | 8 passed, 0 failed | 14.0 (steps 13.8; lane 1 ended at 13.8, lane 2 at 9.8) |
 
 The run on c347be0 shared the machine with a layout run and a sign-off run
-of the bench, coverage and mutants checks.
+of the bench, coverage and mutants checks, and the run on 57a3268
+overlapped the last seven minutes of release 1.3's release run. Both are
+within the 30-minute aim, which 1c24fcd missed by 2.1 minutes with the two
+steps of release 1.2.1's change.
 
 ## Documents
 
