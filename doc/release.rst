@@ -143,9 +143,8 @@ Still open or unchecked
 * The spare TIEHIx1 cells have no net.
 * The layout holds 91,776 cells beside the spares, 8.0 % over the 85,000
   instances named.
-* DRC outside the windows that sign-off run 14, the release run and seeds
-  1 and 2 drew (230 of 540 windows, ``runs/drc_seeds.rst``). Seeds 3 to 5
-  were stopped unfinished for lack of time.
+* DRC outside the windows that sign-off run 14, the release run and the
+  five seed runs drew (308 of 540 windows, ``runs/drc_seeds.rst``).
 * The three smaller power fixes of release 1.1 remain undone, and the
   memory macros' figures remain estimates.
 

@@ -113,13 +113,13 @@ Release 1.3: seed runs on layout run 23
 ---------------------------------------
 
 Release 1.3's base (layout run 23, SHA-256 ``b1c352ba2471a3c1...``) got
-the same draws in the clean checkout of sign-off run 14, on its build. Seeds
-1 and 2 ran with 2 jobs each beside sign-off run 14, ``make slack-1500``
-and the release run. Seeds 3, 4 and 5 were started with 2 jobs each beside
-the release run and stopped after 20 minutes, with 16, 16 and 15 of their
-108 windows done, for lack of time before the release. A stopped run is no
-pass, so they are not counted. ``make drc-windows DRC_SEEDS="1 2"`` read
-seeds 1 and 2 with sign-off run 14's own draw (``runs/drc_windows.txt``).
+the same five draws in the clean checkout of sign-off run 14, on its build.
+Seeds 1 and 2 ran with 2 jobs each beside sign-off run 14, ``make
+slack-1500`` and the release run. A first start of seeds 3 to 5 beside the
+release run was stopped after 20 minutes; they ran again from the start,
+with 4 jobs each, once the release run had ended. ``make drc-windows
+DRC_SEEDS="1 2 3 4 5"`` read them with sign-off run 14's own draw
+(``runs/drc_windows.txt``).
 
 ======================= ======= ====== ======== =========== ========= =======
 run                     seed    jobs   minutes  new windows covered   markers
@@ -127,12 +127,14 @@ run                     seed    jobs   minutes  new windows covered   markers
 sign-off run 14         default all    32       108         20.0 %    47,646
 drc_seed_1              1       2      58       78          34.4 %    48,578
 drc_seed_2              2       2      58       44          42.6 %    47,360
+drc_seed_3              3       4      23       34          48.9 %    47,281
+drc_seed_4              4       4      22       31          54.6 %    48,331
+drc_seed_5              5       4      23       13          57.0 %    48,495
 ======================= ======= ====== ======== =========== ========= =======
 
-The three draws checked 230 of the 540 windows (42.6 %). Every run passed,
-with no judged marker, and the markers fell in 14 rules, all in the classes
-that stock blocks break too: the 13 of layout run 17 and GATE.ACTIVE.S.4,
-which one window of sign-off run 14's draw met once, as layout run 10's
-draws did. What was not checked: the 310 windows that no draw reached,
-among them those that seeds 3 to 5 would have added (about 80 on release
-1.2's base), and the memory macros' own layouts.
+The six draws checked 308 of the 540 windows (57.0 %), against 312 on
+release 1.2's base. Every run passed, with no judged marker, and the
+markers fell in 14 rules, all in the classes that stock blocks break too:
+the 13 of layout run 17 and GATE.ACTIVE.S.4, which one window of sign-off
+run 14's draw met once, as layout run 10's draws did. What was not checked:
+the 232 windows that no draw reached, and the memory macros' own layouts.

@@ -116,10 +116,8 @@ Open:
   drop of the memory macros rest on typical-only views and the
   specification's power estimates.
 - DRC is judged on the windows that the sign-off runs and the seed runs drew
-  (`runs/drc_seeds.rst`): on release 1.3's base, sign-off run 14 and seeds
-  1 and 2 cover 230 of 540 windows, with no judged marker. Seeds 3 to 5
-  were stopped unfinished for lack of time and are not counted (312
-  windows were covered on release 1.2's base).
+  (`runs/drc_seeds.rst`): on release 1.3's base, sign-off run 14 and five
+  seed runs cover 308 of 540 windows, with no judged marker.
 - The register clock tree is the tree builder's own from the south-middle
   entry, with the port register and spare flop buffers above; the clk skew
   at SS is 56.4 ps.
