@@ -13,7 +13,7 @@ working the saturation bits of release 1.2.1 through the accumulator's
 number formats. Those bits are in the sources from release 1.3 on. Cases
 G1 to G5 came from the review of the 1.5 GHz grade's plan (the
 specification's Speed grade section), read against the run records of
-release 1.2.
+release 1.2. Cases K1 to K4 came from the work order of release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -292,3 +292,14 @@ release 1.2.
      - The 1.5 GHz limits scale the specification's macro estimates by
        709/666 (5.32 mW and 2.13 mW).
      - ``signoff/oxlip_rdp_1500.limits.toml``; ``make slack-1500``
+   * - K3
+     - The engine's unit run against the block model failed: the vector
+       writer ``tb/unit/xfe_vectors.py`` called the model's ``Drain.frame``
+       without the frame number that the profile identity carries (case
+       S5), and stopped before it wrote its vectors.
+     - M
+     - The writer passes the frame number; nothing else in it changed.
+       The run is one of ``make unit``'s 22 runs. It passes: 4 sets, 4,096
+       profile beats, 416 Doppler beats, 9 column errors, 463 clipped
+       transform input points.
+     - ``make unit`` (``xfe_tb``, ``test=model``)

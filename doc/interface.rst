@@ -283,8 +283,8 @@ core and changes nothing. The mapped addresses are 0x0000 to 0x0008 and
 ========== ================ ====== ======= =====================================
 address    name             access reset   fields
 ========== ================ ====== ======= =====================================
-0x0000     ID               R      see     0x4F58_0200: [31:16] design code
-                                           0x4F58, [15:8] version 0x02, [7:0]
+0x0000     ID               R      see     0x4F58_0300: [31:16] design code
+                                           0x4F58, [15:8] version 0x03, [7:0]
                                            metal revision 0x00
 0x0001     CTRL             RW     0       [0] run
 0x0002     XFE              RW     0x38    [3:0] shift (0 to 15), [5:4] leak k-1
@@ -320,12 +320,14 @@ release  ID          version revision made as
 1.2      0x4F58_0100 0x01    0x00     new base, same function and registers
 1.2.1    0x4F58_0101 0x01    0x01     metal-only change on release 1.2's base
 1.3      0x4F58_0200 0x02    0x00     new base with release 1.2.1's function
+1.4      0x4F58_0300 0x03    0x00     new base, the 1.5 GHz grade; same function
 ======== =========== ======= ======== ==========================================
 
 Releases 1.0 to 1.2 read the same ID because their registers and stream
-results are the same. A metal-only change made on release 1.2's base does
-not apply to release 1.3's base, and the next one on release 1.3's base
-reads 0x4F58_0201.
+results are the same. A metal-only change made on one base does not apply
+to another base. The next metal-only change on release 1.3's base reads
+0x4F58_0201 and the next one on release 1.4's base reads 0x4F58_0301, so
+the two never read the same ID.
 
 The XFE reset value gives a transform input shift of 8 and a leak shift
 ``k`` of 4. A write to STATUS clears each sticky bit written with 1 and

@@ -45,7 +45,7 @@ package oxlip_pkg;
   localparam int SCAN_CHAINS = 8;
 
   // version in ID[15:8], a new one for each new base
-  localparam logic [7:0] VERSION = 8'h02;
+  localparam logic [7:0] VERSION = 8'h03;
 
   // metal revision in ID[7:0], held in tie cells
   localparam int REVISION_W = 8;

@@ -16,7 +16,7 @@ package oxlip_tb_pkg;
   localparam logic [15:0] REG_COL_ERRORS = 16'h0008;
   localparam logic [15:0] REG_SPECTRUM = 16'h0400;
 
-  localparam logic [31:0] ID_VALUE = 32'h4F58_0200;
+  localparam logic [31:0] ID_VALUE = 32'h4F58_0300;
   localparam logic [31:0] XFE_RESET = 32'h0000_0038;
 
   // STATUS bits

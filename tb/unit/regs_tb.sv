@@ -254,7 +254,7 @@ module regs_tb
   endfunction
 
   task automatic check_reset_values();
-    read_expect(ADDR_ID, 32'h4F58_0200);
+    read_expect(ADDR_ID, 32'h4F58_0300);
     read_expect(ADDR_CTRL, 32'd0);
     read_expect(ADDR_XFE, 32'h38);
     read_expect(ADDR_RP_ID, 32'd0);
@@ -364,7 +364,7 @@ module regs_tb
 
     // ID is read only; unmapped addresses refused both ways
     write_expect(ADDR_ID, 32'h0, 1'b1);
-    read_expect(ADDR_ID, 32'h4F58_0200);
+    read_expect(ADDR_ID, 32'h4F58_0300);
     begin
       logic [15:0] unmapped [0:9];
       unmapped = '{16'h0009, 16'h000a, 16'h000f, 16'h0010, 16'h0101, 16'h03ff, 16'h0800, 16'h0c00, 16'h8001, 16'hffff};

@@ -14,16 +14,13 @@ UNIT_RUNS += ring_tb.f,ring_tb,+test=basic ring_tb.f,ring_tb,+test=ring_reset ri
 UNIT_RUNS += ring_tb.f,ring_tb,+test=both_resets ring_tb.f,ring_tb,+test=abandon
 UNIT_RUNS += xfe.f,xfe_tb,+test=mixed xfe.f,xfe_tb,+test=spill xfe.f,xfe_tb,+test=clear xfe.f,xfe_tb,+test=columns
 UNIT_RUNS += xfe.f,xfe_tb,+test=reset xfe_standin.f,xfe_tb,+test=spill
-
-# Known miss: the engine's model run. tb/unit/xfe_vectors.py calls the model's Drain.frame
-# without the frame number that the profile identity carries, and stops before it writes its
-# vectors, so the run fails on the missing files.
-UNIT_MISSES = xfe.f,xfe_tb,+test=model,+vectors=$(UNIT_VECTORS)/xfe
+# the engine against the block model's vectors
+UNIT_RUNS += xfe.f,xfe_tb,+test=model,+vectors=$(UNIT_VECTORS)/xfe
 
 # run with a flipped expected value, which must fail
 UNIT_FAULT_RUN = acc.f,acc_tb,+corrupt
 
-.PHONY: unit unit-misses unit-vectors unit-fault
+.PHONY: unit unit-vectors unit-fault
 
 # A writer that stops leaves no folder, so its run fails on the missing files.
 unit-vectors:
@@ -35,9 +32,6 @@ unit-vectors:
 
 unit: unit-vectors
 	taskset -c $(UNIT_CPUS) $(PYTHON) tools/unit.py $(UNIT_DIR) $(UNIT_RUNS)
-
-unit-misses: unit-vectors
-	taskset -c $(UNIT_CPUS) $(PYTHON) tools/unit.py $(UNIT_DIR) $(UNIT_MISSES)
 
 unit-fault:
 	! taskset -c $(UNIT_CPUS) $(PYTHON) tools/unit.py $(UNIT_DIR)/fault $(UNIT_FAULT_RUN)

@@ -67,7 +67,7 @@ def main(argv=None):
     with open(args.out / "frames.txt", "w") as frames:
         for number in range(args.frames):
             settings, sums = random_frame(rng)
-            drain.frame(sums, settings)
+            drain.frame(sums, settings, number)
             frames.write(f"{number % 16} {settings.shift} {settings.leak - 1} {settings.rp_id}\n")
             for receiver in range(2):
                 for code in range(8):

@@ -95,11 +95,6 @@ M1, E1 and G1-G5 (`doc/design_review.rst`), each with its test or run.
 Open:
 - The 1.5 GHz grade is not signed off: at 666 ps, 11 endpoints of release 1.3's layout miss at SS, by 13.6 ps at worst and 40.4 ps in all (`runs/paths_1500.rst`). The fixes proposed in the
   specification (Timing, Speed grade at 666 ps) are not made.
-- The engine's model run of the unit bench (`make unit-misses`) fails:
-  `tb/unit/xfe_vectors.py` (locked) calls the model's `Drain.frame` without
-  the frame number that the profile identity carries (review case S5), and
-  stops before it writes its vectors. The engine's other unit runs and the
-  top-level bench compare against the model.
 - No case of the top-level bench clips an accumulator sum, so `acc_sat` is
   0 at the end of every case: 32 periods of products reach at most 2^21
   against the 24-bit limit (design review case E1). The accumulator's unit
@@ -136,7 +131,7 @@ checkout; build results go under `build/`.
 | `make ci` | the test command: `.ci/run` calls it and prints `N passed, N failed` |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make model-test` | the model's unit tests |
-| `make unit`, `make unit-misses`, `make unit-fault` | the unit benches (21 runs), the known miss, and a run with a flipped expected value that must fail |
+| `make unit`, `make unit-fault` | the unit benches (22 runs, the engine's run against the block model's vectors among them), and a run with a flipped expected value that must fail |
 | `make synth` | synthesis to `build/synth/oxlip_rdp.v` |
 | `make gds` | floorplan to GDS in `build/pnr/`, each stage rerun only when its inputs' content changes |
 | `make layout-checks` | the project's own measurements into `runs/` |
