@@ -24,6 +24,8 @@ proc centre {iterms} {
 }
 
 # Loads count through the buffers that repair put on a net: {leaf pins} {buffers} {nets behind them}.
+# A buffer kept from repair (dont_touch: the scan link buffers of flow/scan.tcl) is a leaf, as is an
+# inverter: neither is taken off the net.
 proc tree_loads {net} {
   set leaves {}
   set buffers {}
@@ -33,7 +35,8 @@ proc tree_loads {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"
+        && ![$inst isDoNotTouch]} {
       set below [[$inst findITerm Y] getNet]
       lassign [tree_loads $below] more_leaves more_buffers more_nets
       lappend leaves {*}$more_leaves
@@ -46,7 +49,43 @@ proc tree_loads {net} {
   return [list $leaves $buffers $nets]
 }
 
-# registers over the limit, with their loads apart from the next flop's scan input
+# Whether a leaf pin leads to a scan input: an SI pin, or the input of a buffer or inverter (a scan
+# link buffer, or a pair of inverters that repair put on the link) whose output leads to one. On
+# release 1.3's trial layout run 20 a link through a pair of inverters counted as a load: it went to
+# one clone while the next flop was listed behind the last clone, which broke chain 2.
+proc leads_to_scan {iterm {depth 0}} {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    return 1
+  }
+  set inst [$iterm getInst]
+  if {$depth > 12 || [[$iterm getMTerm] getName] ne "A" || ![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} {
+    return 0
+  }
+  foreach next [$output getITerms] {
+    if {![$next isOutputSignal] && [leads_to_scan $next [expr {$depth + 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A pin moves to another net; a scan link buffer is dont_touch, and the flag is lifted for the move alone.
+proc move_pin {iterm net} {
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+  $inst setDoNotTouch $kept
+}
+
+# registers over the limit, with their loads apart from the link to the next flop's scan input
 set over {}
 foreach inst [$block getInsts] {
   if {![regexp {^SDFH} [[$inst getMaster] getName]] || ![regexp $pattern [$inst getName]]} {
@@ -60,7 +99,10 @@ foreach inst [$block getInsts] {
   set loads {}
   set scan_next ""
   foreach iterm $leaves {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
+    if {[leads_to_scan $iterm]} {
+      if {$scan_next ne ""} {
+        error "clone: [$inst getName] has two links to a scan input"
+      }
       set scan_next $iterm
     } else {
       lappend loads $iterm
@@ -83,17 +125,18 @@ foreach entry $over {
   set before [output_slack $inst]
 
   # The buffers on the register's net go; every load hangs on the register or a clone, and repair buffers again.
+  # The loads move first, so that no pin of a kept cell is on a net when it goes.
+  set own_net [[$inst findITerm QN] getNet]
+  foreach iterm [concat $loads [list $scan_next]] {
+    if {$iterm ne "" && [$iterm getNet] ne $own_net} {
+      move_pin $iterm $own_net
+    }
+  }
   foreach buffer $buffers {
     odb::dbInst_destroy $buffer
   }
   foreach net $nets {
     odb::dbNet_destroy $net
-  }
-  set own_net [[$inst findITerm QN] getNet]
-  foreach iterm [concat $loads [list $scan_next]] {
-    if {$iterm ne "" && [$iterm getNet] ne $own_net} {
-      $iterm connect $own_net
-    }
   }
 
   set groups [expr {($count + $max_loads - 1) / $max_loads}]
@@ -124,8 +167,7 @@ foreach entry $over {
     set clone_net [odb::dbNet_create $block "${name}_clone${group}_q"]
     [$clone findITerm QN] connect $clone_net
     foreach iterm $members {
-      $iterm disconnect
-      $iterm connect $clone_net
+      move_pin $iterm $clone_net
     }
     lassign [centre $members] x y
     $clone setLocation $x $y
@@ -134,8 +176,10 @@ foreach entry $over {
     lappend clones $clone
   }
   if {$scan_next ne ""} {
-    $scan_next disconnect
-    $scan_next connect $previous_net
+    if {[[$scan_next getMTerm] getName] ne "SI"} {
+      puts "clone: [$inst getName] links to the next scan input through [[[$scan_next getInst] getMaster] getName] [[$scan_next getInst] getName]"
+    }
+    move_pin $scan_next $previous_net
   }
   dict set chain_inserts $name [lmap clone $clones {$clone getName}]
   lappend records [list $inst $clones $count $before]

@@ -163,6 +163,14 @@ flow-results: $(PNR_DIR)/final.def
 floorplan-check: $(PNR_DIR)/2_clone.odb
 	$(PYTHON) scripts/check_floorplan.py $(PLATFORM_DIR) $(PNR_DIR)/2_clone.def $(PNR_DIR)/scan_chains.txt $(RUNS_DIR)/floorplan_check.txt
 
+# The same check on a copy with one link broken as on trial layout run 20 (tests/scan/break_def_chain.py)
+# must fail with that chain broken at the flop behind the clones.
+floorplan-check-fault: $(PNR_DIR)/2_clone.odb
+	mkdir -p build/clones
+	$(PYTHON) tests/scan/break_def_chain.py $(PNR_DIR)/2_clone.def $(PNR_DIR)/scan_chains.txt build/clones/broken_chain.def
+	! $(PYTHON) scripts/check_floorplan.py $(PLATFORM_DIR) build/clones/broken_chain.def $(PNR_DIR)/scan_chains.txt build/clones/broken_chain.txt > build/clones/broken_chain.log
+	grep 'FAIL scan/chain./stitched .*broken at' build/clones/broken_chain.txt
+
 layout-final-check: $(PNR_DIR)/final.def
 	$(PYTHON) scripts/check_floorplan.py $(PLATFORM_DIR) $< $(PNR_DIR)/scan_chains_leaf.txt $(RUNS_DIR)/floorplan_final.txt
 
@@ -237,7 +245,7 @@ PLACED_DESIGN = $(PNR_DIR)/2_clone.def
 ROUTE_TARGET = final
 FINAL_NETLIST = $(PNR_DIR)/final.v
 CLONE_LIST = $(PNR_DIR)/clones.tsv
-FLOORPLAN_CHECK = floorplan-check
+FLOORPLAN_CHECK = floorplan-check floorplan-check-fault
 
 include flow/views.mk
 include flow/spef.mk
