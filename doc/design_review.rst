@@ -303,3 +303,23 @@ release 1.2. Cases K1 to K4 came from the work order of release 1.4.
        profile beats, 416 Doppler beats, 9 column errors, 463 clipped
        transform input points.
      - ``make unit`` (``xfe_tb``, ``test=model``)
+   * - K2
+     - Release 1.3's trial layout run 20 broke scan chain 2 at the clone
+       stage, at ``u_corr.u_lane[3].u_lane.x_q[6]``, and the cause was not
+       traced. Placed again the same way (spare cover of 18 um, no pull),
+       the same break came back: the cloned register ``x_q[15]`` reached
+       the scan input of ``x_q[6]`` through two inverters, a functional one
+       (``u_lane._2800_``) and one that repair added. The clone stage counted
+       the first inverter as a load and left it on the register, while the
+       chain record put the clone between the register and ``x_q[6]``. With
+       release 1.4's ID the placement put a dont_touch scan link buffer on a
+       cloned register, and the stage stopped on ODB-0362 when it tried to
+       remove it.
+     - S
+     - The clone stage treats a dont_touch buffer and an inverter as a leaf
+       and keeps the leaf that leads to the next scan input with the last
+       copy; loads move before the buffers go. On run 20's placement the
+       chain check passes with it.
+     - ``make floorplan-check`` (CI); ``make floorplan-check-fault`` (a
+       copy of the clone-stage DEF with one link broken the same way must
+       fail the chain check)

@@ -7,9 +7,10 @@ A clone must be the same flop as its register (cell name apart from drive and
 threshold voltage), with every input but SI (D, SE, CLK and any clear or
 enable) reaching the register's net through buffers and inverters, with the
 same count of inversions, and SI taking the register's output, since a clone
-follows its register in the scan chain. The copy moves every load of a clone
-back onto its register and drops the clone, so that each register of the copy
-has one partner in the RTL. Exit 1 on any difference.
+follows its register in the scan chain. A copy of a clock gate is checked the
+same way (CLK, ENA and SE), with no scan input. The copy moves every load of a
+clone back onto its register or gate and drops the clone, so that each register
+and gate of the copy has one partner in the RTL. Exit 1 on any difference.
 """
 
 import csv
@@ -90,21 +91,33 @@ def check_pair(drivers, register, clone):
         theirs = source(drivers, clone.pins[pin])
         if ours != theirs:
             faults.append(f"{pin} reaches {describe(theirs)}, the register's reaches {describe(ours)}")
-    if source(drivers, clone.pins.get("SI", "")) != (register.pins.get("QN"), False):
+    if "SI" in register.pins and source(drivers, clone.pins.get("SI", "")) != (register.pins.get("QN"), False):
         faults.append(f"SI takes {clone.pins.get('SI')}, not the register's output {register.pins.get('QN')}")
+    if output_pin(register) not in register.pins or output_pin(clone) not in clone.pins:
+        faults.append("the output is not connected")
     return faults
+
+
+def output_pin(instance):
+    """QN of a flop, GCLK of a clock gate."""
+    return "GCLK" if "GCLK" in instance.pins or instance.cell.startswith("ICG") else "QN"
+
+
+def spelled(name):
+    """A net name as its declaration spells it: plain where Verilog allows, escaped otherwise."""
+    return name + " " if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else "\\" + name + " "
 
 
 def merged_copy(text, pairs):
     for register, clone in sorted(pairs, key=lambda pair: -pair[1].start):
         text = text[:clone.start] + text[clone.end:]
-    names = {clone.pins["QN"]: register.pins["QN"] for register, clone in pairs}
+    names = {clone.pins[output_pin(clone)]: register.pins[output_pin(register)] for register, clone in pairs}
     for old in names:
         text = re.sub(r"^[ \t]*wire " + re.escape("\\" + old) + r" ;\n", "", text, flags=re.M)
 
     def rename(match):
         name = net_name(match.group(0).rstrip())
-        return "\\" + names[name] + " " if name in names else match.group(0)
+        return spelled(names[name]) if name in names else match.group(0)
     return re.sub(r"\\\S+ ", rename, text)
 
 
