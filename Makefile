@@ -70,22 +70,28 @@ model-test:
 	$(PYTHON) -m unittest discover -s model/tests
 
 # sign-off
-# The sign-off run, then each own check, runs even if one before it fails, and the target
-# fails if any did. SIGNOFF_ARGS takes --record after a change that moves the figures.
+# One layout signs off at both grades: signoff/oxlip_rdp.toml (1.41 GHz, func.sdc, 709 ps) and
+# signoff/oxlip_rdp_1500.toml (1.5 GHz, func_1500.sdc, 666 ps). The two whole runs go one after
+# the other (each needs about 36 GB), then each own check; every one runs even if one before it
+# fails, and the target fails if any did. SIGNOFF_ARGS takes --record after a change that moves
+# the figures.
+GRADE_CONFIG = signoff/oxlip_rdp_1500.toml
 SIGNOFF_ARGS ?=
 signoff: $(SIGNOFF_FILES)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/whole || status=1; \
+	signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/whole_1500 || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
-# the release bars, on the released layout
+# the release bars of both grades, on the released layout
 release-signoff: $(SIGNOFF_FILES)
-	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release || status=1; \
+	signoff run $(GRADE_CONFIG) --release --out build/signoff/release_1500 || status=1; \
+	exit $$status
 
-# The 1.5 GHz grade: the same layout timed with the 666 ps constraints. It stays out of
-# make signoff until that grade is closed.
-GRADE_CONFIG = signoff/oxlip_rdp_1500.toml
+# The 1.5 GHz grade's slack and electrical checks alone, between layouts.
 slack-1500: $(SIGNOFF_FILES)
 	signoff run $(GRADE_CONFIG) --only slack,electrical --out build/signoff/grade_1500
 

@@ -1,4 +1,5 @@
-# Clones of correlation-path registers that drive more loads than the limit, from placed timing
+# Clones of correlation-path registers that drive more loads than the limit, from placed timing, and
+# copies of the clock gates named in GATE_SPLIT (separated by commas)
 
 source [file dirname [info script]]/setup.tcl
 hook clone
@@ -185,6 +186,73 @@ foreach entry $over {
   lappend records [list $inst $clones $count $before]
 }
 
+# Clock gates split, one copy per group of at most GATE_SPLIT_SINKS sinks. A gate that clocks a whole
+# delay line has a subtree of about 170 ps at SS below it, so the tree builder hangs it high, and its
+# enable, launched at the leaves, is captured that much earlier: on release 1.3's base at 666 ps the
+# stage 1 gates of u_rfft missed by 13.6 and 9.0 ps (runs/paths_1500.rst). A copy that clocks one group
+# has a subtree of one level, and hangs near the leaves. The groups come from halving the sinks along
+# the longer side of their box; each copy stands at its group's centre and takes the gate's clock,
+# enable and test enable nets.
+proc ena_slack {gate} {
+  return [get_property [get_pins [get_full_name [sta::db_inst_to_sta $gate]]/ENA] slack_max]
+}
+
+proc halve {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index [lmap iterm $iterms {list $iterm {*}[lrange [$iterm getAvgXY] 1 2]}]]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [halve [lmap entry [lrange $sorted 0 $half-1] {lindex $entry 0}] $size] \
+    [halve [lmap entry [lrange $sorted $half end] {lindex $entry 0}] $size]]
+}
+
+set gate_records {}
+foreach gate_name [split $::env(GATE_SPLIT) ,] {
+  set gate [$block findInst $gate_name]
+  if {$gate eq "NULL" || ![regexp {^ICG} [[$gate getMaster] getName]]} {
+    error "clone: $gate_name is not a clock gate of the netlist"
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks [lsearch -all -inline -not [lmap iterm [$gated getITerms] {expr {[$iterm isOutputSignal] ? "" : $iterm}}] ""]
+  set before [ena_slack $gate]
+  set groups [halve $sinks $::env(GATE_SPLIT_SINKS)]
+  set copies {}
+  lassign [centre [lindex $groups 0]] x y
+  $gate setLocation $x $y
+  for {set group 1} {$group < [llength $groups]} {incr group} {
+    set members [lindex $groups $group]
+    set copy [odb::dbInst_create $block [$gate getMaster] "${gate_name}_clone$group"]
+    foreach pin {CLK ENA SE} {
+      set net [[$gate findITerm $pin] getNet]
+      set kept [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      [$copy findITerm $pin] connect $net
+      $net setDoNotTouch $kept
+    }
+    set copy_net [odb::dbNet_create $block "${gate_name}_clone${group}_gclk"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach iterm $members {
+      move_pin $iterm $copy_net
+    }
+    lassign [centre $members] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    lappend copies $copy
+  }
+  puts "clone: $gate_name split into [llength $groups] gates of at most $::env(GATE_SPLIT_SINKS) of its [llength $sinks] sinks"
+  lappend gate_records [list $gate $copies [llength $sinks] $before]
+}
+
 hook cloned
 estimate_parasitics -placement
 repair_design
@@ -204,8 +272,15 @@ foreach record $records {
     puts $list_file [format "%s\t%d\t%.1f\t%s\t%d\t%.1f" [$inst getName] $count $before [$copy getName] $loads [output_slack $copy]]
   }
 }
+foreach record $gate_records {
+  lassign $record gate copies count before
+  foreach copy [concat [list $gate] $copies] {
+    set sinks [llength [lsearch -all -inline -not [lmap iterm [[[$copy findITerm GCLK] getNet] getITerms] {$iterm isOutputSignal}] 1]]
+    puts $list_file [format "%s\t%d\t%.1f\t%s\t%d\t%.1f" [$gate getName] $count $before [$copy getName] $sinks [ena_slack $copy]]
+  }
+}
 close $list_file
-puts "clone: [llength $records] registers cloned, list in clones.tsv"
+puts "clone: [llength $records] registers cloned and [llength $gate_records] clock gates split, list in clones.tsv"
 
 # chains with the clones in place
 set old [open $::env(RESULTS_DIR)/scan_chains_stitched.txt]

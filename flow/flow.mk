@@ -10,8 +10,13 @@ PNR_DIR = build/pnr
 PNR_THREADS = 8
 PNR_CPUS ?= 0-7
 PNR_NETLIST ?= $(SYNTH_NETLIST)
-PNR_SDC ?= constraints/func.sdc
+# The one setting that chooses the grade that every layout stage closes for: the 1.5 GHz grade's
+# func_1500.sdc (666 ps), which reads func.sdc with its period set. signoff/oxlip_rdp.toml times the
+# same layout with func.sdc (709 ps), signoff/oxlip_rdp_1500.toml with func_1500.sdc.
+PNR_SDC ?= constraints/func_1500.sdc
 PNR_SHIFT_SDC ?= constraints/shift.sdc
+# every file that the stages read as constraints, for their stamps
+PNR_SDC_FILES = $(sort $(PNR_SDC) constraints/func.sdc) $(PNR_SHIFT_SDC)
 PYTHON_EXE ?= python3
 
 # settings by stage
@@ -43,12 +48,17 @@ PLACE_SETTINGS = \
   SPARE_BIN=5 \
   SPARE_WINDOW=10 \
   SPARE_PULL=27 \
-  SPARE_UNIT_GROUPS=u_regs:3
+  SPARE_UNIT_GROUPS=u_regs:3 \
+  PLACE_FENCES=u_smp_in:24,3.24,36,11.88
 # Clones are made at 20 loads, four under the limit of 24: later repairs have
 # moved up to four loads back onto a cloned register.
+# Clock gates whose enables had 15 ps or less at 666 ps on release 1.3's base are split into copies
+# of at most 32 sinks each (flow/clone.tcl).
 CLONE_SETTINGS = \
   CLONE_MAX_LOADS=20 \
-  CLONE_PATTERN=^u_(corr|acc)[./]|^u_rfft[./]u_stage7[./]
+  CLONE_PATTERN=^u_(corr|acc)[./]|^u_rfft[./]u_stage7[./] \
+  GATE_SPLIT=u_rfft.u_stage1.u_delay.u_icg.u_cell,u_rfft.u_stage1.u_icg.u_cell,u_xfe.u_fft.u_first.u_delay.u_icg.u_cell,u_xfe.u_fft.u_core2.u_delay.u_icg.u_cell \
+  GATE_SPLIT_SINKS=32
 # From the tree to routing, repairs keep 30 ps of setup and 10 ps of hold in
 # hand for what sign-off reads worse than the router's estimates (about 40 ps
 # of setup, 8 of hold). The ECO stage times the extracted layout, which reads
@@ -100,7 +110,7 @@ layout: gds layout-picture
 # floorplan, scan flops and power grid
 $(STAMPS)/1_floorplan.stamp: $(PNR_NETLIST) FORCE
 	@$(STAMP) $@ --set "tool=$(PNR_VERSION)" $(call settings,$(FLOORPLAN_SETTINGS)) \
-	  $(PNR_LIBRARY) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(PNR_NETLIST) $(PNR_SDC) $(PNR_SHIFT_SDC)
+	  $(PNR_LIBRARY) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(PNR_NETLIST) $(PNR_SDC_FILES)
 
 $(PNR_DIR)/1_floorplan.odb: $(STAMPS)/1_floorplan.stamp
 	$(call pnr_stage,1_floorplan,flow/floorplan.tcl,,$(FLOORPLAN_SETTINGS))
@@ -108,35 +118,35 @@ $(PNR_DIR)/1_floorplan.odb: $(STAMPS)/1_floorplan.stamp
 # placement and scan stitching
 $(STAMPS)/2_place.stamp: $(PNR_DIR)/1_floorplan.odb FORCE
 	@$(STAMP) $@ $(call settings,$(PLACE_SETTINGS)) \
-	  $(PNR_LIBRARY) flow/place.tcl flow/spares.tcl scripts/spare_sites.py flow/scan.tcl $(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/floorplan_figures.tcl $(PNR_SDC) $(PNR_SHIFT_SDC)
+	  $(PNR_LIBRARY) flow/place.tcl flow/spares.tcl scripts/spare_sites.py flow/scan.tcl $(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/floorplan_figures.tcl $(PNR_SDC_FILES)
 
 $(PNR_DIR)/2_place.odb: $(STAMPS)/2_place.stamp
 	$(call pnr_stage,2_place,flow/place.tcl,$(PNR_DIR)/1_floorplan.odb,$(PLACE_SETTINGS))
 
 # register clones from placed timing
 $(STAMPS)/2_clone.stamp: $(PNR_DIR)/2_place.odb FORCE
-	@$(STAMP) $@ $(call settings,$(CLONE_SETTINGS)) $(PNR_LIBRARY) flow/clone.tcl $(PNR_DIR)/2_place.odb $(PNR_SDC) $(PNR_SHIFT_SDC)
+	@$(STAMP) $@ $(call settings,$(CLONE_SETTINGS)) $(PNR_LIBRARY) flow/clone.tcl $(PNR_DIR)/2_place.odb $(PNR_SDC_FILES)
 
 $(PNR_DIR)/2_clone.odb: $(STAMPS)/2_clone.stamp
 	$(call pnr_stage,2_clone,flow/clone.tcl,$(PNR_DIR)/2_place.odb,$(CLONE_SETTINGS))
 
 # clock trees
 $(STAMPS)/3_cts.stamp: $(PNR_DIR)/2_clone.odb FORCE
-	@$(STAMP) $@ $(call settings,$(CTS_SETTINGS)) $(PNR_LIBRARY) flow/cts.tcl $(PNR_DIR)/2_clone.odb $(PNR_SDC) $(PNR_SHIFT_SDC)
+	@$(STAMP) $@ $(call settings,$(CTS_SETTINGS)) $(PNR_LIBRARY) flow/cts.tcl $(PNR_DIR)/2_clone.odb $(PNR_SDC_FILES)
 
 $(PNR_DIR)/3_cts.odb: $(STAMPS)/3_cts.stamp
 	$(call pnr_stage,3_cts,flow/cts.tcl,$(PNR_DIR)/2_clone.odb,$(CTS_SETTINGS))
 
 # routing
 $(STAMPS)/4_route.stamp: $(PNR_DIR)/3_cts.odb FORCE
-	@$(STAMP) $@ $(call settings,$(ROUTE_SETTINGS)) $(PNR_LIBRARY) flow/route.tcl $(PNR_DIR)/3_cts.odb $(PNR_SDC) $(PNR_SHIFT_SDC)
+	@$(STAMP) $@ $(call settings,$(ROUTE_SETTINGS)) $(PNR_LIBRARY) flow/route.tcl $(PNR_DIR)/3_cts.odb $(PNR_SDC_FILES)
 
 $(PNR_DIR)/4_route.odb: $(STAMPS)/4_route.stamp
 	$(call pnr_stage,4_route,flow/route.tcl,$(PNR_DIR)/3_cts.odb,$(ROUTE_SETTINGS) CLOCK_TREE_BUILT=1)
 
 # fixes on the routed database, fill, final DEF, netlist and parasitics
 $(STAMPS)/5_eco.stamp: $(PNR_DIR)/4_route.odb FORCE
-	@$(STAMP) $@ $(call settings,$(ECO_SETTINGS)) $(PNR_LIBRARY) flow/eco.tcl flow/vt_swap.tcl $(PNR_DIR)/4_route.odb $(PNR_SDC) $(PNR_SHIFT_SDC)
+	@$(STAMP) $@ $(call settings,$(ECO_SETTINGS)) $(PNR_LIBRARY) flow/eco.tcl flow/vt_swap.tcl $(PNR_DIR)/4_route.odb $(PNR_SDC_FILES)
 
 $(PNR_DIR)/final.def: $(STAMPS)/5_eco.stamp
 	$(call pnr_stage,5_eco,flow/eco.tcl,$(PNR_DIR)/4_route.odb,$(ECO_SETTINGS) CLOCK_TREE_BUILT=1)

@@ -13,6 +13,35 @@ create_blockage -region $band_box -max_density $::env(BAND_DENSITY)
 # Every port gets a buffer of its own, which sign-off asks for at each port that switches.
 buffer_ports -inputs -outputs
 
+# Units held in a fence where the floorplan puts them (doc/plan.rst, Along the strip), as UNIT:x0,y0,x1,y1
+# in um. Left free, u_smp_in went to x = 300 um beside u_regs on release 1.3's base, 260 um from its pins
+# and from the stage 1 clock gates of u_rfft that its outputs enable; the paths from sample_valid to those
+# gates then crossed that distance through 15 repair cells (runs/paths_1500.rst). The fences hold for the
+# global placements and the legalisations of this stage; later stages legalise without them.
+set dbu [$block getDbUnitsPerMicron]
+set fences {}
+foreach fence $::env(PLACE_FENCES) {
+  lassign [split $fence :] unit box
+  lassign [split $box ,] x0 y0 x1 y1
+  set region [odb::dbRegion_create $block fence_$unit]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] \
+    [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region fence_$unit]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match "$unit.*" [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "place: no cell of $unit for its fence"
+  }
+  puts "place: $members cells of $unit in a fence at $box um"
+  lappend fences [list $group $region]
+}
+
 # first placement, for the chains
 global_placement -density $density -skip_nesterov_place
 global_placement -skip_initial_place -density $density
@@ -56,7 +85,6 @@ while {[gets $spare_table line] >= 0} {
   lappend groups [list $group_x $group_y]
 }
 close $spare_table
-set dbu [$block getDbUnitsPerMicron]
 set pull $::env(SPARE_PULL)
 set pulled {}
 foreach inst [$block getInsts] {
@@ -89,6 +117,12 @@ foreach inst [$block getInsts] {
 puts "place: [llength $pulled] registers beyond $pull um of every spare group moved towards their nearest: $pulled"
 detailed_placement
 check_placement
+
+foreach fence $fences {
+  lassign $fence group region
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
 
 estimate_parasitics -placement
 report_stage 2_place

@@ -155,7 +155,7 @@ def main(argv):
 
     # a clone that the list lacks would stay in the copy without a partner
     listed = {clone.name for register, clone in pairs}
-    for name in sorted(name for name in instances if "_clone" in name and name not in listed):
+    for name in sorted(name for name in instances if re.search(r"_clone\d+$", name) and name not in listed):
         print(f"FAIL {name}: not in {argv[2]}")
         faults += 1
 

@@ -1,5 +1,5 @@
 # Oxlip-RDP sign-off configuration of the 1.5 GHz grade: the same layout as oxlip_rdp.toml,
-# timed with the 666 ps core clock. It stays out of make signoff until that grade is closed.
+# timed with the 666 ps core clock. make signoff runs both configurations.
 include = ["signoff/oxlip_rdp_1500.limits.toml", "signoff/oxlip_rdp.common.toml"]
 design = "design.json"
 
