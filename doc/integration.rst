@@ -416,17 +416,25 @@ oxlip_rdp_ss.lib         timing model at SS, 0.63 V, 100 C, functional mode
 oxlip_rdp_ff.lib         timing model at FF, 0.77 V, 0 C, functional mode
 oxlip_rdp_ss_shift.lib   timing model at SS, scan shift mode
 oxlip_rdp_ff_shift.lib   timing model at FF, scan shift mode
+oxlip_rdp_ss_1500.lib    timing model at SS, functional mode, 1.5 GHz grade
+oxlip_rdp_ff_1500.lib    timing model at FF, functional mode, 1.5 GHz grade
 oxlip_rdp.v              final netlist, without supply connections
 oxlip_rdp_ss.spef        parasitics of the routed block, as sign-off extracts them
 oxlip_rdp_ff.spef        parasitics of the routed block, as sign-off extracts them
 oxlip_rdp_func.sdc       constraints of functional mode, as read on the routed block
 oxlip_rdp_shift.sdc      constraints of scan shift mode, as read on the routed block
+oxlip_rdp_func_1500.sdc  constraints of functional mode at the 1.5 GHz grade (666 ps)
 pins_south.csv           pin order toward the front end
 pins_north.csv           pin order toward the cube memory controller
 pins_west.csv            ring and scan heights toward the previous slice
 pins_east.csv            ring and scan heights toward the next slice
 pins_power.csv           supply straps on M9
 ======================== ==============================================================
+
+The files without a grade in their name are those of the 1.41 GHz grade
+(709 ps). The 1.5 GHz grade has its own functional models and constraints,
+made the same way from ``constraints/func_1500.sdc``. Scan shift runs at
+200 MHz at both grades, so the shift models and constraints serve both.
 
 Each pin order file opens with the edge, its neighbour and the command that
 wrote it. A row gives the pin, its direction, layer, position along the
@@ -454,6 +462,17 @@ views-check-fault`` and ``make pins-check-fault`` move one pin, ``make
 views-model-fault`` gives the model script and the check an underated
 model, and ``make spef-check-fault`` doubles three via resistances; each
 expects its check to refuse the bad input. ``runs/views.rst`` records the run.
+
+``make views-check-1500`` holds the 1.5 GHz grade's functional models and
+constraints to the sign-off run of ``make slack-1500`` in the same way, and
+writes ``runs/views_1500.txt``. That run must be of the same layout, so the
+check first holds its SPEF equal to the views'. ``make
+views-model-fault-1500`` gives the model script and the check that grade's
+underated model. On release 1.3's layout both models lie within 0.8 ps of
+the run that wrote them, and within 2.7 ps of the block without the
+common-path credit, and read at most 2.7 ps above the block with it, as at
+the 1.41 GHz grade. The port setup slacks are those of the 1.41 GHz grade
+less 43 ps, the difference of the periods, at every port timed to ``clk``.
 
 =================== ====================================================== ==============================
 view                check                                                  result on the final layout
@@ -526,6 +545,11 @@ func   FF     4478.0 ps     189.9 ps      430.0 ps      not timed
 shift  SS     4066.7 ps     328.6 ps      4479.1 ps     143.3 ps
 shift  FF     4478.0 ps     189.9 ps      4721.0 ps     69.0 ps
 ====== ====== ============= ============= ============= =============
+
+``make strip-1500`` times the 1.5 GHz grade's functional models at 666 ps
+and writes ``runs/strip_1500.txt``, with the shift rows above. Only the scan
+joint's setup in functional mode moves, by the 43 ps of the period: 145.1 ps
+at SS and 387.0 ps at FF.
 
 In functional mode the scan joint is a ``clk`` path into the scan input,
 which the block bounds for setup only. The smallest figure, 69.0 ps of scan

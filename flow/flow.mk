@@ -225,13 +225,18 @@ clone-check-test: $(PNR_DIR)/final.v
 	cat $(CLONE_TEST_DIR)/d_moved.log; \
 	test $$status -eq 1 && grep -q "^FAIL .*: D reaches" $(CLONE_TEST_DIR)/d_moved.log
 
-# Each corner is timed in a run of its own.
+# Each corner is timed in a run of its own, at each grade. The tree does not
+# depend on the period, but the port registers on the output side are those
+# of the worst paths to each output, and the bounds between the two clocks
+# follow the core period, so the 1.5 GHz grade (clock_SS_1500.txt,
+# clock_FF_1500.txt) is timed with its own constraints.
 clock-report: $(PNR_DIR)/final.def
-	for corner in SS FF; do \
-	  PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DEF=$< REPORT_SPEF=$(PNR_DIR)/final.spef REPORT_SDC=$(PNR_SDC) CORNER=$$corner \
-	    REPORT=$(RUNS_DIR)/clock_$$corner.txt PORT_SKEW_PS=30 openroad -no_init -no_splash -exit scripts/clock_report.tcl \
-	    > $(PNR_DIR)/clock_$$corner.log 2>&1 || { tail -5 $(PNR_DIR)/clock_$$corner.log; cat $(RUNS_DIR)/clock_$$corner.txt; exit 1; }; \
-	done
+	for grade in 1410 1500; do for corner in SS FF; do \
+	  if [ $$grade = 1500 ]; then sdc=constraints/func_1500.sdc; name=clock_$${corner}_1500; else sdc=$(PNR_SDC); name=clock_$$corner; fi; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DEF=$< REPORT_SPEF=$(PNR_DIR)/final.spef REPORT_SDC=$$sdc CORNER=$$corner \
+	    REPORT=$(RUNS_DIR)/$$name.txt PORT_SKEW_PS=30 taskset -c $(PNR_CPUS) openroad -no_init -no_splash -exit scripts/clock_report.tcl \
+	    > $(PNR_DIR)/$$name.log 2>&1 || { tail -5 $(PNR_DIR)/$$name.log; cat $(RUNS_DIR)/$$name.txt; exit 1; }; \
+	done; done
 
 # The ten worst setup and five worst hold paths of each mode and corner, each corner in a run of its own.
 .PHONY: worst-paths

@@ -35,13 +35,7 @@ switch $view {
   timing {
     # parasitics
     # Both modes read the corner's SPEF, which flow/spef.mk extracts as sign-off does.
-    set mode $::env(MODE)
     set spef $out/oxlip_rdp_$corner.spef
-    if {$mode eq "func"} {
-      set model oxlip_rdp_$corner
-    } else {
-      set model oxlip_rdp_${corner}_$mode
-    }
     read_spef $spef
 
     # The SDC sets the port loads, which the timer takes up only when the SPEF is read again.
@@ -54,6 +48,7 @@ switch $view {
 
     # The writer leaves the derates off the clock-to-output arcs;
     # scripts/derate_model.py puts them on (flow/views.mk).
+    set model $::env(MODEL)
     write_timing_model -library_name $model -cell_name oxlip_rdp $out/work/$model.raw.lib
 
     # Clock arrival at each clock's reference register, to which the port
@@ -65,7 +60,7 @@ switch $view {
     }
     close $sdc
     read_spef $spef
-    set reference [open $out/work/reference_${mode}_$corner.tsv w]
+    set reference [open $out/work/$model.reference.tsv w]
     puts $reference "clock\treference_pin\tlate_ps\tearly_ps\tmean_ps"
     foreach clock {clk ring_clk} {
       set pin [lindex [at_mean_arrival $clock] end]

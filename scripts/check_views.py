@@ -4,10 +4,10 @@
     check_views.py wrapper MODEL.lib OUT.v
     check_views.py budgets MODE.sdc REFERENCE.tsv OUT.sdc
     check_views.py reference MODE.sdc SIGNOFF_STA.tsv OUT.sdc
-    check_views.py check --lef L --def D --signoff DIR --sdc MODE=SDC ...
+    check_views.py check [--lef L --def D] --signoff DIR --sdc MODE=SDC ...
                          --model MODE-CORNER=MODEL,OWN,MODEL_ON_BLOCK,BLOCK ...
                          --reference MODE-CORNER=OWN_REFERENCE,BLOCK_REFERENCE ...
-                         --sdc-log MODE=LOG ... [--tolerance PS] --out FIGURES.txt
+                         --sdc-log MODE=LOG ... [--tolerance PS] [--pending-key KEY] --out FIGURES.txt
 
 wrapper writes a top that holds one timing model. budgets turns a mode's
 port budgets, which count from the mean clock arrival at the block's
@@ -97,6 +97,10 @@ def write_budgets(sdc, reference_path, out):
             if in_period:
                 lines.append(line)
                 in_period = line != "}"
+                continue
+            # the period of another grade, set before that default
+            if re.match(r"set clk_period \S+$", line):
+                lines.append(line)
                 continue
             alias = re.match(r"set (\w+) \[at_mean_arrival (\w+)\]$", line)
             if alias:
@@ -504,8 +508,8 @@ def main(argv):
         print(__doc__.strip(), file=sys.stderr)
         return 2
     parser = argparse.ArgumentParser(prog="check_views.py check")
-    parser.add_argument("--lef", required=True)
-    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--lef", help="the abstract; with --def, checked against the final DEF")
+    parser.add_argument("--def", dest="def_path")
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--copies", nargs=4, metavar=("GDS", "LAYOUT_GDS", "NETLIST", "LAYOUT_NETLIST"),
                         help="the views' GDS and netlist, and the final layout's own")
@@ -517,15 +521,19 @@ def main(argv):
                         help="MODE-CORNER=OWN,BLOCK: the reference registers of the model's own run and the block's run")
     parser.add_argument("--sdc-log", action="append", default=[], help="MODE=LOG")
     parser.add_argument("--tolerance", type=float, default=5.0)
-    parser.add_argument("--pending", help="the pending list; a row views-check there leaves the faults open")
+    parser.add_argument("--pending", help="the pending list; a row PENDING_KEY there leaves the faults open")
+    parser.add_argument("--pending-key", default="views-check")
     parser.add_argument("--out", required=True)
     args = parser.parse_args(argv[2:])
+    if (args.lef is None) != (args.def_path is None) or (args.copies and args.lef is None):
+        parser.error("--lef and --def go together, and --copies needs them")
 
-    sections = []
+    sections = [("Sign-off run", [args.signoff])]
     faults = []
-    figures, found = check_lef(args.lef, args.def_path)
-    sections.append(("Abstract against the final DEF", figures))
-    faults += found
+    if args.lef:
+        figures, found = check_lef(args.lef, args.def_path)
+        sections.append(("Abstract against the final DEF", figures))
+        faults += found
     if args.copies:
         figures, found = check_copies(*args.copies, args.lef)
         sections.append(("Layout and netlist against the final layout", figures))
@@ -548,8 +556,8 @@ def main(argv):
         lines += [title, *figures, ""]
     lines.append(f"faults: {len(faults)}")
     lines += [f"FAULT {fault}" for fault in faults]
-    pending = args.pending and "views-check" in read_pending(args.pending)
-    verdict = "PASS" if not faults else "OPEN (signoff/pending: views-check)" if pending else "FAIL"
+    pending = args.pending and args.pending_key in read_pending(args.pending)
+    verdict = "PASS" if not faults else f"OPEN (signoff/pending: {args.pending_key})" if pending else "FAIL"
     lines.append(f"VIEWS CHECK {verdict}")
     text = "\n".join(lines) + "\n"
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)

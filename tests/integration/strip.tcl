@@ -9,7 +9,8 @@ read_verilog [file join [file dirname [info script]] strip.v]
 link_design oxlip_rdp_strip
 
 # clocks, as the mode's SDC has them, from one source for both slices
-set core_period [expr {$mode eq "func" ? 709 : 5000}]
+# CORE_PERIOD is the grade's period in mode func; shift runs clk at 200 MHz.
+set core_period [expr {$mode eq "func" ? $::env(CORE_PERIOD) : 5000}]
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 set_clock_uncertainty -setup 21 [get_clocks {clk ring_clk}]
@@ -54,6 +55,7 @@ foreach {net out in} {
     lappend joints $name $length
   }
 }
+puts "strip: $corner $mode clk period $core_period ps"
 puts [format "strip: %d joints, %.3f to %.3f um of wire" [expr {[llength $joints] / 2}] \
   [tcl::mathfunc::min {*}[dict values $joints]] [tcl::mathfunc::max {*}[dict values $joints]]]
 
