@@ -464,7 +464,7 @@ model, and ``make spef-check-fault`` doubles three via resistances; each
 expects its check to refuse the bad input. ``runs/views.rst`` records the run.
 
 ``make views-check-1500`` holds the 1.5 GHz grade's functional models and
-constraints to the sign-off run of ``make slack-1500`` in the same way, and
+constraints to the 1.5 GHz sign-off run of ``make signoff`` in the same way, and
 writes ``runs/views_1500.txt``. That run must be of the same layout, so the
 check first holds its SPEF equal to the views'. ``make
 views-model-fault-1500`` gives the model script and the check that grade's

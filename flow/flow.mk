@@ -232,7 +232,7 @@ clone-check-test: $(PNR_DIR)/final.v
 # clock_FF_1500.txt) is timed with its own constraints.
 clock-report: $(PNR_DIR)/final.def
 	for grade in 1410 1500; do for corner in SS FF; do \
-	  if [ $$grade = 1500 ]; then sdc=constraints/func_1500.sdc; name=clock_$${corner}_1500; else sdc=$(PNR_SDC); name=clock_$$corner; fi; \
+	  if [ $$grade = 1500 ]; then sdc=constraints/func_1500.sdc; name=clock_$${corner}_1500; else sdc=constraints/func.sdc; name=clock_$$corner; fi; \
 	  PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DEF=$< REPORT_SPEF=$(PNR_DIR)/final.spef REPORT_SDC=$$sdc CORNER=$$corner \
 	    REPORT=$(RUNS_DIR)/$$name.txt PORT_SKEW_PS=30 taskset -c $(PNR_CPUS) openroad -no_init -no_splash -exit scripts/clock_report.tcl \
 	    > $(PNR_DIR)/$$name.log 2>&1 || { tail -5 $(PNR_DIR)/$$name.log; cat $(RUNS_DIR)/$$name.txt; exit 1; }; \

@@ -139,12 +139,13 @@ pins-check-fault: $(VIEW_DEF)
 # to its report. The figures go to runs/views.txt.
 #
 # views-check-1500 does the same for the 1.5 GHz grade's functional models
-# and constraints, against the run of make slack-1500 (SIGNOFF_TIMING_1500),
+# and constraints, against make signoff's run of signoff/oxlip_rdp_1500.toml
+# (SIGNOFF_TIMING_1500),
 # with its figures in runs/views_1500.txt. Its shift models are those of the
 # 1.41 GHz grade, with the same SDC and parasitics, so views-check covers them.
 VIEWS_CHECK_DIR = build/views-check
 SIGNOFF_TIMING ?= build/signoff/whole
-SIGNOFF_TIMING_1500 ?= build/signoff/grade_1500
+SIGNOFF_TIMING_1500 ?= build/signoff/whole_1500
 VIEWS_TOLERANCE_PS = 5
 VIEW_SDC_CHECKS = $(foreach mode,$(VIEW_MODES),$(VIEWS_CHECK_DIR)/sdc_$(mode).log)
 model_tables = $(foreach name,model_own own model block,$(VIEWS_CHECK_DIR)/$(name)_$(1)_$(2).tsv)
@@ -168,8 +169,8 @@ views-check: $(VIEWS_DIR)/oxlip_rdp.lef $(VIEWS_DIR)/oxlip_rdp.gds $(VIEWS_DIR)/
 	  $(foreach mode,$(VIEW_MODES),--sdc-log $(mode)=$(VIEWS_CHECK_DIR)/sdc_$(mode).log) \
 	  --pending signoff/pending --out $(RUNS_DIR)/views.txt
 
-# Sign-off times this grade only in make slack-1500, which make signoff leaves
-# out, so its run may be of an older layout. Its SPEF must equal the views'.
+# The 1.5 GHz run may be of an older layout (make slack-1500 between layouts),
+# so its SPEF must equal the views'.
 views-check-1500: $(SIGNOFF_TIMING_1500)/report.json $(VIEWS_DIR)/oxlip_rdp_ss.spef $(VIEWS_DIR)/oxlip_rdp_ff.spef \
     $(VIEW_MODEL_CHECKS_1500) $(VIEWS_CHECK_DIR)/sdc_func_1500.log scripts/check_views.py
 	$(call spef_compare,$(VIEWS_DIR)/oxlip_rdp_ss.spef,$(SIGNOFF_TIMING_1500)/parasitics/SS.spef)
@@ -182,7 +183,7 @@ views-check-1500: $(SIGNOFF_TIMING_1500)/report.json $(VIEWS_DIR)/oxlip_rdp_ss.s
 	  --pending signoff/pending --pending-key views-check-1500 --out $(RUNS_DIR)/views_1500.txt
 
 $(SIGNOFF_TIMING_1500)/report.json:
-	@echo "$@ is missing: run make slack-1500 first"; exit 1
+	@echo "$@ is missing: run make signoff (or make slack-1500 with SIGNOFF_TIMING_1500=build/signoff/grade_1500) first"; exit 1
 
 $(VIEWS_CHECK_DIR)/model_top.v: $(VIEWS_DIR)/oxlip_rdp_ss.lib scripts/check_views.py
 	mkdir -p $(VIEWS_CHECK_DIR)

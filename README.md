@@ -143,7 +143,7 @@ checkout; build results go under `build/`.
 | `make views` | LEF, Liberty at SS and FF by mode and grade, SPEF, SDC by mode and grade, pin order files |
 | `make pin-order` | copies the pin order files into `views/`, which sign-off holds equal to the built ones |
 | `make views-check`, `make strip` | the views against the layout, and two abutted slices timed with the models |
-| `make views-check-1500`, `make strip-1500` | the same for the 1.5 GHz grade's models and constraints, against the run of `make slack-1500` |
+| `make views-check-1500`, `make strip-1500` | the same for the 1.5 GHz grade's models and constraints, against `make signoff`'s run of `signoff/oxlip_rdp_1500.toml` |
 | `make spef-check`, `make views-model-fault`, `make views-model-fault-1500`, `make spef-check-fault` | the SPEF against sign-off's, and the bad inputs that the model and SPEF checks must refuse |
 | `make power-breakdown` | the workload power of a sign-off run by unit and by kind, with macro and clock gate activity |
 | `make eco-base-check`, `eco-plan`, `eco-layout`, `eco-scan-flush`, `eco-layout-checks`, `eco-paths` | a metal-only change on a released base, with its GDS under `build/eco/pnr` (`eco/README.rst` says what a change brings) |
