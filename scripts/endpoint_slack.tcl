@@ -24,6 +24,12 @@ foreach macro {fakeram_256x128 fakeram7_128x64 fakeregfile_128x64} {
 }
 read_def $::env(REPORT_DEF)
 set ::clock_tree_built 1
+
+# The port budgets count from the register nearest the mean clock arrival, which the SDC looks up as it is
+# read. With the parasitics read first, as sign-off does, the search sees the routed arrivals; without them
+# it chose another register on release 1.4's base and moved the port paths by about 9 ps. The second read
+# reaches the nets whose reduced models the search kept.
+read_spef $::env(REPORT_SPEF)
 read_sdc $::env(REPORT_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(REPORT_SPEF)
