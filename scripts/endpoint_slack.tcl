@@ -1,6 +1,8 @@
-# Every endpoint with negative setup or hold slack in one mode at one corner, on the routed layout with its
-# parasitics, with the clock latencies and the on-chip variation on the clock paths of its worst path.
-# Environment: PLATFORM_DIR, REPORT_DEF, REPORT_SPEF, REPORT_SDC, CORNER (SS or FF), SETUP_TSV, HOLD_TSV, REPORT
+# Every endpoint whose setup or hold slack lies below a bound, failing or not, in one mode at one corner, on
+# the routed layout with its parasitics, with the clock latencies and the on-chip variation on the clock paths
+# of its worst path.
+# Environment: PLATFORM_DIR, REPORT_DEF, REPORT_SPEF, REPORT_SDC, CORNER (SS or FF), NEAR_PS, SETUP_TSV, HOLD_TSV,
+# REPORT
 
 set platform $::env(PLATFORM_DIR)
 set corner $::env(CORNER)
@@ -36,6 +38,15 @@ read_spef $::env(REPORT_SPEF)
 
 set sdc_name [file tail $::env(REPORT_SDC)]
 set tready_ports {rp_tready dop_tready}
+
+# The bound is given in ps, and -slack_max takes the library's time unit.
+set near_ps $::env(NEAR_PS)
+if {![string is double -strict $near_ps] || $near_ps <= 0} {
+  error "endpoint_slack: NEAR_PS '$near_ps' is not a positive number of ps"
+}
+if {abs([sta::time_sta_ui 1e-12] - 1.0) > 1e-6} {
+  error "endpoint_slack: the time unit is not 1 ps"
+}
 
 proc ps {seconds} {
   return [expr {$seconds * 1e12}]
@@ -150,22 +161,30 @@ proc pin_latency {name clock edge transition side} {
   return [expr {$time - [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]}]
 }
 
-# failing endpoints, the worst path of each
+# endpoints below the bound, the worst path of each: failing below 0 ps, near from 0 ps up to the bound
 set rows {}
 set listed {}
 foreach {check side} {setup max hold min} {
   set count 0
+  set near_count 0
   set total 0.0
   foreach path_end [find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1 \
-      -slack_max 0 -sort_by_slack] {
+      -slack_max $near_ps -sort_by_slack] {
     set end [get_full_name [get_property $path_end endpoint]]
-    if {[get_property $path_end slack] >= 0 || [dict exists $listed $check $end]} {
+    # the bound is taken on the slack as the table prints it
+    set slack [get_property $path_end slack]
+    if {[format %.3f $slack] >= $near_ps || [dict exists $listed $check $end]} {
       continue
     }
     dict set listed $check $end 1
-    lappend rows [path_row $path_end $check failing]
-    incr count
-    set total [expr {$total + [get_property $path_end slack]}]
+    if {$slack < 0} {
+      lappend rows [path_row $path_end $check failing]
+      incr count
+      set total [expr {$total + $slack}]
+    } else {
+      lappend rows [path_row $path_end $check near]
+      incr near_count
+    }
   }
   set tool_tns [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
   if {abs($tool_tns - $total) > 0.01 * max(1, $count)} {
@@ -173,6 +192,7 @@ foreach {check side} {setup max hold min} {
   }
   set summary($check) [format "# %s: %d failing endpoints, total negative slack %.2f ps, worst slack %.2f ps" \
     $check $count $tool_tns [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
+  append summary($check) \n [format "# %s: %d near endpoints, slack at least 0 and below %.2f ps" $check $near_count $near_ps]
 }
 
 # The worst path from each tready input is listed whether or not it fails.
@@ -189,7 +209,7 @@ foreach {check side} {setup max hold min} {
 # ten worst setup paths in full
 set worst {}
 foreach row $rows {
-  if {[dict get $row check] eq "setup" && [dict get $row list] eq "failing" && [llength $worst] < 10} {
+  if {[dict get $row check] eq "setup" && [dict get $row list] in {failing near} && [llength $worst] < 10} {
     lappend worst [dict get $row endpoint]
   }
 }
@@ -258,8 +278,9 @@ set headings {check list endpoint endpoint_cell startpoint startpoint_cell slack
   capture_pin capture_latency_ps common_pin shared_launch_ps shared_capture_ps crpr_ps ocv_unshared_ps ocv_shared_ps note}
 foreach {check file} [list setup $::env(SETUP_TSV) hold $::env(HOLD_TSV)] {
   set table [open $file w]
-  puts $table "# written by scripts/endpoint_slack.tcl: $sdc_name at $corner, failing $check endpoints and the worst $check path from [join $tready_ports { and }] (ps)"
+  puts $table "# written by scripts/endpoint_slack.tcl: $sdc_name at $corner, $check endpoints with slack below [format %.2f $near_ps] ps and the worst $check path from [join $tready_ports { and }] (ps)"
   puts $table $summary($check)
+  puts $table "# list: failing (slack below 0), near (slack at least 0 and below the bound), tready (the worst path from that port, at any slack)"
   puts $table "# launch and capture latency: clock edge to the launching and capturing clock pins (a port path: to the reference pin of its delay)"
   puts $table "# common_pin: not given by the tool, taken as the last pin of the report's launch clock path that its capture clock path also passes"
   puts $table "# shared_launch_ps, shared_capture_ps: latency of the common pin on the launch and on the capture clock path"

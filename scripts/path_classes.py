@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Failing endpoints by class, from the tables of scripts/endpoint_slack.tcl.
+"""Failing and near endpoints by class, from the tables of scripts/endpoint_slack.tcl.
 
     path_classes.py TSV [TSV ...] REPORT
 
@@ -11,9 +11,12 @@ Each endpoint falls in the first class whose rule matches its worst path:
   4. datapath u_rfft, u_corr, u_acc, u_xfe: the endpoint lies in that unit
   5. control: the rest (u_regs, u_ring, u_smp_in, top level)
 
-Writes a table per check with count, worst and total negative slack (ps),
-the clock figures of each class's worst path, and the worst path from each
-tready input whether or not it fails. Exits 1 on a table it can't read.
+A table lists each endpoint below its near bound once: as failing below 0 ps,
+or as near from 0 ps up to the bound. Writes a table per check with, per class,
+the failing count, worst and total negative slack, the near count and the worst
+slack of both (ps); the clock figures of each class's worst path, failing or
+near; and the worst path from each tready input whether or not it fails.
+Exits 1 on a table it can't read.
 """
 
 import pathlib
@@ -46,6 +49,7 @@ RULES = [
     "5 control: the rest (u_regs, u_ring, u_smp_in, top level)",
 ]
 SUMMARY = re.compile(r"^# (setup|hold): (\d+) failing endpoints, total negative slack (-?[\d.]+) ps")
+NEAR = re.compile(r"^# (setup|hold): (\d+) near endpoints, slack at least 0 and below ([\d.]+) ps")
 TITLE = re.compile(r"^# written by scripts/endpoint_slack.tcl: (\S+ at \S+),")
 
 
@@ -84,6 +88,7 @@ def read_table(path):
     rows = []
     header = False
     summary = None
+    near = None
     title = TITLE.match(lines[0]) if lines else None
     source = f"{title.group(1)} ({path})" if title else path
     for number, line in enumerate(lines, 1):
@@ -91,6 +96,9 @@ def read_table(path):
             match = SUMMARY.match(line)
             if match:
                 summary = (match.group(1), int(match.group(2)), float(match.group(3)))
+            match = NEAR.match(line)
+            if match:
+                near = (match.group(1), int(match.group(2)), float(match.group(3)))
             continue
         fields = line.split("\t")
         if not header:
@@ -109,10 +117,17 @@ def read_table(path):
                 row[column] = float(row[column])
             except ValueError:
                 raise TableError(f"{path} line {number}: {column} '{row[column]}' is not a number")
-        if row["check"] not in ("setup", "hold") or row["list"] not in ("failing", "tready"):
+        if row["check"] not in ("setup", "hold") or row["list"] not in ("failing", "near", "tready"):
             raise TableError(f"{path} line {number}: check '{row['check']}' or list '{row['list']}' unknown")
-        if row["list"] == "failing" and not fields[COLUMNS.index("slack_ps")].startswith("-"):
+        negative = fields[COLUMNS.index("slack_ps")].startswith("-")
+        if row["list"] == "failing" and not negative:
             raise TableError(f"{path} line {number}: failing endpoint with slack {row['slack_ps']} ps")
+        if row["list"] == "near":
+            if near is None:
+                raise TableError(f"{path} line {number}: near endpoint before the summary line of near endpoints")
+            if negative or row["slack_ps"] >= near[2]:
+                raise TableError(f"{path} line {number}: near endpoint with slack {row['slack_ps']:.3f} ps, "
+                                 f"not at least 0 and below {near[2]:.2f} ps")
         if not row["endpoint"] or not row["startpoint"]:
             raise TableError(f"{path} line {number}: no endpoint or startpoint")
         rows.append(row)
@@ -120,54 +135,61 @@ def read_table(path):
         raise TableError(f"{path}: no header line, the table is empty")
     if summary is None:
         raise TableError(f"{path}: no summary line of failing endpoints")
+    if near is None:
+        raise TableError(f"{path}: no summary line of near endpoints")
     checks = {row["check"] for row in rows}
-    if checks and checks != {summary[0]}:
-        raise TableError(f"{path}: rows of {', '.join(sorted(checks))} under a {summary[0]} summary")
+    if checks and checks != {summary[0]} or near[0] != summary[0]:
+        raise TableError(f"{path}: rows of {', '.join(sorted(checks))} under {summary[0]} and {near[0]} summaries")
     failing = [row for row in rows if row["list"] == "failing"]
     if len(failing) != summary[1]:
         raise TableError(f"{path}: {len(failing)} failing rows, the summary gives {summary[1]}")
     total = sum(row["slack_ps"] for row in failing)
     if abs(total - summary[2]) > 0.01 * max(1, len(failing)):
         raise TableError(f"{path}: failing rows total {total:.2f} ps, the summary gives {summary[2]:.2f} ps")
+    near_rows = [row for row in rows if row["list"] == "near"]
+    if len(near_rows) != near[1]:
+        raise TableError(f"{path}: {len(near_rows)} near rows, the summary gives {near[1]}")
     ports = [row["startpoint"] for row in rows if row["list"] == "tready"]
     if sorted(ports) != sorted(TREADY_PORTS):
         raise TableError(f"{path}: tready rows for {', '.join(ports) or 'no port'}, one each for "
                          f"{' and '.join(TREADY_PORTS)} expected")
-    return summary[0], rows, source
+    return summary[0], rows, source, near[2]
 
 
 def figure(value):
     return "-" if value is None else f"{value + 0.0:.2f}"
 
 
-def check_table(check, rows, source):
-    failing = [row for row in rows if row["list"] == "failing"]
-    lines = [f"{check}, from {source}", ""]
-    lines.append(f"{'class':40} {'count':>6} {'worst_ps':>9} {'total_ps':>10}")
+def class_line(name, members):
+    failing = [row["slack_ps"] for row in members if row["list"] == "failing"]
+    near = [row["slack_ps"] for row in members if row["list"] == "near"]
+    return (f"{name:40} {len(failing):7d} {figure(min(failing, default=None)):>16} {sum(failing):16.2f} "
+            f"{len(near):6d} {figure(min(failing + near, default=None)):>9}")
+
+
+def check_table(check, rows, source, bound):
+    listed = [row for row in rows if row["list"] in ("failing", "near")]
+    lines = [f"{check}, from {source}, endpoints below {bound:.2f} ps", ""]
+    lines.append(f"{'class':40} {'failing':>7} {'failing_worst_ps':>16} {'failing_total_ps':>16} "
+                 f"{'near':>6} {'worst_ps':>9}")
     worst_rows = {}
     for name in CLASSES:
-        members = [row for row in failing if classify(row) == name]
+        members = [row for row in listed if classify(row) == name]
         if members:
-            worst = min(members, key=lambda row: row["slack_ps"])
-            worst_rows[name] = worst
-            total = sum(row["slack_ps"] for row in members)
-            lines.append(f"{name:40} {len(members):6d} {worst['slack_ps']:9.2f} {total:10.2f}")
-        else:
-            lines.append(f"{name:40} {0:6d} {'-':>9} {0:10.2f}")
-    total = sum(row["slack_ps"] for row in failing)
-    worst = min((row["slack_ps"] for row in failing), default=None)
-    lines.append(f"{'all':40} {len(failing):6d} {figure(worst):>9} {total:10.2f}")
+            worst_rows[name] = min(members, key=lambda row: row["slack_ps"])
+        lines.append(class_line(name, members))
+    lines.append(class_line("all", listed))
 
-    lines += ["", "worst path of each class, clock figures (ps)"]
-    lines.append(f"{'class':40} {'slack':>7} {'launch':>7} {'capture':>7} {'shared':>7} {'crpr':>6} "
+    lines += ["", f"worst path of each class below {bound:.2f} ps, failing or near, clock figures (ps)"]
+    lines.append(f"{'class':40} {'list':>7} {'slack':>7} {'launch':>7} {'capture':>7} {'shared':>7} {'crpr':>6} "
                  f"{'ocv_unshared':>12} {'ocv_shared':>10}  endpoint, startpoint")
     for name in CLASSES:
         if name in worst_rows:
             lines.append(path_line(name, worst_rows[name]))
     if not worst_rows:
-        lines.append("none fails")
+        lines.append(f"no endpoint below {bound:.2f} ps")
 
-    lines += ["", "worst path from each tready input, failing or not (ps)"]
+    lines += ["", "worst path from each tready input, at any slack (ps)"]
     for port in TREADY_PORTS:
         row = next(row for row in rows if row["list"] == "tready" and row["startpoint"] == port)
         lines.append(path_line(port, row))
@@ -179,7 +201,7 @@ def check_table(check, rows, source):
 
 
 def path_line(name, row):
-    return (f"{name:40} {row['slack_ps']:7.2f} {figure(row['launch_latency_ps']):>7} "
+    return (f"{name:40} {row['list']:>7} {row['slack_ps']:7.2f} {figure(row['launch_latency_ps']):>7} "
             f"{figure(row['capture_latency_ps']):>7} {figure(row['shared_launch_ps']):>7} "
             f"{figure(row['crpr_ps']):>6} {figure(row['ocv_unshared_ps']):>12} "
             f"{figure(row['ocv_shared_ps']):>10}  {row['endpoint']}, {row['startpoint']}")
@@ -190,12 +212,16 @@ def main():
         sys.exit(__doc__)
     report = ["# written by scripts/path_classes.py; slack in ps", "# classes, the first rule that matches:"]
     report += [f"#   {rule}" for rule in RULES]
-    report += ["# launch, capture: clock latency; shared: latency of the common pin on the launch clock path;",
+    report += ["# endpoints below the near bound: failing below 0 ps, near from 0 ps up to the bound",
+               "# failing, failing_worst_ps, failing_total_ps: the failing endpoints; near: how many are near;",
+               "# worst_ps: worst slack of failing and near alike",
+               "# list: failing, near, or tready for the worst path from that port at any slack",
+               "# launch, capture: clock latency; shared: latency of the common pin on the launch clock path;",
                "# crpr: credit given; ocv_unshared, ocv_shared: what the derates cost after and up to the common pin"]
     try:
         for path in sys.argv[1:-1]:
-            check, rows, source = read_table(path)
-            report += [""] + check_table(check, rows, source)
+            check, rows, source, bound = read_table(path)
+            report += [""] + check_table(check, rows, source, bound)
     except TableError as error:
         sys.exit(f"path_classes: {error}")
     text = "\n".join(report) + "\n"

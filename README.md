@@ -150,7 +150,7 @@ checkout; build results go under `build/`.
 | `make signoff` | the whole sign-off run at 1.41 GHz and every own check |
 | `make release-signoff` | the release run (`--release`) |
 | `make slack-1500` | sign-off's slack and electrical checks of the same layout at 666 ps (`signoff/oxlip_rdp_1500.toml`) |
-| `make paths-1500`, `make paths-1500-fault` | the failing endpoints at 666 ps by class, on the parasitics of `make slack-1500` (`runs/paths_1500/`), and the bad tables that the class script must refuse |
+| `make paths-1500`, `make paths-1500-fault` | the failing endpoints at 666 ps and those within `PATHS_1500_NEAR_PS` (20 ps) of failing, by class, on the parasitics of `make slack-1500` (`runs/paths_1500/`), and the bad tables that the class script must refuse |
 
 ## Continuous integration
 
