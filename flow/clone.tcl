@@ -238,7 +238,7 @@ foreach gate_name [split $::env(GATE_SPLIT) ,] {
       [$copy findITerm $pin] connect $net
       $net setDoNotTouch $kept
     }
-    set copy_net [odb::dbNet_create $block "${gate_name}_clone${group}_gclk"]
+    set copy_net [odb::dbNet_create $block "${gate_name}_gclk$group"]
     $copy_net setSigType CLOCK
     [$copy findITerm GCLK] connect $copy_net
     foreach iterm $members {

@@ -458,7 +458,11 @@ proc clock_source {net} {
     }
     set inst [$driver getInst]
     if {[regexp {^ICG} [[$inst getMaster] getName]]} {
-      return [$inst getName]
+      # The copies of one split gate (flow/clone.tcl) count as that gate, so that its run is taken
+      # leaf by leaf as a whole: counted copy by copy, layout run 24 kept 2,226 links between leaves
+      # (943 on release 1.3's base) and needed 3,268 hold buffers.
+      regsub {_clone\d+$} [$inst getName] {} gate
+      return $gate
     }
     set input ""
     foreach iterm [$inst getITerms] {

@@ -157,7 +157,7 @@ comma = ,
 space = $(eval) $(eval)
 
 .PHONY: views-check views-check-1500 views-check-fault strip strip-1500
-OWN_CHECKS += views-check views-check-1500 spef-check
+OWN_CHECKS += views-check views-check-1500 spef-check strip strip-1500
 
 views-check: $(VIEWS_DIR)/oxlip_rdp.lef $(VIEWS_DIR)/oxlip_rdp.gds $(VIEWS_DIR)/oxlip_rdp.v $(VIEW_DEF) $(VIEW_MODEL_CHECKS) $(VIEW_SDC_CHECKS) scripts/check_views.py
 	$(PYTHON) scripts/check_views.py check --lef $(VIEWS_DIR)/oxlip_rdp.lef --def $(VIEW_DEF) \
