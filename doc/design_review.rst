@@ -292,17 +292,21 @@ release 1.2. Cases K1 to K4 came from the work order of release 1.4.
      - The 1.5 GHz limits scale the specification's macro estimates by
        709/666 (5.32 mW and 2.13 mW).
      - ``signoff/oxlip_rdp_1500.limits.toml``; ``make slack-1500``
-   * - K3
-     - The engine's unit run against the block model failed: the vector
-       writer ``tb/unit/xfe_vectors.py`` called the model's ``Drain.frame``
-       without the frame number that the profile identity carries (case
-       S5), and stopped before it wrote its vectors.
-     - M
-     - The writer passes the frame number; nothing else in it changed.
-       The run is one of ``make unit``'s 22 runs. It passes: 4 sets, 4,096
-       profile beats, 416 Doppler beats, 9 column errors, 463 clipped
-       transform input points.
-     - ``make unit`` (``xfe_tb``, ``test=model``)
+   * - K1
+     - The stage 1 clock gate enables of ``u_rfft`` missed at 666 ps on
+       release 1.3's base (-13.6 and -9.0 ps): each gate clocked a whole
+       delay line, so the tree builder hung it at 174 or 238 ps, high in
+       the tree, and its enable, launched at the leaves (347 ps), was
+       captured that much earlier. ``u_smp_in``, whose outputs form the
+       enables, stood 260 um from the gates.
+     - S
+     - The clone stage splits these gates, and those of ``u_xfe``'s first
+       and second delay lines, into copies of at most 32 sinks, which hang
+       at 254 to 285 ps; ``u_smp_in`` is held by its pins in the west end
+       during placement. On layout run 25 the enables keep +45.8 and +74.4
+       ps at 666 ps. The copies are proved back into their gate.
+     - ``make slack-1500``; ``make paths-1500``; ``runs/layout.rst`` runs 24
+       and 25; ``make equiv-final``; sign-off's ``equiv``
    * - K2
      - Release 1.3's trial layout run 20 broke scan chain 2 at the clone
        stage, at ``u_corr.u_lane[3].u_lane.x_q[6]``, and the cause was not
@@ -323,3 +327,14 @@ release 1.2. Cases K1 to K4 came from the work order of release 1.4.
      - ``make floorplan-check`` (CI); ``make floorplan-check-fault`` (a
        copy of the clone-stage DEF with one link broken the same way must
        fail the chain check)
+   * - K3
+     - The engine's unit run against the block model failed: the vector
+       writer ``tb/unit/xfe_vectors.py`` called the model's ``Drain.frame``
+       without the frame number that the profile identity carries (case
+       S5), and stopped before it wrote its vectors.
+     - M
+     - The writer passes the frame number; nothing else in it changed.
+       The run is one of ``make unit``'s 22 runs. It passes: 4 sets, 4,096
+       profile beats, 416 Doppler beats, 9 column errors, 463 clipped
+       transform input points.
+     - ``make unit`` (``xfe_tb``, ``test=model``)

@@ -709,47 +709,50 @@ registers that launch into it (15 ps or more by design, Memory clocks).
 Speed grade at 666 ps
 ~~~~~~~~~~~~~~~~~~~~~
 
-The 1.5 GHz grade uses release 1.3's layout, its function, registers,
-latency of 151, outline, pins, macros and spares. ``make slack-1500`` and
-``make paths-1500`` timed that layout with the 666 ps constraints
-(``runs/paths_1500.rst``). At FF, and in shift mode at both corners,
-nothing fails. At SS, 11 setup endpoints fail, by 13.6 ps at worst and
-40.4 ps in total, and no hold endpoint fails. Both ``tready`` inputs pass
-(``rp_tready`` by 0.1 ps, ``dop_tready`` by 8.8 ps), as do the other port
-paths and the macro paths. Each failing class gets the fix below, and the
-``tready`` paths get one too, since they hold no margin. None of them is
-made in release 1.3, and none needs an RTL change, so latency 151 and the
-bench's cycle-for-cycle behaviour stay.
+Release 1.3's layout, timed with the 666 ps constraints (``runs/paths_1500.rst``),
+missed on 11 setup endpoints at SS, by 13.6 ps at worst and 40.4 ps in
+total. Release 1.4 is a new layout with the same function, registers,
+latency of 151, outline, pins, macros and spare plan, closed against the
+666 ps constraints in every stage (``PNR_SDC`` in ``flow/flow.mk``) and
+signed off under both ``signoff/oxlip_rdp.toml`` (709 ps) and
+``signoff/oxlip_rdp_1500.toml`` (666 ps). No class needed an RTL change.
 
 =============================== ===== ======== ======== ===========================================
-class                           count worst ps total ps fix proposed
+class on release 1.3's base     count worst ps total ps fix made in release 1.4 (layout run 24, 25)
 =============================== ===== ======== ======== ===========================================
-datapath ``u_rfft``, stage 1    5     -13.6    -34.2    Placement and cloning:
-control                                                 ``u_smp_in.sample_valid`` and ``padding``
-                                                        reach the stage 1 clock gate enables,
-                                                        position counter and delay line through
-                                                        about 15 repair buffers, inverters and
-                                                        gates, and a gate enable is captured at
-                                                        the gate's early clock (174 ps). The
-                                                        flow's clone step takes these two
-                                                        registers too, with a clone placed beside
-                                                        the stage 1 gates.
-datapath ``u_corr``             5     -2.1     -5.6     Vt: the ECO stage moved cells to LVT where
-                                                        the slack at 709 ps was over 40 ps, and
-                                                        these paths lose 43 ps at 666 ps. The
-                                                        recovery is run against the 666 ps
-                                                        constraints.
+datapath ``u_rfft``, stage 1    5     -13.6    -34.2    Placement: ``u_smp_in`` stood at x = 300 um,
+control                                                 260 um from its pins and from the stage 1
+                                                        clock gates. It is held in a fence by its
+                                                        pins in the west end during placement.
+                                                        Clock: each stage 1 gate clocked a whole
+                                                        delay line and hung at 174 ps, high in
+                                                        the tree. The clone stage splits it into
+                                                        copies of at most 32 sinks, which hang at
+                                                        254 to 285 ps. Cloning ``sample_valid``
+                                                        and ``padding`` alone was weighed and not
+                                                        made: ``u_regs.run`` and
+                                                        ``u_xfe.u_spill.clear_running`` reach the
+                                                        same gates through ``frame_enable`` at
+                                                        -1.0 and +5.8 ps. The enables now keep
+                                                        +45.8 and +74.4 ps.
+datapath ``u_corr``             5     -2.1     -5.6     Vt: repair and the ECO stage's recovery
+                                                        run against the 666 ps constraints.
 control (``u_regs`` counters)   1     -0.7     -0.7     Vt, as for ``u_corr``.
-``tready`` inputs into the skid 0     +0.1              Sizing: ``rp_tready`` and ``dop_tready``
-buffers                                                 load the enables of the skid buffers'
-                                                        spare registers. A buffer tree sized for
-                                                        those loads, with the skid registers kept
-                                                        at the north pins. Both carry about 17 ps
-                                                        of OCV on unshared clock latency and 15
-                                                        ps on the shared part, which a port path
-                                                        timed against a reference register does
-                                                        not get back.
+``tready`` inputs into the skid 0     +0.1              Repair against 666 ps; the skid registers
+buffers                                                 stay at the north pins. These paths are
+                                                        the closest at 666 ps on the new base
+                                                        (``dop_tready`` at +7.2 ps on run 24),
+                                                        with about 21 ps of OCV on unshared clock
+                                                        latency that a port path timed against a
+                                                        reference register does not get back.
 =============================== ===== ======== ======== ===========================================
+
+The same split serves the first and second delay lines of ``u_xfe``
+(+10.1 and +14.0 ps on release 1.3's base at 666 ps). Scan chains are
+taken leaf by leaf in runs of one gate, its copies counted as that gate:
+run 25 kept 1,051 scan links between leaves, against 943 on release 1.3's
+base and 2,226 on run 24, where each copy counted as a gate of its own.
+``runs/layout.rst`` (runs 24 and 25) gives the figures.
 
 Floorplan
 ---------

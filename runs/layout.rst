@@ -46,11 +46,18 @@ run what changed                     stage      WNS ps    TNS ps    hold ps    o
 22  clock buffers of far spare flops GDS        +36.0     0         +8.1       0        0    12,902 (b)
 23  wiring faults routed again       GDS        +29.4 (a) 0         +7.8 (a)   0        0    12,902 (b)
     (release 1.3)
+24  closed at 666 ps, fence for      routed     +7.2 (c)  0         +9.3 (c)   0        0    see below
+    u_smp_in, clock gates split
+25  a split gate's flops chained     GDS        +11.8 (c) 0         +10.0 (c)  0        0    see below
+    by leaf as one (release 1.4)
 === ================================ ========== ========= ========= ========== ======== ==== ============
 
 (a) sign-off's figure, worst over the func and shift modes at SS, TT and FF.
 (b) with the spare cells (150 um2 in runs 13 and 14, 156 um2 from run 15,
 158 um2 in runs 18, 19 and 21 to 23, 221 um2 in run 20).
+(c) sign-off's figure at 666 ps (``make slack-1500``: slack and electrical
+checks of ``signoff/oxlip_rdp_1500.toml``), worst over func and shift at SS,
+TT and FF. From run 24 on, every stage closes against ``func_1500.sdc``.
 
 Runs 18 to 20 and 22 give the flow's own slack on the extracted wires of
 the ECO stage; sign-off's figures for run 21 are in
@@ -563,3 +570,75 @@ itself. The ECO stage's recovery then found more setup slack and swapped
 from 42.6 to 56.4 ps at SS, and the port registers stayed within 30 ps of
 the mean.
 
+Runs 24 and 25: closure at 666 ps (release 1.4)
+-----------------------------------------------
+
+Release 1.3's base read at 666 ps missed on 11 endpoints, by 13.6 ps at
+worst (``runs/paths_1500.rst``). Three causes came out of its path reports:
+
+* ``u_smp_in`` stood at x = 300 um beside ``u_regs``, 260 um from its
+  pins and from the stage 1 clock gates of ``u_rfft`` that its outputs
+  enable. The path from ``sample_valid`` to those gates crossed that
+  distance through 15 repair cells, about 320 ps at SS. The floorplan puts
+  the unit in the west end.
+* The stage 1 clock gates each clocked a whole delay line (2,048 and 55
+  flops). The tree builder hung them at 174 and 238 ps, high in the tree,
+  so their enables, launched at the leaves at 347 ps, lost that much of the
+  period. Timed from every startpoint, ``u_regs.run`` (-1.0 ps) and
+  ``u_xfe.u_spill.clear_running`` (+5.8 ps) reached the same gates through
+  ``frame_enable``, so cloning ``sample_valid`` and ``padding`` alone
+  would have left them at the edge. ``u_xfe``'s first and second delay line
+  gates had +10.1 and +14.0 ps.
+* Vt recovery at 709 ps stopped at 40 ps of slack there, which left the
+  ``u_corr`` lane products and one ``u_regs`` counter 2 ps short at 666 ps.
+
+Run 24 put a fix for each into one run. Every stage closes against
+``constraints/func_1500.sdc`` (``PNR_SDC`` in ``flow/flow.mk``), Vt recovery
+included. ``u_smp_in`` (159 cells, 30 um2) is held in an exclusive fence of
+12 x 8.64 um by its pins during placement (``PLACE_FENCES``). The clone
+stage splits the four gates named above into copies of at most 32 sinks
+each, one copy for each group found by halving the sinks along the longer
+side of their box (``GATE_SPLIT``): 146 gates in place of 4. Each copy
+hangs near the leaves, so its enable has most of the period. The copies are
+proved back into their gate for the equivalence check
+(``scripts/merge_clones.py``), and sign-off's own ``equiv`` check passed
+on the split netlist.
+
+Run 24 met 666 ps at sign-off (setup +7.2 ps, hold +9.3 ps), but held 3,268
+hold buffers against the 2,481 allowed. The scan chains had been taken
+again leaf by leaf in runs of one gate, and each copy counted as a gate of
+its own, so the runs were short: 2,226 links ran between leaves, against
+943 on release 1.3's base. Run 25 counts the copies of one gate as that
+gate. It kept 1,051 links between leaves and 2,084 hold buffers, and met
+666 ps with setup +11.8 ps and hold +10.0 ps.
+
+The stage 1 gates of run 25 are clocked at 254 to 285 ps at SS, and their
+enables keep +45.8 ps (the delay line's 64 copies) and +74.4 ps (the
+stage's two) at 666 ps, on sign-off's parasitics. The closest endpoints
+at 666 ps are now the ``dop_tready`` paths into the Doppler skid buffer
+(``runs/paths_1500/``).
+
+====================================== ============ ============ ============
+figure                                 run 23 (1.3) run 24       run 25
+====================================== ============ ============ ============
+cells, spares aside                    91,776       95,093       94,115
+hold buffers, final                    1,068        3,268        2,084
+scan links between leaves (tree)       943          2,226        1,051
+setup slack at SS, 666 ps (sign-off)   -13.6 ps     +7.2 ps      +11.8 ps
+hold slack (sign-off)                  +7.8 ps      +9.3 ps      +10.0 ps
+setup slack at SS (flow, extracted)    +36.0 (709)  +6.9 (666)   +11.0 (666)
+clk mean insertion at SS, FF           325.3, 188.6 323.2, 189.8 323.8, 190.1
+clk skew at SS, FF                     56.4, 35.0   59.3, 40.7   60.2, 41.4
+port registers from the mean, SS, FF   21.6, 15.3   17.4, 13.6   17.7, 14.1
+farthest register from a spare group   27.0 um      27.3 um      27.2 um
+spare groups                           78           74           74
+SLVT share                             12.2 %       20.1 %       20.4 %
+correlation-register fanout            21           21           21
+router markers, wiring faults          0, 0         0, 0         0, 0
+====================================== ============ ============ ============
+
+Run 24's 1.41 GHz power check (``signoff run signoff/oxlip_rdp.toml
+--only power,ir``) passed; its cells drew 29.53 mW on the workload at TT
+against 28.67 mW on release 1.3's base, the macros' estimates unchanged.
+Run 25 is release 1.4's base; its sign-off figures are in
+``runs/signoff_run15.rst``.
