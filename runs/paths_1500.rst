@@ -150,3 +150,76 @@ cost up to the common pin (``u_corr``).
 
 Not run: the grade's other sign-off checks (power with the scaled macro
 estimates, drop), which wait for the grade's own layout.
+
+Release 1.4's base at 666 ps
+----------------------------
+
+Layout run 25 (``runs/layout.rst``) was closed against the 666 ps
+constraints. ``make slack-1500`` on it gave PASS on slack and electrical:
+setup +11.8 ps at SS and hold +10.0 ps, with no failing endpoint in either
+mode at any corner. ``make paths-1500`` then ran on that run's parasitics
+with ``PATHS_1500_NEAR_PS`` at 40 ps, so that the endpoints that come
+closest are classed and their worst paths give the clock figures even
+though nothing fails. ``scripts/endpoint_slack.tcl`` now reads the
+parasitics before the SDC, as sign-off does, so that the search for the
+register at the mean clock arrival finds sign-off's; without them it chose
+a spare flop and read the worst ``dop_tready`` path 9 ps worse than
+sign-off on layout run 24. The tables are in ``runs/paths_1500/``; the four
+worst figures equal sign-off's.
+
+Setup at SS, endpoints below 40 ps (none fails):
+
+=================================== ===== ======== ============================================
+class                               count worst ps worst path
+=================================== ===== ======== ============================================
+tready inputs into the skid buffers 147   +11.78   ``dop_tready`` to ``u_dop_skid.out_data[77]``
+other port paths                    86    +12.15   ``col_tlast`` to the column queue
+macro reads and writes              0
+datapath u_rfft                     1     +39.30   ``u_twiddle3`` product
+datapath u_corr                     14    +35.95   lane 2 product
+datapath u_acc                      0
+datapath u_xfe                      2     +37.87   ``u_twiddle1`` product
+control                             0
+=================================== ===== ======== ============================================
+
+The stage 1 enables of ``u_rfft``, which failed on release 1.3's base,
+keep +45.8 ps (the delay line's 64 gate copies) and +74.4 ps (the stage's
+two), with the copies clocked at 254 to 285 ps. At FF no setup endpoint
+lies below 40 ps. Hold at FF has 29,566 endpoints below 40 ps, the worst
+at +9.99 ps (``col_tdata[1]`` into the column queue); the flow repairs hold
+to 5 to 10 ps, so most hold endpoints sit there.
+
+Clock figures of the worst path of each class, setup at SS (ps):
+
+=================================== ====== ====== ======= ====== ===== ======== ======
+path                                slack  launch capture shared CRPR  unshared shared
+=================================== ====== ====== ======= ====== ===== ======== ======
+tready inputs (``dop_tready``)      +11.78 346.82 313.58  128.55 0.00  20.93    12.09
+other port paths (``col_tlast``)    +12.15 346.82 310.73  128.55 0.00  20.78    12.09
+datapath u_rfft                     +39.30 336.95 289.39  294.94 40.29 3.83     27.45
+datapath u_corr                     +35.95 345.48 299.09  294.01 38.16 4.73     27.47
+datapath u_xfe                      +37.87 342.41 295.85  182.31 21.50 14.73    17.14
+=================================== ====== ====== ======= ====== ===== ======== ======
+
+Against release 1.3's base, the port paths carry the same kind of cost:
+about 21 ps of OCV on unshared clock latency (17 ps on release 1.3's
+base) and 12 ps on the shared part, none of it given back, since their
+budgets count from a reference register. The datapath paths share all but
+the last levels of the tree and lose 4 to 15 ps to the unshared part. The
+port paths are the closest class, at +11.8 ps; a designed top of the tree
+was not tried, since no class fails.
+
+Clock figures of the base, from ``make clock-report`` on the flow's
+parasitics (``runs/clock_SS.txt``, ``runs/clock_FF.txt``; the 1.5 GHz
+files ``runs/clock_*_1500.txt`` give the same figures):
+
+=============================== ============ ============ ============ ============
+figure                          1.3 SS       1.3 FF       1.4 SS       1.4 FF
+=============================== ============ ============ ============ ============
+clk mean insertion, registers   325.3 ps     188.6 ps     323.8 ps     190.1 ps
+clk skew, registers             56.4 ps      35.0 ps      60.2 ps      41.4 ps
+clk mean insertion, macros      258.7 ps     155.1 ps     257.1 ps     157.1 ps
+port registers from the mean    21.6 ps      15.3 ps      17.7 ps      14.1 ps
+ring_clk mean insertion         188.8 ps     110.8 ps     202.9 ps     123.4 ps
+ring_clk skew                   9.3 ps       7.4 ps       4.5 ps       6.9 ps
+=============================== ============ ============ ============ ============
