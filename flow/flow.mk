@@ -278,7 +278,7 @@ drc-seeds: $(SIGNOFF_FILES)
 	done
 
 drc-windows:
-	$(PYTHON_EXE) scripts/drc_windows.py --out $(RUNS_DIR)/drc_windows.txt build/signoff/whole $(DRC_RUNS)
+	$(PYTHON_EXE) scripts/drc_windows.py --out $(RUNS_DIR)/drc_windows.txt --earlier $(RUNS_DIR)/drc_windows_13.txt build/signoff/whole $(DRC_RUNS)
 
 # A run whose report counts one judged marker must be refused.
 DRC_FAULT_RUN ?= build/signoff/whole

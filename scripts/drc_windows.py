@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Windows and marker classes of sign-off DRC runs, and the share of the die that they cover.
 
-    drc_windows.py --out REPORT RUN_FOLDER..
+    drc_windows.py --out REPORT [--earlier REPORT] RUN_FOLDER..
 
 Each RUN_FOLDER is the --out folder of one 'signoff run --only drc' (or of a
 whole run). The script reads the run's report.json, its marker list
@@ -14,7 +14,9 @@ gives each run's windows by column and line from the south-west corner,
 those new to it, the windows covered so far, and
 the markers by rule. It exits 1 where a run's drc check did not pass, where
 sign-off judged a marker, where a rule shows up that no earlier run of the
-list had, or where a file is missing or a window can't be placed.
+list had, or where a file is missing or a window can't be placed. With
+--earlier, the rules of an earlier report of this script (its 'all runs'
+line, for instance a former base's) count as seen before the first run.
 """
 
 import argparse
@@ -119,9 +121,16 @@ def read_run(folder):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
+    parser.add_argument("--earlier")
     parser.add_argument("runs", nargs="+")
     arguments = parser.parse_args()
     covered, known_rules, lines = set(), None, []
+    if arguments.earlier:
+        found = [line for line in open(arguments.earlier) if line.startswith("all runs:") and " rules " in line]
+        if len(found) != 1:
+            fail(f"{arguments.earlier}: no 'all runs' line with its rules")
+        known_rules = set(found[0].split(" rules ", 1)[1].split())
+        lines.append(f"rules seen before, from {arguments.earlier}: {' '.join(sorted(known_rules))}")
     total = 0
     for folder in arguments.runs:
         windows, rules, total = read_run(folder)

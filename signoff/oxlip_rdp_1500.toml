@@ -18,6 +18,8 @@ sdc = ["constraints/func_1500.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# The bench's sustained run gives the activity for power and drop.
+# The bench's sustained run gives the activity for power and drop, with clk at
+# this grade's period: the bench takes the first +period_ns it is given, and
+# sign-off adds design.json's 0.709 ns after these plusargs.
 [power]
-workload = "test=workload"
+workload = "test=workload +period_ns=0.666"
