@@ -23,9 +23,9 @@ FILL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 ADDED = [
     ("hold buffers", re.compile(r"^hold\d+$")),
     ("repair buffers and remapped gates", re.compile(r"^(rebuffer\d+|remap\d+|load_slew\d+)$")),
-    ("clock buffers", re.compile(r"^(clkbuf_\S+|clock_macro_buffer_\d+)$")),
+    ("clock buffers", re.compile(r"^(clkbuf_\S+|clock_macro_buffer_\d+|spare_clock_buffer_\d+|port_clock_buffer_\d+)$")),
     ("scan enable and scan out drivers", re.compile(r"^(scan_en_buffer_\S+|scan_out_buffer_\d+)$")),
-    ("scan link buffers", re.compile(r"^scan_link_buffer_\d+$")),
+    ("scan link buffers", re.compile(r"^scan_(link|leaf)_buffer_\d+$")),
     ("port buffers", re.compile(r"^(input|output)\d+$")),
     ("top-level synthesized gates", re.compile(r"^_\d+_$")),
     ("spare cells", re.compile(r"^spare_\d+_[a-z0-9]+_\d+$")),
@@ -174,6 +174,8 @@ def unit_of(name, units):
         for unit in sorted(units, key=len, reverse=True):
             if f"_{unit}_" in name:
                 return unit
+        return "clock root"
+    if re.match(r"^(spare|port)_clock_buffer_\d+$", name):
         return "clock root"
     return None
 
