@@ -47,6 +47,7 @@ oxlip_rdp_1500,exceptions,18
 oxlip_rdp_1500,hold_slack_ns,0.009991
 oxlip_rdp_1500,max_delays_ns,7.666
 oxlip_rdp_1500,period_ns,0.666
+oxlip_rdp_1500,power_mw,102.611
 oxlip_rdp_1500,setup_slack_ns,0.011778
 oxlip_rdp_1500,synth_cells,83322
 oxlip_rdp_1500,throughput_per_8_lanes,1000
