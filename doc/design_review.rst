@@ -338,3 +338,15 @@ release 1.2. Cases K1 to K4 came from the work order of release 1.4.
        profile beats, 416 Doppler beats, 9 column errors, 463 clipped
        transform input points.
      - ``make unit`` (``xfe_tb``, ``test=model``)
+   * - K4
+     - Both grades' sign-off on one layout. Two configurations read one
+       layout, so a figure that one grade needs could go unchecked at the
+       other: the 1.5 GHz power workload first ran the bench at 709 ps,
+       and sign-off's power and drop checks at 666 ps refused it.
+     - M
+     - ``make signoff`` and ``make release-signoff`` run both
+       configurations on the one build; the 1.5 GHz workload runs ``clk``
+       at 666 ps (``+period_ns=0.666``); the own checks cover both grades
+       (views, strips, clock reports).
+     - Sign-off run 15 (``runs/signoff_run15.rst``); the release runs
+       (``runs/signoff_release_14.rst``)

@@ -12,47 +12,57 @@ clocks, resets, scan chains and supplies, and the views we hand over. What
 the ports do is specified in the interface specification, and the inside of
 the block in the specification.
 
-These notes are for release 1.3, commit 57a3268 (``doc/release.rst``).
-Release 1.3 is a
-new base: every layer of its layout is new, made from the sources with
-release 1.2's flow. It carries release 1.2.1's function, and its outline,
-pins, pin order files, LEF abstract, ports and port budgets are those of
-releases 1.2 and 1.2.1. Releases 1.2 and 1.2.1 build from commit 1c24fcd.
+These notes are for release 1.4, commit 6c05de589ac8463f60c117bbb192c589a2b22295 (``doc/release.rst``).
+Release 1.4 is a new base: every layer of its layout is new, closed
+against the 1.5 GHz grade's constraints, and the one layout is signed off
+at two grades, 1.41 GHz (709 ps) and 1.5 GHz (666 ps). Its function, ports,
+port budgets, outline, pins, pin order files and LEF abstract are those of
+release 1.3. Release 1.3 (1.41 GHz only) builds from commit
+57a3268fd0504ea721fe0d7c8c138e4068758cc0, releases 1.2 and 1.2.1 from commit 1c24fcd.
 
-Measured figures come from the final layout of release 1.3 (``make gds``,
-layout run 23 in ``runs/layout.rst``), built from a clean checkout in
-sign-off run 14. It holds 91,776 cells, 1,560 spare cells and
-the 16 memory macros, built from the netlist of 83,548 synthesized cells.
-``make views``, ``make views-check``, ``make strip`` and ``make scan-flush``
-read the figures from it. The power and static drop figures come from
-sign-off run 14 and are estimates (see Supplies).
+Measured figures come from the final layout of release 1.4 (layout run 25
+in ``runs/layout.rst``), built from a clean checkout in sign-off run 15. It
+holds 94,115 cells, 1,480 spare cells and the 16 memory macros, built from
+the netlist of 83,322 synthesized cells. ``make views``, ``make
+views-check``, ``make views-check-1500``, ``make strip``, ``make
+strip-1500`` and ``make scan-flush`` read the figures from it. The power
+and static drop figures come from sign-off run 15 and are estimates (see
+Supplies).
 
-Release 1.3
+Release 1.4
 -----------
+
+Speed grades:
+
+* One layout, two grades. The 1.41 GHz grade is timed with
+  ``constraints/func.sdc`` (``clk`` 709 ps) and the 1.5 GHz grade with
+  ``constraints/func_1500.sdc``, which sets ``clk_period`` to 666 ps and
+  reads ``func.sdc``. Every bound of one core period follows the period;
+  the port budgets are the same absolute figures at both grades (Streams).
+  Scan shift runs at 200 MHz at both, with ``constraints/shift.sdc``.
+* The hand-off views carry a functional timing model and SDC for each
+  grade (Hand-off views). Time the top at the grade it runs at, with that
+  grade's files.
 
 What changed for software:
 
-* ``ID`` reads 0x4F58_0200: version 0x02, metal revision 0x00. A new base
-  is a new version, so that a metal change on release 1.2's base and one on
-  release 1.3's base never read the same ID. The interface specification
-  lists the ID of every release.
-* ``STATUS[3] acc_sat`` and ``STATUS[4] xfe_sat``, the sticky saturation
-  bits of release 1.2.1, are in the base. Their function is that of release
-  1.2.1: a sum written to an accumulator bank was clipped to 24 bits, or the
-  engine's input scaling clipped a point to 16 bits before the range IFFT.
-  They clear when written with 1.
+* ``ID`` reads 0x4F58_0300: version 0x03, metal revision 0x00. A new base
+  is a new version, so that a metal change on release 1.3's base (0x4F58_0201)
+  and one on release 1.4's base (0x4F58_0301) never read the same ID. The
+  interface specification lists the ID of every release.
 * Stream results, latency (151 sample periods) and the register map are
-  those of release 1.2.1.
+  those of release 1.3.
 
 What changed in the layout: everything below M8 is new, and so are the
-positions of the cells, the spare groups and the tap and fill cells. A
-metal change made for release 1.2's base, such as release 1.2.1's, does
-not apply to release 1.3's base, since its nets and spares stand
-elsewhere. The next metal change on release 1.3's base reads ID
-0x4F58_0201. The pins and their order, the outline, the M9 straps and the
+positions of the cells, the spare groups (74) and the tap and fill cells.
+Four clock gates with large loads are split into copies near their
+flops (146 gates in place of 4), which the netlist shows as instances named
+``..._cloneN`` beside the gate. A metal change made for release 1.3's base
+does not apply to release 1.4's base, since its nets and spares stand
+elsewhere. The pins and their order, the outline, the M9 straps and the
 LEF abstract are unchanged, so the top's pins, straps and placement
 blockages over the block stand as before. The netlist, SPEF, timing models
-and GDS are new and replace those of release 1.2.1.
+and GDS are new and replace those of release 1.3.
 
 Outline
 -------
@@ -149,7 +159,7 @@ Clocks
 =========== =========== ======= ===========================================
 clock       port        edge    period
 =========== =========== ======= ===========================================
-clk         clk         south   709 ps (1.41 GHz) in function, 5.0 ns in shift
+clk         clk         south   709 ps (1.41 GHz) or 666 ps (1.5 GHz) in function, 5.0 ns in shift
 ring_clk    ring_clk    west    5.0 ns (200 MHz)
 =========== =========== ======= ===========================================
 
@@ -158,17 +168,19 @@ midway between the early and the late arrival, with the layout's extracted
 parasitics, the 5 % on-chip variation derates and the neighbours' driving
 cell at the clock port. The memory macros' clock pins are counted apart
 from the registers. ``make layout-checks`` measures these figures and writes
-them to ``runs/clock_SS.txt`` and ``runs/clock_FF.txt``. The figures below
-are those of release 1.3's final layout.
+them to ``runs/clock_SS.txt`` and ``runs/clock_FF.txt``; the tree does not
+depend on the grade, and ``runs/clock_*_1500.txt`` give the same figures
+with the 666 ps constraints. The figures below are those of release 1.4's
+final layout.
 
 ========= ====== ======================= ======================= ========= ==============
 clock     corner registers, ps           memory clock pins, ps   skew      port registers
                  (least, mean, most)     (least, mean, most)               from the mean
 ========= ====== ======================= ======================= ========= ==============
-clk       SS     312.0, 325.3, 368.4     190.1, 258.7, 298.4     56.4 ps   21.6 ps
-clk       FF     177.9, 188.6, 212.9     116.3, 155.1, 176.3     35.0 ps   15.3 ps
-ring_clk  SS     182.4, 188.8, 191.7     none                    9.3 ps    6.4 ps
-ring_clk  FF     104.5, 110.8, 111.9     none                    7.4 ps    6.3 ps
+clk       SS     309.4, 323.8, 369.6     140.3, 257.1, 307.2     60.2 ps   17.7 ps
+clk       FF     180.9, 190.1, 222.3     83.8, 157.1, 181.8      41.4 ps   14.1 ps
+ring_clk  SS     199.3, 202.9, 203.9     none                    4.5 ps    3.2 ps
+ring_clk  FF     117.7, 123.4, 124.6     none                    6.9 ps    5.4 ps
 ========= ====== ======================= ======================= ========= ==============
 
 The timing models carry the same tree as a clock tree path from the clock
@@ -176,8 +188,8 @@ pin (``min_clock_tree_path`` and ``max_clock_tree_path``), taken without a
 driver at the pin. With the neighbours' BUFx4 driver the top sees the
 arrival of the table above.
 
-``clk`` reaches 17,155 registers (the spare flops included) and ``ring_clk`` 106. The memory clock
-pins come 27 to 135 ps (SS) before the registers' mean on purpose: each
+``clk`` reaches 17,152 registers (the spare flops included) and ``ring_clk`` 106. The memory clock
+pins come 17 to 184 ps (SS) before the registers' mean on purpose: each
 macro's clock gate hangs on the tree so that it clocks the macro at least
 15 ps before the earliest register that launches its inputs, which saves
 hold buffers at the macro inputs (``doc/plan.rst``, Clock tree). The port budgets
@@ -267,18 +279,18 @@ are eight chains, each from ``scan_in[k]`` on the west edge to
 ======= ========== =============== ==========================
 chain   clock      length (flops)  polarity
 ======= ========== =============== ==========================
-0       clk        2,448           not inverting
-1       clk        2,451           inverting
-2       clk        2,456           not inverting
-3       clk        2,450           not inverting
-4       clk        2,451           inverting
-5       clk        2,449           inverting
+0       clk        2,449           inverting
+1       clk        2,448           not inverting
+2       clk        2,454           not inverting
+3       clk        2,451           inverting
+4       clk        2,452           not inverting
+5       clk        2,448           not inverting
 6       clk        2,450           not inverting
 7       ring_clk   106             not inverting
 ======= ========== =============== ==========================
 
-These are the chains of release 1.3's final layout, 17,261 flops in all
-(156 of them spare flops), as the scan flush test of sign-off run 14 read
+These are the chains of release 1.4's final layout, 17,258 flops in all
+(148 of them spare flops), as the scan flush test of sign-off run 15 read
 them from its netlist. The clones that the layout made
 of correlation-path registers each stand right behind their own register,
 in the core chains (see ``build/scan/chains.txt``). On the final netlist the
@@ -289,7 +301,7 @@ test enable of every clock gate, so all gated clocks run in shift. The kit's
 scan flops have only an inverting output, and each flop feeds the next one's
 scan input from it. A chain therefore inverts when it holds an odd number of
 flops (and inverters), and the pattern generator must know each chain's
-polarity. The scan flush test writes the length and polarity of every chain
+polarity; it changes from base to base. The scan flush test writes the length and polarity of every chain
 to ``build/scan/chains.txt``, with the flops in shift order.
 
 The scan flush test (``make scan-flush``) shifts a pattern through every
@@ -303,7 +315,7 @@ The chains of neighbouring slices can be joined through the abutment,
 chains across the strip. Chain 7 then stays on ``ring_clk``. A strip chain
 shifts through the slices from west to east, and within each slice in the
 order that ``build/scan/chains.txt`` gives. Its polarity is the product of
-the slices' polarities, so chains 1, 4 and 5 invert once per slice. Each
+the slices' polarities, so chains 0 and 3 invert once per slice. Each
 joint is a path between two clock trees, timed as described under Clocks.
 
 Supplies
@@ -336,8 +348,10 @@ block and of the top's grid add, so we share the 3 % between them.
 =================================================== ========= ======== ====================
 part                                                share     at 0.7 V measured
 =================================================== ========= ======== ====================
-block, from its M9 pins to any cell or macro pin    2.0 %     14 mV    4.63 mV (0.66 %),
-                                                                       sign-off run 14
+block, from its M9 pins to any cell or macro pin    2.0 %     14 mV    5.47 mV (0.78 %) at
+                                                                       1.41 GHz, 5.82 mV
+                                                                       (0.83 % (5.82 mV)) at 1.5 GHz,
+                                                                       sign-off run 15
 top, from the bumps to every M9 strap of a slice    1.0 %     7 mV
 =================================================== ========= ======== ====================
 
@@ -345,17 +359,17 @@ The top's grid must hold its 1 % with all eight slices running the
 sustained workload at once. Each slice draws the current of its sign-off
 power figure:
 
-=================================== ==========================
-figure                              estimate, sign-off run 14
-=================================== ==========================
-power of one slice, TT              96.7 mW
-of which the 16 memory macros       77.2 mW
-of which the logic                  19.4 mW
-current of one slice at 0.7 V       138 mA
-current of the strip (8 slices)     1.10 A
-=================================== ==========================
+=================================== ========== ==========
+figure, estimate, sign-off run 15   1.41 GHz   1.5 GHz
+=================================== ========== ==========
+power of one slice, TT              97.5 mW    102.6 mW
+of which the 16 memory macros       77.2 mW    81.7 mW
+of which the logic                  20.3 mW    20.9 mW
+current of one slice at 0.7 V       139 mA     147 mA
+current of the strip (8 slices)     1.11 A     1.17 A
+=================================== ========== ==========
 
-Sign-off run 14 read the power under the sustained workload at the typical
+Sign-off run 15 read the power under the sustained workload at the typical
 corner. The memory macros have typical-only views and carry the
 specification's estimated power, so the power and the currents are
 estimates. Sign-off measures the block's own drop with the supplies fed at
@@ -365,24 +379,24 @@ estimate too.
 Spare cells and metal-only changes
 ----------------------------------
 
-From release 1.2 the base layers carry groups of spare cells (78 in
-release 1.3), so that a
+From release 1.2 the base layers carry groups of spare cells (74 in
+release 1.4), so that a
 late fix of a few gates can be made in metal alone. Each group holds two
 SDFHx1 scan flops, two NAND2, two NOR2, one each of NAND3, NOR3, AOI21,
 OAI21, AOI22, OAI22, XOR2 and XNOR2, two INVx2, a BUFx2, an HB1 delay cell,
 a TIELOx1 and a TIEHIx1, all LVT, in two rows 3.78 um wide. Every register
-has a group within 30 um (27.0 um at most in release 1.3,
+has a group within 30 um (27.2 um at most in release 1.4,
 ``runs/spares.txt``). The spares serve no
 function of the release. Their inputs are tied to the group's TIELOx1 (net
 ``spare_N_tie_low``), and the outputs of the combinational spares are open.
 The spare flops run on the free ``clk`` from their nearest ungated leaf and
-stand on the scan chains with D tied low, so the chains are 156 flops longer
-than the logic needs in release 1.3. Instances are named ``spare_N_KIND_I``.
+stand on the scan chains with D tied low, so the chains are 148 flops longer
+than the logic needs in release 1.4. Instances are named ``spare_N_KIND_I``.
 
 The revision field ``ID[7:0]`` comes from eight TIELOx1 cells,
 ``u_revision[b].u_tie.u_low.u_cell``, and ``ID[15:8]`` holds the version,
-which changes with each new base. Release 1.3 reads version 0x02 and
-revision 0x00 (ID 0x4F58_0200). A metal change flips a bit by moving the loads of its net
+which changes with each new base. Release 1.4 reads version 0x03 and
+revision 0x00 (ID 0x4F58_0300). A metal change flips a bit by moving the loads of its net
 behind a spare inverter whose input stays on that tie cell, so software can
 tell a metal revision by reading ID. (The spare TIEHIx1 cells have no net,
 so taking one would add a cell to the netlist; a bit of value 1 would be
@@ -468,11 +482,10 @@ constraints to the 1.5 GHz sign-off run of ``make signoff`` in the same way, and
 writes ``runs/views_1500.txt``. That run must be of the same layout, so the
 check first holds its SPEF equal to the views'. ``make
 views-model-fault-1500`` gives the model script and the check that grade's
-underated model. On release 1.3's layout both models lie within 0.8 ps of
-the run that wrote them, and within 2.7 ps of the block without the
-common-path credit, and read at most 2.7 ps above the block with it, as at
-the 1.41 GHz grade. The port setup slacks are those of the 1.41 GHz grade
-less 43 ps, the difference of the periods, at every port timed to ``clk``.
+underated model. Both grades' checks passed on release 1.4's layout in
+sign-off run 15 (``runs/views.txt``, ``runs/views_1500.txt``). The port
+setup slacks of the 1.5 GHz grade are those of the 1.41 GHz grade less 43
+ps, the difference of the periods, at every port timed to ``clk``.
 
 =================== ====================================================== ==============================
 view                check                                                  result on the final layout
@@ -534,16 +547,22 @@ pin-to-pin length on each joint (0.24 um of M4, 0.045 fF, from the pin order
 files). Both slices take ``clk`` and ``ring_clk`` from one BUFx4 driver with
 no skew between them, so the top's own skew between neighbours comes off
 these figures. The functional models time the functional mode and the shift
-models the shift mode. ``runs/strip.txt`` has the figures, from the
-models of release 1.3's layout, built in sign-off run 14's checkout.
+models the shift mode. ``runs/strip.txt`` (709 ps) and
+``runs/strip_1500.txt`` (666 ps, ``make strip-1500``) have the figures,
+from the models of release 1.4's layout, built in sign-off run 15's
+checkout. Only the functional scan setup depends on the grade.
 
 ====== ====== ============= ============= ============= =============
 mode   corner ring setup    ring hold     scan setup    scan hold
 ====== ====== ============= ============= ============= =============
-func   SS     4066.7 ps     328.6 ps      188.1 ps      not timed
-func   FF     4478.0 ps     189.9 ps      430.0 ps      not timed
-shift  SS     4066.7 ps     328.6 ps      4479.1 ps     143.3 ps
-shift  FF     4478.0 ps     189.9 ps      4721.0 ps     69.0 ps
+func   SS     4051.8 ps     340.1 ps      327.1 ps      not timed
+                                          (284.1 ps at
+                                          666 ps)
+func   FF     4464.2 ps     192.3 ps      488.4 ps      not timed
+                                          (445.4 ps at
+                                          666 ps)
+shift  SS     4051.8 ps     340.1 ps      4618.1 ps     147.4 ps
+shift  FF     4464.2 ps     192.3 ps      4779.4 ps     69.9 ps
 ====== ====== ============= ============= ============= =============
 
 ``make strip-1500`` times the 1.5 GHz grade's functional models at 666 ps

@@ -5,12 +5,13 @@ Each release is named by the commit that chip integration checks out; a tag
 of the same name stands on that commit in the repository where the release
 was made, but a clone need not carry tags. The tags ``v1.2`` and
 ``v1.2.1`` stand on the first cuts; the releases that replace them carry
-the tags ``v1.2-cut2`` and ``v1.2.1-cut2``, and release 1.3 the tag
-``v1.3``.
+the tags ``v1.2-cut2`` and ``v1.2.1-cut2``, release 1.3 the tag
+``v1.3`` and release 1.4 the tag ``v1.4``.
 
 ================ ========================================== ==========================================
 release          commit                                     design files as at commit
 ================ ========================================== ==========================================
+1.4              6c05de589ac8463f60c117bbb192c589a2b22295   3c2973bf6d3ce8ed250b6e9752d55d60fdd79e08
 1.3              57a3268fd0504ea721fe0d7c8c138e4068758cc0   42d6876e018f15cc488da6f71ad4f9a225d908e1
 1.2.1            1c24fcdc0f35933642e1cdc299c50bcbecaf1c39   dd01b896edf9e5af0649965ccf26993b9cbc4817
 1.2              1c24fcdc0f35933642e1cdc299c50bcbecaf1c39   dd01b896edf9e5af0649965ccf26993b9cbc4817
@@ -31,6 +32,147 @@ first cuts, and so are the views' ports and pin order. Chip integration
 takes the base layers, netlist, SPEF, timing models and GDS of this cut.
 The first cuts stay buildable from their commits, and their notes follow
 below those of this cut.
+
+Release 1.4
+-----------
+
+Release 1.4 is the block ``oxlip_rdp`` at commit 6c05de589ac8463f60c117bbb192c589a2b22295, with the design
+files of commit 3c2973b (the 1.5 GHz configuration as at b9e236b), from which sign-off run 15 built everything. It
+is a new base, laid out anew from the sources and closed against the 1.5
+GHz grade's constraints (666 ps) in every stage, and the one layout is
+signed off at both grades: ``signoff/oxlip_rdp.toml`` (1.41 GHz, 709 ps)
+and ``signoff/oxlip_rdp_1500.toml`` (1.5 GHz, 666 ps). Function, register
+map, latency (151 sample periods), outline, pins and pin order, LEF
+abstract, ports, port budgets, macros and the spare plan are release 1.3's.
+
+What changed
+~~~~~~~~~~~~
+
+For software:
+
+* ``ID`` reads 0x4F58_0300 (version 0x03, metal revision 0x00). A new base
+  is a new version, so that a metal change on release 1.3's base and one on
+  release 1.4's base never read the same ID (0x4F58_0201 and 0x4F58_0301).
+  Stream results and the register map are release 1.3's.
+* A metal change made for release 1.3's base does not apply to this base.
+
+For chip integration:
+
+* Two grades on one layout. The 1.41 GHz grade keeps release 1.3's
+  constraints (``constraints/func.sdc``) and views. The 1.5 GHz grade has
+  its own functional constraints (``constraints/func_1500.sdc``, which sets
+  ``clk_period`` to 666 ps and reads ``func.sdc``) and its own functional
+  timing models and SDC (``oxlip_rdp_{ss,ff}_1500.lib``,
+  ``oxlip_rdp_func_1500.sdc``). Port budgets are the same absolute figures
+  at both grades. Scan shift runs at 200 MHz at both.
+
+In the sources and the flow:
+
+* ``oxlip_pkg`` VERSION 0x03; the bench package, ``regs_tb`` and the
+  interface specification follow.
+* ``tb/unit/xfe_vectors.py`` passes the frame number to the model's
+  ``Drain.frame``; the engine's model run is one of ``make unit``'s 22 runs,
+  and it passes (design review case K3).
+* The clone stage no longer counts a scan link through an inverter or a
+  dont_touch link buffer as a load. That was the cause of the chain break
+  of release 1.3's trial layout run 20, placed again and seen to pass with
+  the fix (case K2). ``make floorplan-check-fault`` breaks one link the same
+  way and needs the chain check to fail.
+* Every layout stage closes against ``func_1500.sdc`` (``PNR_SDC``), Vt
+  recovery included.
+* ``u_smp_in`` is held by its pins in the west end during placement; it had
+  stood 260 um from its pins and from the stage 1 clock gates of ``u_rfft``.
+* The clock gates of ``u_rfft`` stage 1 and of ``u_xfe``'s first and second
+  delay lines are split into copies of at most 32 sinks at the clone stage
+  (146 gates in place of 4), so each hangs near the leaves and its enable
+  has most of the period (case K1). ``scripts/merge_clones.py`` proves them
+  back into their gate for ``make equiv-final``; sign-off's ``equiv`` and
+  ``rtl`` checks pass on the split netlist.
+* Scan chains are taken leaf by leaf with a split gate's copies as one gate.
+* ``make signoff`` and ``make release-signoff`` run both configurations;
+  the own checks add the 1.5 GHz views check and the strip at 666 ps.
+
+``runs/layout.rst`` (runs 24 and 25) and ``runs/paths_1500.rst`` give the
+causes and the figures before and after.
+
+Sign-off
+~~~~~~~~
+
+========================================= ====================================== ========================================================
+figure                                    value                                  run
+========================================= ====================================== ========================================================
+``make signoff``, clean, 1.41 GHz         SIGNOFF PASS, 28 passed                sign-off run 15 (``runs/signoff_run15.rst``)
+``make signoff``, clean, 1.5 GHz          SIGNOFF PASS, 28 passed                sign-off run 15 (``runs/signoff_run15.rst``)
+release run, 1.41 GHz                     not ended when written                 ``runs/signoff_release_14.rst``
+release run, 1.5 GHz                      not ended when written                 ``runs/signoff_release_14.rst``
+``signoff/pending``                       empty                                  run 15 and the release runs
+setup slack at SS, 709 ps                 +54.8 ps                               sign-off run 15, ``oxlip_rdp.toml``
+setup slack at SS, 666 ps                 +11.8 ps                               sign-off run 15, ``oxlip_rdp_1500.toml``
+hold slack at FF, both grades             +10.0 ps                               sign-off run 15
+power at TT on the workload, 1.41 GHz     97.51 mW (+0.9 % against 96.67 mW)    sign-off run 15 (estimate)
+power at TT on the workload, 1.5 GHz      102.61 mW (+5.2 % over 1.41 GHz)       sign-off run 15 (estimate)
+static IR drop, VDD, 1.41 and 1.5 GHz     0.78 % (5.47 mV), 0.83 % (5.82 mV)     sign-off run 15 (estimate)
+SLVT share                                20.4 %                                 ``make layout-checks``, run 15
+correlation-register fanout               21 (limit 24)                          ``make layout-checks``, run 15
+port registers from the mean, SS and FF   17.7 ps, 14.1 ps (limit 30)            ``make layout-checks``, run 15
+hold buffers                              2,084 (limit 2,481)                    layout run 25
+cells, spares aside                       94,115                                 layout run 25
+spare cells                               1,480 in 74 groups                     ``make spare-check``, run 15
+farthest register from a spare group      27.2 um (bound 30)                     ``make spare-check``, run 15
+latency                                   151                                    bench and gate simulation, run 15
+coverage, lines and branches              99.7 %, 99.4 %                         sign-off run 15
+mutants, all and control                  100 %, 90 %                            sign-off run 15
+equivalence, synthesized and final        EQUIVALENT, both                       ``make equiv-synth``, ``equiv-final``, run 15
+scan flush, eight chains                  pass (17,258 flops)                    ``make scan-flush``, run 15
+views checks of both grades, SPEF check   pass; SPEF equal to sign-off's         own checks in run 15
+strips at 709 and 666 ps                  every joint met                        ``make strip``, ``make strip-1500``, run 15
+DRC markers judged                        0 in the windows drawn (312 of 540)    sign-off run 15 and the seed runs (``runs/drc_seeds.rst``)
+========================================= ====================================== ========================================================
+
+Power at 1.5 GHz, by unit and by kind, beside release 1.3's at 1.41 GHz
+(``make power-breakdown`` on each run):
+
+=============================== ============ ============ ============
+kind                            1.3, 709 ps  1.4, 709 ps  1.4, 666 ps
+=============================== ============ ============ ============
+internal (cells and macro pins) 19.45        19.89        20.43
+switching                       6.95         7.30         7.50
+leakage                         2.26         2.33         2.33
+of the above, clock network     4.38         5.00         5.23
+macros, Liberty and estimates   77.23        77.22        81.67
+total                           96.67        97.51        102.61
+=============================== ============ ============ ============
+
+``runs/power_grades.rst`` gives the same by unit.
+
+Still open or unchecked
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* No case of the top-level bench clips an accumulator sum (design review
+  case E1), so ``acc_sat`` is shown set only in the accumulator's unit
+  bench.
+* The spare TIEHIx1 cells have no net, so a revision bit of 1 is flipped
+  through a spare inverter.
+* Two mutants survive (the bars are met): a write-finish qualifier in
+  ``u_acc`` and the reset value of the first FFT stage's valid.
+* The layout holds 94,115 cells beside the spares, 10.7 % over the 85,000
+  instances named; the clock gate copies, the repairs at 666 ps and 2,084
+  hold buffers (1,068 on release 1.3's base) make most of the growth. The
+  SLVT share rose from 12.2 % to 20.4 %.
+* The closest paths at 666 ps are the ``tready`` and column inputs (+11.8
+  ps at SS), which carry about 21 ps of OCV on unshared clock latency that
+  a port path timed against a reference register does not get back. A
+  designed top of the clock tree was not tried.
+* The flow's constraints search for the port budgets' reference register
+  before the parasitics exist, and found a spare flop on layout run 24
+  where sign-off found a delay-line register; the flow's own port slacks
+  then read up to 9 ps apart from sign-off's. ``make paths-1500`` reads the
+  parasitics first; the flow does not.
+* Power and drop of the memory macros rest on typical-only views and the
+  specification's estimates (at 1.5 GHz scaled by 709/666). Three smaller
+  power fixes found in release 1.1 are not made.
+* DRC is judged on the windows that the sign-off and seed runs drew: 312 of
+  540.
 
 Release 1.3
 -----------

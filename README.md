@@ -6,95 +6,92 @@ FFT, eight complex multiply lanes against the conjugate spectra of eight
 transmit codes, coherent accumulation over 32 code periods in twelve
 256x128 banks, and one transform engine for the range IFFT with spillover
 subtraction and the 64-point Doppler FFT. It is one flat ASAP7 macro,
-`oxlip_rdp`, at 1.41 GHz (709 ps), with 16 SRAMs, about 91,500 cells and
-1,560 spare cells in its base layers for metal-only fixes.
+`oxlip_rdp`, signed off at two speed grades on one layout, 1.41 GHz (709 ps)
+and 1.5 GHz (666 ps), with 16 SRAMs, about 94,100 cells and 1,480 spare
+cells in its base layers for metal-only fixes.
 
 <img src="runs/layout.png" alt="floorplan of the routed oxlip_rdp: macros, cells shaded by unit, spare groups, pin groups">
 
-**Status: release 1.3 signed off: `make signoff` from a clean checkout and the release run, both SIGNOFF PASS**
+**Status: release 1.4 signed off at both grades: `make signoff` from a clean checkout under both configurations; the release runs of both are under way**
 
-Release 1.3 is a new base at commit 57a3268fd0504ea721fe0d7c8c138e4068758cc0 (tag `v1.3` here): release 1.2.1's
-function (the sticky saturation bits `acc_sat` and `xfe_sat` in STATUS) in
-the sources, laid out anew with release 1.2's flow at 1.41 GHz, with ID
-0x4F58_0200 (version 0x02, metal revision 0x00). Outline, pins and pin
-order, ports, port budgets, macros, latency and the spare plan are those of
-release 1.2. `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
-42d6876 (the design files of this release) with `build/` empty (sign-off
-run 14, `runs/signoff_run14.rst`) gave SIGNOFF PASS (28 checks passed),
-with every own check passing. The release run (`signoff run
-signoff/oxlip_rdp.toml --release`) on 57a3268 gave SIGNOFF PASS
-(29 passed, record 20 of 20; `runs/signoff_release_13.rst`).
-`signoff/pending` is empty. The figures below come from run 14 and from
-the project's own checks named in the table, all on that build (layout run
-23). A first whole run, sign-off run 13 on layout run 21, failed the clock
-slew at TT on spare flops (`runs/signoff_run13.rst`).
+Release 1.4 is a new base at commit 6c05de589ac8463f60c117bbb192c589a2b22295 (tag `v1.4` here), with ID
+0x4F58_0300 (version 0x03, metal revision 0x00). Its function, register
+map, latency, outline, pins and pin order, ports, port budgets, macros and
+spare plan are release 1.3's. Its layout was closed against the 1.5 GHz
+grade's constraints (`constraints/func_1500.sdc`) in every stage, and is
+signed off under both `signoff/oxlip_rdp.toml` (1.41 GHz) and
+`signoff/oxlip_rdp_1500.toml` (1.5 GHz). `make signoff SIGNOFF_ARGS=--record`
+from a clean checkout of 3c2973b (the 1.5 GHz configuration as at b9e236b) (the design files of this release) with
+`build/` empty (sign-off run 15, `runs/signoff_run15.rst`) gave SIGNOFF
+PASS for both configurations (28 checks passed in each), with every own
+check passing. The release runs (`make release-signoff`) of both configurations on 6c05de5 had not ended when this was written. `signoff/pending` is empty. The figures
+below come from run 15 and from the project's own checks named in the
+table, all on that build (layout run 25).
 
-The same layout was read at 666 ps for the 1.5 GHz grade that follows
-(`make slack-1500`, `make paths-1500`, `runs/paths_1500.rst`): 11
-endpoints miss at SS, by 13.6 ps at worst, both `tready` inputs pass, and
-the specification's Timing section proposes a fix for each class. That grade is not signed off and
-stays out of `make signoff`.
-
-Earlier releases build from their own commits (`doc/release.rst`): 1.2 and
-1.2.1 from 1c24fcdc0f35933642e1cdc299c50bcbecaf1c39 (`eco/README.rst` says
-how), 1.1 from 8e0c1b1a2c3d8dc03c0aa56d2a0db2fa5658ec6c, 1.0.1 from
+Release 1.3 (commit 57a3268fd0504ea721fe0d7c8c138e4068758cc0, 1.41 GHz
+only) stays buildable from its commit: check it out and run `make signoff`
+with `build/` empty. Earlier releases build from their own commits
+(`doc/release.rst`): 1.2 and 1.2.1 from
+1c24fcdc0f35933642e1cdc299c50bcbecaf1c39 (`eco/README.rst` says how), 1.1
+from 8e0c1b1a2c3d8dc03c0aa56d2a0db2fa5658ec6c, 1.0.1 from
 ba1abff6716411dfbbced52de65140fffc940ec8 and 1.0 from
 2e82029ad5a7c83fb811570ff8e0175ec960f801. The RTL was frozen at commit
 6e67a45 with a latency of 151 sample periods; the changes since are review
-cases S5 and M1, the revision tie cells, and release 1.2.1's function with
-the new version. The tools that the project needs, the sign-off command
-`signoff` among them, are described in `tools/README.rst`.
+cases S5 and M1, the revision tie cells, release 1.2.1's function and the
+versions of the new bases. The tools that the project needs, the sign-off
+command `signoff` among them, are described in `tools/README.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, OCV 5 %, both modes | 709 ps, setup slack >= 0 | +29.4 ps | sign-off run 14 |
-| hold at SS, TT and FF | >= 0 | +7.8 ps at FF | sign-off run 14 |
-| latency, last sample to last accumulator write | 151 sample periods (held at RTL freeze) | 151 | sign-off run 14, bench on RTL and gate simulation of the final netlist |
-| throughput at 8 lanes | 1000 samples per kilocycle | 1000 | sign-off run 14, bench |
-| power at TT on the workload | within 2 % of 97.18 mW (release 1.2) | 96.67 mW, -0.5 % (estimate) | sign-off run 14 |
-| static IR drop per rail | <= 3 % | 0.66 % (4.63 mV) | sign-off run 14 (estimate) |
-| SLVT share | <= 32 % of cells | 12.2 % | `runs/vt_share.txt` |
+| core clock at SS, OCV 5 %, both modes, 1.41 GHz | 709 ps, setup slack >= 0 | +54.8 ps | sign-off run 15, `oxlip_rdp.toml` |
+| core clock at SS, OCV 5 %, both modes, 1.5 GHz | 666 ps, setup slack >= 0 | +11.8 ps | sign-off run 15, `oxlip_rdp_1500.toml` |
+| hold at SS, TT and FF, both grades | >= 0 | +10.0 ps at FF | sign-off run 15, both configurations |
+| latency, last sample to last accumulator write | 151 sample periods (held at RTL freeze) | 151 | sign-off run 15, bench on RTL and gate simulation of the final netlist |
+| throughput at 8 lanes | 1000 samples per kilocycle | 1000 | sign-off run 15, bench |
+| power at TT on the workload, 1.41 GHz | within 2 % of 96.67 mW (release 1.3) | 97.51 mW, +0.9 % (estimate) | sign-off run 15, `oxlip_rdp.toml` |
+| power at TT on the workload, 1.5 GHz | reported | 102.61 mW (+5.2 % over 1.41 GHz) (estimate; 1.3's layout not run at 666 ps) | sign-off run 15, `oxlip_rdp_1500.toml` |
+| static IR drop per rail | <= 3 % at each grade | 0.78 % (5.47 mV) at 1.41 GHz, 0.83 % (5.82 mV) at 1.5 GHz | sign-off run 15 (estimates) |
+| SLVT share | <= 32 % of cells | 20.4 % | `runs/vt_share.txt` |
 | correlation-register fanout | <= 24 loads | 21 | `runs/register_fanout.txt` |
-| port registers from mean clock arrival | <= 30 ps at SS and FF | 21.6 ps at SS, 15.3 ps at FF | `runs/clock_SS.txt`, `runs/clock_FF.txt` |
-| hold buffers | at most 2,481 | 1,068 | layout run 23 |
-| die area | <= 51,038 um2, set at RTL freeze | 445.824 x 114.480 um (51,038 um2) | sign-off run 14 |
-| pins and pin order | unchanged since release 1.2 | unchanged (`views/pins_*.csv`) | sign-off rebuilt check, run 14 |
+| port registers from mean clock arrival | <= 30 ps at SS and FF | 17.7 ps at SS, 14.1 ps at FF | `runs/clock_SS.txt`, `runs/clock_FF.txt` (same at both grades) |
+| hold buffers | at most 2,481 | 2,084 | layout run 25 |
+| die area | <= 51,038 um2, set at RTL freeze | 445.824 x 114.480 um (51,038 um2) | sign-off run 15 |
+| pins and pin order | unchanged since release 1.2 | unchanged (`views/pins_*.csv`) | sign-off rebuilt check, run 15 |
 | signals M1-M7, power M8-M9 | | met | sign-off routing |
-| DRC | no marker beyond a stock block's | none in the windows drawn | sign-off run 14 and the seed runs (`runs/drc_seeds.rst`) |
-| LVS, routing, gate simulation | pass | pass | sign-off run 14 |
-| equivalence of the synthesized and final netlists | pass | EQUIVALENT, both; sign-off equiv and rtl pass | `make equiv-synth`, `make equiv-final` in run 14 |
-| hand-off views against the layout | models within 5 ps of the block; block within 1.0 ps of sign-off | pass; SPEF equal to sign-off's | `make views-check`, `make spef-check` in run 14 |
-| scan flush | pass | eight chains pass | `make scan-flush` in run 14 |
-| coverage | 90 % lines and branches | 99.7 %, 99.4 % | sign-off run 14 |
-| mutants | 26 of 30, 14 of 20 control | 100 %, 90 % | sign-off run 14 |
-| instances | about 85,000 | 83,548 synthesized cells and 16 macros | `make synth` |
-| instances after layout | | 91,776 cells, 1,560 spare cells and 16 macros | layout run 23 |
-| spare cells | about 1 to 2 % of cell area, a group within 30 um of every register | 1.2 % (158 um2, 78 groups), farthest register 27.0 um | `runs/spares.txt` |
-| ID | 0x4F58_0200 | 0x4F58_0200 | bench, every run; `regs_tb` |
+| DRC | no marker beyond a stock block's | none in the windows drawn | sign-off run 15 and the seed runs (`runs/drc_seeds.rst`) |
+| LVS, routing, gate simulation | pass | pass | sign-off run 15 |
+| equivalence of the synthesized and final netlists | pass | EQUIVALENT, both; sign-off equiv and rtl pass | `make equiv-synth`, `make equiv-final` in run 15 |
+| hand-off views against the layout, both grades | models within 5 ps of the block; block within 1.0 ps of sign-off | pass at both grades; SPEF equal to sign-off's | `make views-check`, `make views-check-1500`, `make spef-check` in run 15 |
+| two abutted slices, both grades | every joint met | every joint met at 709 and 666 ps; least 69.9 ps (scan hold at FF) | `make strip`, `make strip-1500` in run 15 |
+| scan flush | pass | eight chains pass (17,258 flops) | `make scan-flush` in run 15 |
+| coverage | 90 % lines and branches | 99.7 %, 99.4 % | sign-off run 15 |
+| mutants | 26 of 30, 14 of 20 control | 100 %, 90 % | sign-off run 15 |
+| instances | about 85,000 | 83,322 synthesized cells and 16 macros | `make synth` |
+| instances after layout | | 94,115 cells, 1,480 spare cells and 16 macros | layout run 25 |
+| spare cells | about 1 to 2 % of cell area, a group within 30 um of every register | 1.1 % (150 um2, 74 groups), farthest register 27.2 um | `runs/spares.txt` |
+| ID | 0x4F58_0300 | 0x4F58_0300 | bench, every run; `regs_tb` |
 
 ## What is closed and what is open
 
-Closed: release 1.3 as a new base with release 1.2.1's function in the
-sources and ID 0x4F58_0200 (`doc/interface.rst`, `doc/release.rst`); the
-patched sources' model tests, vector check, 21 unit bench runs, top bench,
-gate simulation, coverage and mutants; the synthesized and final netlists
-proved EQUIVALENT; the layout with every figure of release 1.2 held (table
-above; `runs/layout.rst`, runs 18 to 23): port registers within 30 ps by
-BUFx12 on their clock paths, registers within 30 um of a spare group, spare
-flops far from their leaf on clock buffers of their own, wiring faults
-routed again in the ECO stage; one `make signoff` from a clean checkout and
-the release run, both SIGNOFF PASS; the hand-off views rebuilt; release
-1.2.1's own files out of main, with the metal-only change stage kept
-(`eco/README.rst`); constraints by grade (`func.sdc`, `func_1500.sdc`,
-`signoff/oxlip_rdp_1500.toml`); the new base read at 666 ps with its
-failing endpoints by class, clock figures and OCV share
-(`runs/paths_1500.rst`) and the budgets and a fix per class in the
-specification (Timing); and the review cases R1-R4, L1-L9, B1-B4, S1-S5,
-M1, E1 and G1-G5 (`doc/design_review.rst`), each with its test or run.
+Closed: release 1.4 as a new base with ID 0x4F58_0300
+(`doc/interface.rst`, `doc/release.rst`); the engine's model run of the unit
+bench, now one of `make unit`'s 22 runs (design review case K3); the chain
+break of release 1.3's trial layout run 20, traced to a scan link through
+an inverter counted as a load at the clone stage, fixed, and shown failing
+on a copy broken the same way (`make floorplan-check-fault`, case K2); one
+layout closed against the 666 ps constraints in every stage, with
+`u_smp_in` held by its pins and the large clock gates split so that their
+enables get most of the period (`runs/layout.rst`, runs 24 and 25; case
+K1); the 1.5 GHz grade at 666 ps with no failing endpoint and the closest
+paths by class with their clock and OCV figures beside release 1.3's
+(`runs/paths_1500.rst`); `make signoff` from a clean checkout giving
+SIGNOFF PASS under both configurations with every own check passing at
+both grades (views, strips, clock reports, port registers); 
+the DRC seed runs on the new base (`runs/drc_seeds.rst`); and the review
+cases R1-R4, L1-L9, B1-B4, S1-S5, M1, E1, G1-G5 and K1-K4
+(`doc/design_review.rst`), each with its test or run.
 
 Open:
-- The 1.5 GHz grade is not signed off: at 666 ps, 11 endpoints of release 1.3's layout miss at SS, by 13.6 ps at worst and 40.4 ps in all (`runs/paths_1500.rst`). The fixes proposed in the
-  specification (Timing, Speed grade at 666 ps) are not made.
 - No case of the top-level bench clips an accumulator sum, so `acc_sat` is
   0 at the end of every case: 32 periods of products reach at most 2^21
   against the 24-bit limit (design review case E1). The accumulator's unit
@@ -104,20 +101,27 @@ Open:
   count one taken into use as an added cell; a revision bit of 1 is flipped
   through a spare inverter instead.
 - Two mutants survive (the bars are met): a write-finish qualifier in `u_acc` and the reset value of the first FFT stage's valid, both equivalent at the ports.
-- The layout holds 91,776 cells beside the spares, 8.0 % over the
-  85,000 instances named; the synthesized netlist holds 83,548.
+- The layout holds 94,115 cells beside the spares, 10.7 % over the
+  85,000 instances named; the synthesized netlist holds 83,322. The clock
+  gate copies, the repairs at 666 ps and 2,084 hold buffers (1,068 on
+  release 1.3's base) make most of the growth, and the SLVT share rose from
+  12.2 % to 20.4 %.
+- The closest paths at 666 ps are the `tready` and column inputs (+11.8 ps
+  at SS), with about 21 ps of OCV on unshared clock latency that a port
+  path timed against a reference register does not get back. The register
+  clock tree is the tree builder's own; a designed top was not tried.
+- The flow's constraints search for the port budgets' reference register
+  before the parasitics exist: on layout run 24 the flow chose a spare flop
+  where sign-off chose a delay-line register, and the flow's own port slacks
+  read up to 9 ps apart from sign-off's. `make paths-1500` reads the
+  parasitics first; the flow does not.
 - Three smaller power fixes that the release 1.1 breakdown found were not
   made (up to 5 mW together, `runs/power_recovery.rst`). Timing, power and
   drop of the memory macros rest on typical-only views and the
-  specification's power estimates.
+  specification's power estimates (scaled by 709/666 at 1.5 GHz).
 - DRC is judged on the windows that the sign-off runs and the seed runs drew
-  (`runs/drc_seeds.rst`): on release 1.3's base, sign-off run 14 and five
-  seed runs cover 308 of 540 windows, with no judged marker.
-- The register clock tree is the tree builder's own from the south-middle
-  entry, with the port register and spare flop buffers above; the clk skew
-  at SS is 56.4 ps.
-- A trial layout (run 20, not kept) showed scan chain 2 broken at the clone
-  stage in the floorplan check; the cause was not looked into.
+  (`runs/drc_seeds.rst`): on release 1.4's base, sign-off run 15 and five
+  seed runs cover 312 of 540 windows, with no judged marker.
 
 ## Using the repository
 
@@ -147,8 +151,8 @@ checkout; build results go under `build/`.
 | `make spef-check`, `make views-model-fault`, `make views-model-fault-1500`, `make spef-check-fault` | the SPEF against sign-off's, and the bad inputs that the model and SPEF checks must refuse |
 | `make power-breakdown` | the workload power of a sign-off run by unit and by kind, with macro and clock gate activity |
 | `make eco-base-check`, `eco-plan`, `eco-layout`, `eco-scan-flush`, `eco-layout-checks`, `eco-paths` | a metal-only change on a released base, with its GDS under `build/eco/pnr` (`eco/README.rst` says what a change brings) |
-| `make signoff` | the whole sign-off run at 1.41 GHz and every own check |
-| `make release-signoff` | the release run (`--release`) |
+| `make signoff` | the whole sign-off runs of both grades (`signoff/oxlip_rdp.toml`, `signoff/oxlip_rdp_1500.toml`) and every own check |
+| `make release-signoff` | the release runs (`--release`) of both grades |
 | `make slack-1500` | sign-off's slack and electrical checks of the same layout at 666 ps (`signoff/oxlip_rdp_1500.toml`) |
 | `make paths-1500`, `make paths-1500-fault` | the failing endpoints at 666 ps and those within `PATHS_1500_NEAR_PS` (20 ps) of failing, by class, on the parasitics of `make slack-1500` (`runs/paths_1500/`), and the bad tables that the class script must refuse |
 
@@ -179,7 +183,11 @@ empty:
 | 1c24fcd (releases 1.2 and 1.2.1, with the change's two steps) | 9 passed, 0 failed | 32.1 |
 | c347be0 (release 1.2.1's function in the sources) | 8 passed, 0 failed | 20.2 (steps 20.0; lane 1 ended at 20.0, lane 2 at 14.0) |
 | 57a3268 (release 1.3) | 8 passed, 0 failed | 14.0 (steps 13.8; lane 1 ended at 13.8, lane 2 at 9.8) |
-
+| 64ac261 (ID 0x4F58_0300, engine vectors) | 3 passed, 5 failed | 10.4: the clone stage stopped on a dont_touch scan link buffer (ODB-0362), and the four steps that read the layout failed with it |
+| 0987f66 (clone stage fixed) | 7 passed, 1 failed | 18.7: `ci-equiv` failed, a merged net written escaped (`_0770_`) |
+| ee79754 (merged nets spelled as declared) | 8 passed, 0 failed | 21.2 (lane 1 ended at 21.1, lane 2 at 11.6) |
+The runs on 64ac261, 0987f66 and ee79754 are the first step of release 1.4,
+each on a clean checkout; ee79754 shared the machine with a layout run.
 The run on c347be0 shared the machine with a layout run and a sign-off run
 of the bench, coverage and mutants checks, and the run on 57a3268
 overlapped the last seven minutes of release 1.3's release run. Both are
