@@ -109,7 +109,7 @@ release run, 1.5 GHz                      not ended when written                
 setup slack at SS, 709 ps                 +54.8 ps                               sign-off run 15, ``oxlip_rdp.toml``
 setup slack at SS, 666 ps                 +11.8 ps                               sign-off run 15, ``oxlip_rdp_1500.toml``
 hold slack at FF, both grades             +10.0 ps                               sign-off run 15
-power at TT on the workload, 1.41 GHz     97.51 mW (+0.9 % against 96.67 mW)    sign-off run 15 (estimate)
+power at TT on the workload, 1.41 GHz     97.51 mW (+0.9 % against 96.67 mW)     sign-off run 15 (estimate)
 power at TT on the workload, 1.5 GHz      102.61 mW (+5.2 % over 1.41 GHz)       sign-off run 15 (estimate)
 static IR drop, VDD, 1.41 and 1.5 GHz     0.78 % (5.47 mV), 0.83 % (5.82 mV)     sign-off run 15 (estimate)
 SLVT share                                20.4 %                                 ``make layout-checks``, run 15
@@ -126,7 +126,7 @@ equivalence, synthesized and final        EQUIVALENT, both                      
 scan flush, eight chains                  pass (17,258 flops)                    ``make scan-flush``, run 15
 views checks of both grades, SPEF check   pass; SPEF equal to sign-off's         own checks in run 15
 strips at 709 and 666 ps                  every joint met                        ``make strip``, ``make strip-1500``, run 15
-DRC markers judged                        0 in the windows drawn (312 of 540)    sign-off run 15 and the seed runs (``runs/drc_seeds.rst``)
+DRC markers judged                        0 in the windows drawn (312 of 540)     sign-off run 15 and the seed runs (``runs/drc_seeds.rst``)
 ========================================= ====================================== ========================================================
 
 Power at 1.5 GHz, by unit and by kind, beside release 1.3's at 1.41 GHz
