@@ -12,7 +12,7 @@ cells in its base layers for metal-only fixes.
 
 <img src="runs/layout.png" alt="floorplan of the routed oxlip_rdp: macros, cells shaded by unit, spare groups, pin groups">
 
-**Status: release 1.4 signed off at both grades: `make signoff` from a clean checkout under both configurations; the release runs of both are under way**
+**Status: release 1.4 signed off at both grades: `make signoff` from a clean checkout, SIGNOFF PASS under both configurations; {RELEASE_STATUS}**
 
 Release 1.4 is a new base at commit 6c05de589ac8463f60c117bbb192c589a2b22295 (tag `v1.4` here), with ID
 0x4F58_0300 (version 0x03, metal revision 0x00). Its function, register
@@ -21,12 +21,16 @@ spare plan are release 1.3's. Its layout was closed against the 1.5 GHz
 grade's constraints (`constraints/func_1500.sdc`) in every stage, and is
 signed off under both `signoff/oxlip_rdp.toml` (1.41 GHz) and
 `signoff/oxlip_rdp_1500.toml` (1.5 GHz). `make signoff SIGNOFF_ARGS=--record`
-from a clean checkout of 3c2973b (the 1.5 GHz configuration as at b9e236b) (the design files of this release) with
-`build/` empty (sign-off run 15, `runs/signoff_run15.rst`) gave SIGNOFF
-PASS for both configurations (28 checks passed in each), with every own
-check passing. The release runs (`make release-signoff`) of both configurations on 6c05de5 had not ended when this was written. `signoff/pending` is empty. The figures
-below come from run 15 and from the project's own checks named in the
-table, all on that build (layout run 25).
+from a clean checkout of 3c2973b (the design files of this release) with
+`build/` empty (sign-off run 15, `runs/signoff_run15.rst`) built the layout
+and gave SIGNOFF PASS under `signoff/oxlip_rdp.toml` (28 passed), with
+every own check passing at both grades. Its first run of
+`signoff/oxlip_rdp_1500.toml` failed power and drop, because the workload
+ran `clk` at 709 ps; once the configuration gave the workload 666 ps
+(b9e236b), the 1.5 GHz run on the same build gave SIGNOFF PASS (28 passed).
+{RELEASE_SENTENCE} `signoff/pending` is empty. The figures below come from
+run 15 and from the project's own checks named in the table, all on that
+build (layout run 25).
 
 Release 1.3 (commit 57a3268fd0504ea721fe0d7c8c138e4068758cc0, 1.41 GHz
 only) stays buildable from its commit: check it out and run `make signoff`
@@ -139,9 +143,11 @@ checkout; build results go under `build/`.
 | `make synth` | synthesis to `build/synth/oxlip_rdp.v` |
 | `make gds` | floorplan to GDS in `build/pnr/`, each stage rerun only when its inputs' content changes |
 | `make layout-checks` | the project's own measurements into `runs/` |
+| `make floorplan-check`, `make floorplan-check-fault` | the placed design against the floorplan and scan targets, and a copy with one scan link broken behind a clone, where the chain check must fail |
+| `make drc-seeds`, `make drc-windows` | sign-off's DRC on further draws of its windows, and the windows and marker classes of those runs (`runs/drc_seeds.rst`) |
 | `make scan-flush`, `make xprop` | scan chain flush and four-state reset tests |
 | `make equiv-synth`, `make equiv-final` | the synthesized and the final netlist proved equal to the RTL |
-| `make clone-check-test` | the clone check on a netlist with one clone's D pin moved, where it must fail |
+| `make clone-check-test` | the clone check (register clones and clock gate copies) on a netlist with one clone's D pin moved, where it must fail |
 | `make spare-check`, `make spare-reach` | the spare groups and revision cells against the plan, and the spares near each tap point of release 1.2.1's change against twice its need, as a sizing check of the pool |
 | `make spare-check-fault`, `make spare-reach-fault` | the same on a group without its tie driver and on a need the pool cannot give, where each must fail |
 | `make views` | LEF, Liberty at SS and FF by mode and grade, SPEF, SDC by mode and grade, pin order files |
@@ -169,7 +175,7 @@ minutes.
 | 1 | `ci-flow` | synthesis and the layout flow to the final netlist |
 | 1 | `ci-flow-results` | the layout's wiring, supply, router and slack results |
 | 1 | `ci-early` | sign-off's early check of the placed design |
-| 1 | `ci-floorplan` | the floorplan check |
+| 1 | `ci-floorplan` | the floorplan check and its broken-chain case |
 | 1 | `ci-equiv` | the clone check and its bad case, and the equivalence proof of the final netlist |
 | 2 | `ci-signoff` | sign-off's lock, design, bench, coverage and mutants checks |
 | 2 | `ci-model` | the model's unit tests and the test vectors |
