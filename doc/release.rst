@@ -103,8 +103,8 @@ figure                                    value                                 
 ========================================= ====================================== ========================================================
 ``make signoff``, clean, 1.41 GHz         SIGNOFF PASS, 28 passed                sign-off run 15 (``runs/signoff_run15.rst``)
 ``make signoff``, clean, 1.5 GHz          SIGNOFF PASS, 28 passed                sign-off run 15 (``runs/signoff_run15.rst``)
-release run, 1.41 GHz                     not ended when written                 ``runs/signoff_release_14.rst``
-release run, 1.5 GHz                      not ended when written                 ``runs/signoff_release_14.rst``
+release run, 1.41 GHz                     SIGNOFF PASS, 29 passed, record 20/20  ``runs/signoff_release_14.rst``
+release run, 1.5 GHz                      SIGNOFF PASS, 29 passed, record 20/20  ``runs/signoff_release_14.rst``
 ``signoff/pending``                       empty                                  run 15 and the release runs
 setup slack at SS, 709 ps                 +54.8 ps                               sign-off run 15, ``oxlip_rdp.toml``
 setup slack at SS, 666 ps                 +11.8 ps                               sign-off run 15, ``oxlip_rdp_1500.toml``

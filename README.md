@@ -12,7 +12,7 @@ cells in its base layers for metal-only fixes.
 
 <img src="runs/layout.png" alt="floorplan of the routed oxlip_rdp: macros, cells shaded by unit, spare groups, pin groups">
 
-**Status: release 1.4 signed off at both grades: `make signoff` from a clean checkout, SIGNOFF PASS under both configurations; {RELEASE_STATUS}**
+**Status: release 1.4 signed off at both grades: `make signoff` from a clean checkout, SIGNOFF PASS under both configurations; release runs of both, SIGNOFF PASS**
 
 Release 1.4 is a new base at commit 6c05de589ac8463f60c117bbb192c589a2b22295 (tag `v1.4` here), with ID
 0x4F58_0300 (version 0x03, metal revision 0x00). Its function, register
@@ -28,7 +28,7 @@ every own check passing at both grades. Its first run of
 `signoff/oxlip_rdp_1500.toml` failed power and drop, because the workload
 ran `clk` at 709 ps; once the configuration gave the workload 666 ps
 (b9e236b), the 1.5 GHz run on the same build gave SIGNOFF PASS (28 passed).
-{RELEASE_SENTENCE} `signoff/pending` is empty. The figures below come from
+The release runs (`signoff run ... --release`) of both configurations on 6c05de5 gave SIGNOFF PASS (29 passed each, record 20 of 20; `runs/signoff_release_14.rst`). `signoff/pending` is empty. The figures below come from
 run 15 and from the project's own checks named in the table, all on that
 build (layout run 25).
 
@@ -90,7 +90,8 @@ K1); the 1.5 GHz grade at 666 ps with no failing endpoint and the closest
 paths by class with their clock and OCV figures beside release 1.3's
 (`runs/paths_1500.rst`); `make signoff` from a clean checkout giving
 SIGNOFF PASS under both configurations with every own check passing at
-both grades (views, strips, clock reports, port registers); 
+both grades (views, strips, clock reports, port registers); the release
+runs of both configurations, SIGNOFF PASS; 
 the DRC seed runs on the new base (`runs/drc_seeds.rst`); and the review
 cases R1-R4, L1-L9, B1-B4, S1-S5, M1, E1, G1-G5 and K1-K4
 (`doc/design_review.rst`), each with its test or run.
@@ -192,6 +193,12 @@ empty:
 | 64ac261 (ID 0x4F58_0300, engine vectors) | 3 passed, 5 failed | 10.4: the clone stage stopped on a dont_touch scan link buffer (ODB-0362), and the four steps that read the layout failed with it |
 | 0987f66 (clone stage fixed) | 7 passed, 1 failed | 18.7: `ci-equiv` failed, a merged net written escaped (`_0770_`) |
 | ee79754 (merged nets spelled as declared) | 8 passed, 0 failed | 21.2 (lane 1 ended at 21.1, lane 2 at 11.6) |
+
+CI was not run on release 1.4's commit 6c05de5 before it landed: the whole
+and release sign-off runs each needed the machine's memory alone, and two
+of them side by side ran out of it. The last measured run, on ee79754, took
+21.2 minutes against the 30-minute aim; the flow it ran is release 1.3's
+with the clone stage fixed, not release 1.4's.
 The runs on 64ac261, 0987f66 and ee79754 are the first step of release 1.4,
 each on a clean checkout; ee79754 shared the machine with a layout run.
 The run on c347be0 shared the machine with a layout run and a sign-off run
