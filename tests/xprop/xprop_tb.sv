@@ -7,8 +7,9 @@ module oxlip_xprop_tb;
   localparam real RING_NS = 5.0;
   localparam real RING_PHASE_NS = 1.234;
 
-  // minimum reset length of the interface specification
-  localparam real RESET_NS = 40.0;
+  // minimum reset lengths of the interface specification
+  localparam real CORE_RESET_NS = 100.0;
+  localparam real RING_RESET_NS = 10.0;
   localparam real IDLE_NS = 1000.0;
 
   // clocks
@@ -72,8 +73,13 @@ module oxlip_xprop_tb;
   );
 
   // checks
-  // Outputs change after a rising edge, so they are sampled at the falling edge.
-  bit checking = 0;
+  // A reset acts from the fourth rising edge of its clock after the port
+  // falls, or the fifth when the port falls close to an edge. So each
+  // domain's outputs are checked from its fifth rising edge on. Outputs
+  // change after a rising edge, so they are sampled at the falling edge.
+  localparam int ACT_EDGES = 5;
+  int core_edges = 0;
+  int ring_edges = 0;
   int core_samples = 0;
   int ring_samples = 0;
   int unknown [string];
@@ -90,8 +96,20 @@ module oxlip_xprop_tb;
     end
   endfunction
 
+  always @(posedge clk) begin
+    if (core_edges < ACT_EDGES) begin
+      core_edges++;
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_edges < ACT_EDGES) begin
+      ring_edges++;
+    end
+  end
+
   always @(negedge clk) begin
-    if (checking) begin
+    if (core_edges == ACT_EDGES) begin
       core_samples++;
       check("rp_tvalid", rp_tvalid);
       check("rp_tlast", rp_tlast);
@@ -102,38 +120,43 @@ module oxlip_xprop_tb;
   end
 
   always @(negedge ring_clk) begin
-    if (checking) begin
+    if (ring_edges == ACT_EDGES) begin
       ring_samples++;
       check("ring_out_valid", ring_out_valid);
     end
   end
 
-  // Both resets are low from the start, with every register unknown, and
-  // are released together after the minimum length. Each is then applied
-  // alone at the minimum length, with the other domain running. The
+  // Both resets are low from the start, with every register unknown. Each
+  // is released after its own minimum length, ring_rst_n first. Each is then
+  // applied alone at its minimum length, with the other domain running. The
   // releases fall at odd times against both clocks.
   // The design's assertions hold only once the reset is known, so they are
   // off until both resets have acted.
   initial begin
-    $assertoff(0, dut);
-    $display("xprop: resets %0.1f ns, clk %0.3f ns, ring_clk %0.1f ns", RESET_NS, CLK_NS, RING_NS);
-    #(RESET_NS);
+    wait (core_edges == ACT_EDGES && ring_edges == ACT_EDGES);
+    $display("xprop: both resets acted at %0.3f ns", $realtime);
     $asserton(0, dut);
-    checking = 1;
-    #0.1;
-    rst_n = 1'b1;
+  end
+
+  initial begin
+    $assertoff(0, dut);
+    $display("xprop: rst_n %0.1f ns, ring_rst_n %0.1f ns, clk %0.3f ns, ring_clk %0.1f ns",
+             CORE_RESET_NS, RING_RESET_NS, CLK_NS, RING_NS);
+    #(RING_RESET_NS + 0.1);
     ring_rst_n = 1'b1;
+    #(CORE_RESET_NS - RING_RESET_NS);
+    rst_n = 1'b1;
     #(IDLE_NS);
 
     #0.27;
     rst_n = 1'b0;
-    #(RESET_NS);
+    #(CORE_RESET_NS);
     rst_n = 1'b1;
     #(IDLE_NS);
 
     #1.9;
     ring_rst_n = 1'b0;
-    #(RESET_NS);
+    #(RING_RESET_NS);
     ring_rst_n = 1'b1;
     #(IDLE_NS);
 
