@@ -124,6 +124,7 @@ coverage, lines and branches              99.7 %, 99.4 %                        
 mutants, all and control                  100 %, 90 %                            sign-off run 15
 equivalence, synthesized and final        EQUIVALENT, both                       ``make equiv-synth``, ``equiv-final``, run 15
 scan flush, eight chains                  pass (17,258 flops)                    ``make scan-flush``, run 15
+four-state reset test, 100 and 10 ns      pass (RTL, synthesis, final)           ``make xprop`` on the rebuilt layout of run 15
 views checks of both grades, SPEF check   pass; SPEF equal to sign-off's         own checks in run 15
 strips at 709 and 666 ps                  every joint met                        ``make strip``, ``make strip-1500``, run 15
 DRC markers judged                        0 in the windows drawn (312 of 540)     sign-off run 15 and the seed runs (``runs/drc_seeds.rst``)

@@ -65,7 +65,8 @@ grades, spare check and spare reach, views checks of both grades (``VIEWS
 CHECK PASS``, ``runs/views.txt`` and ``runs/views_1500.txt``), SPEF check
 (both corners equal to sign-off's but the date), both strips
 (``runs/strip.txt``, ``runs/strip_1500.txt``), scan flush (eight chains,
-17,258 flops) and the four-state reset test (``XPROP PASS``). The 1.5 GHz
+17,258 flops) and the four-state reset test (``XPROP PASS``, with both
+resets held for 40 ns, see below). The 1.5 GHz
 views check ran against the first 1.5 GHz run, whose parasitics and
 timing are those of the second: run again against the second with ``make views-check-1500``, it passed with the same figures (``VIEWS CHECK PASS``).
 
@@ -94,6 +95,33 @@ The power at 1.41 GHz is 0.9 % over release 1.3's 96.67 mW, within the
 split clock gates (``make power-breakdown``). All power and drop figures
 are estimates, because the memory macros have typical-only views and the
 specification's power (scaled by 709/666 at 1.5 GHz).
+
+Four-state reset test at the specified lengths
+----------------------------------------------
+
+The four-state reset test of this run held both resets for 40 ns, which
+its comment called the specification's minimum. The interface specification
+gives 100 ns for ``rst_n`` and 10 ns for ``ring_rst_n`` (Resets, Minimum
+reset lengths), so the core reset was held for 40 % of its minimum and the
+ring reset for four times its minimum. Commit 6a8239e holds each reset for
+its own minimum: both fall at the start from unknown state, ``ring_rst_n``
+is released at 10.1 ns and ``rst_n`` at 100.1 ns, then ``rst_n`` alone for
+100 ns and ``ring_rst_n`` alone for 10 ns. A 10 ns ring reset clears the
+ring domain only at the fourth rising edge of ``ring_clk`` after the fall,
+after its release, so each domain's outputs are now checked from the fifth
+rising edge of its own clock.
+
+``make xprop`` ran on a rebuild of this run's layout from commit 6a8239e
+(final DEF SHA-256 ``137a2f49f56c739b...``, the same as above)::
+
+   xprop: rst_n 100.0 ns, ring_rst_n 10.0 ns, clk 0.709 ns, ring_clk 5.0 ns
+   xprop: both resets acted at 23.734 ns
+   xprop: 4520 core and 638 ring samples, no control output unknown
+   XPROP PASS
+
+The same lines came from the RTL, the synthesized netlist and the final
+netlist. The RTL run with ``XPROP_BREAK="rtl/oxlip_xfe_skid.sv 0"`` fails,
+with ``rp_tvalid`` and ``dop_tvalid`` unknown from 3.55 ns.
 
 What this run did not check: DRC outside the windows of its draws (the seed
 runs of ``runs/drc_seeds.rst`` add more), the memory macros' own layouts,

@@ -68,6 +68,7 @@ command `signoff` among them, are described in `tools/README.rst`.
 | hand-off views against the layout, both grades | models within 5 ps of the block; block within 1.0 ps of sign-off | pass at both grades; SPEF equal to sign-off's | `make views-check`, `make views-check-1500`, `make spef-check` in run 15 |
 | two abutted slices, both grades | every joint met | every joint met at 709 and 666 ps; least 69.9 ps (scan hold at FF) | `make strip`, `make strip-1500` in run 15 |
 | scan flush | pass | eight chains pass (17,258 flops) | `make scan-flush` in run 15 |
+| four-state reset test | no control output unknown after resets of the specified lengths (`rst_n` 100 ns, `ring_rst_n` 10 ns) | pass on the RTL, synthesized and final netlists | `make xprop` on the rebuilt layout of run 15 (`runs/signoff_run15.rst`) |
 | coverage | 90 % lines and branches | 99.7 %, 99.4 % | sign-off run 15 |
 | mutants | 26 of 30, 14 of 20 control | 100 %, 90 % | sign-off run 15 |
 | instances | about 85,000 | 83,322 synthesized cells and 16 macros | `make synth` |
@@ -91,8 +92,9 @@ paths by class with their clock and OCV figures beside release 1.3's
 (`runs/paths_1500.rst`); `make signoff` from a clean checkout giving
 SIGNOFF PASS under both configurations with every own check passing at
 both grades (views, strips, clock reports, port registers); the release
-runs of both configurations, SIGNOFF PASS; 
-the DRC seed runs on the new base (`runs/drc_seeds.rst`); and the review
+runs of both configurations, SIGNOFF PASS; the four-state reset test
+at the reset lengths of the interface specification, passing on the RTL
+and both netlists; the DRC seed runs on the new base (`runs/drc_seeds.rst`); and the review
 cases R1-R4, L1-L9, B1-B4, S1-S5, M1, E1, G1-G5 and K1-K4
 (`doc/design_review.rst`), each with its test or run.
 
