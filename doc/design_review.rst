@@ -186,9 +186,10 @@ release 1.2. Cases K1 to K4 came from the work order of release 1.4.
      - The interface specification forbids the consumer to make either
        ``tready`` wait for progress on ``col_`` or on the other output, and
        asks it to reserve a frame's space before its drain.
-     - ``test=stalls`` (``col_tready`` is low from the fourth edge of an
-       ``rp_`` stall and columns flow again within 2048 cycles after it,
-       as the interface specification states)
+     - ``test=stalls`` (``rp_tready`` held low for 300 cycles inside a
+       frame's last profile while columns flow: ``col_tready`` must be low
+       from the fourth cycle of the stall on, and a column beat must move
+       within 2048 cycles after ``rp_tready`` rises)
    * - S4
      - With a toggle handshake, a ring reset alone would clear the ring
        half's toggle, and the core half would take the change as a new

@@ -138,10 +138,11 @@ The consumers of the three 64-bit streams must keep these rules
 (interface specification, Output stalls and Returned columns):
 
 * ``rp_tready`` and ``dop_tready`` may be low for any time, but a low
-  ``tready`` on either output stops the whole transform engine, the other
-  output and ``col_`` included. The cube controller must never hold
-  ``rp_tready`` or ``dop_tready`` low while it waits for progress on ``col_``
-  or on the other output.
+  ``tready`` on either output stops the transform engine once that
+  output's next beat is ready, the other output and ``col_`` included
+  (interface specification, Output stalls). The cube controller must never
+  hold ``rp_tready`` or ``dop_tready`` low while it waits for progress on
+  ``col_`` or on the other output.
 * The controller must reserve the space for a frame's profiles before that
   frame's drain starts, not free it by sending columns while ``rp_`` waits.
 * A stall of up to about 6,000 cycles in a frame loses no frame. A longer
@@ -262,7 +263,9 @@ stay refused until 16 to 28 ns after ``rst_n`` rises.
 The resets of the eight slices may be driven together or apart. A slice
 leaving ``ring_rst_n`` forwards nothing on the ring until it has seen an idle
 cycle, so the ring master should send an idle cycle after releasing any
-slice's ring reset.
+slice's ring reset. A request that reaches a slice in the first two
+``ring_clk`` cycles in which its ring side runs again is refused
+(interface specification, Ring reset alone), and the master sends it again.
 
 In the first functional cycle after scan shift, a slice shows its shifted
 state at the outputs and in its synchronizers. With the reset ports held

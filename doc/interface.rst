@@ -87,6 +87,7 @@ period other than 0 that also carries the wrong receiver counts one error.
 On a framing error the frame in progress is dropped (nothing of it is ever
 sent), ``STATUS.frame_err`` is set, ``FRAMING_ERRORS`` counts up, and the
 block waits for the next start of frame on the first sample of a period.
+This holds in a frame that was already dropped late too.
 The rest of the faulty period, up to its 128 slots, is discarded, so a start
 of frame that arrives within those slots is not taken. A start of frame on
 a period other than 0 is an error for the frame in progress, and that
@@ -159,19 +160,27 @@ discarded too.
 Output stalls
 ~~~~~~~~~~~~~
 
-Either output may hold ``tready`` low for any time. The engine then stops,
-both outputs and the column input with it. Nothing is lost. A drain that is
-held up too long makes a later frame drop (``STATUS.drop_late``), as given
-in ``plan.rst``.
+Either output may hold ``tready`` low for any time. The engine stops once
+it has the stalled output's next beat ready, because that output's skid
+buffer then holds two beats. The other output and the column input stop
+with it, and the column input's queue takes at most two more beats. Nothing
+is lost. A drain that is held up too long makes a later frame drop
+(``STATUS.drop_late``), as given in ``plan.rst``.
 
-A stall reaches the column input within a fixed number of cycles. If
-``rp_tready`` is low at a rising ``clk`` edge while ``rp_tvalid`` is high,
-``col_tready`` is low from the fourth edge after it at the latest, and it
-stays low for as long as ``rp_tready`` stays low. Column beats accepted
-before that are kept. Once ``rp_tready`` is high again, column beats are
-accepted again within 2048 cycles, because the drain of range profiles goes
-first. A stall of ``dop_`` stops the column input too; no cycle count is
-specified for it.
+Inside a frame's profiles, or inside a column's Doppler beats, the next
+beat is ready within two engine cycles. So if ``tready`` of either output
+is low at a rising ``clk`` edge while its ``tvalid`` is high with a beat
+other than the last of a frame (on ``rp_``) or of a column (on ``dop_``),
+at most three column beats move on ``col_`` after that edge until
+``tready`` is high again. Beats discarded between columns do not count.
+After the last beat of a frame or of a column, the engine goes on, with
+columns and the other output, until the stalled output's next beat is
+ready.
+
+Once ``rp_tready`` is high again, column beats are accepted again within
+2048 cycles for each frame in the drain, because the drain of range
+profiles goes first. The drain holds at most two frames, one draining and
+one waiting (``plan.rst``, Set rotation).
 
 Because a stall on either output also stops ``col_``, the consumer must
 never make ``rp_tready`` or ``dop_tready`` wait for progress on ``col_`` or
@@ -192,7 +201,8 @@ one idle cycle must separate packets. A slice decodes a packet only if the
 cycle before its header was idle.
 
 * A packet cut short by an idle cycle is discarded by every slice. Its
-  bytes are still forwarded, with any header change already made. The idle
+  bytes are still forwarded, with any header change already made and, in a
+  fetch that the slice served, the result bytes already placed. The idle
   cycle that cut it counts as the gap before the next packet.
 * A byte in the cycle right after a packet's last byte (no idle between)
   is not forwarded. The slice then forwards and decodes nothing until it
@@ -230,15 +240,15 @@ fetch       6      header, status, data[31:24] down to data[7:0]
 =========== ====== ==================================================
 
 A write or read is a request. The slice decides at the header. It refuses
-the request (sets refused) when its bridge is busy or its core is in reset
-as given under Resets. Otherwise it sets done and, at the packet's last
-byte, passes the request to the core. Only the header is changed. The
-bridge is busy from the last byte of a request that it took until the
-result is back and the bridge has returned to idle. For a register access
-this is at most 9 ``ring_clk`` plus 10 ``clk`` cycles (52 ns) after the
-last byte. A spectrum access adds the time the spectrum memory takes.
-Each slice therefore has at most one request outstanding, and requests are
-performed in the order in which they were taken.
+the request (sets refused) when its bridge is busy, when its core is in
+reset, or just after a ring reset, as given under Resets. Otherwise it sets
+done and, at the packet's last byte, passes the request to the core. Only
+the header is changed. The bridge is busy from the last byte of a request
+that it took until the result is back and the bridge has returned to idle.
+For a register access this is at most 9 ``ring_clk`` plus 10 ``clk``
+cycles (52 ns) after the last byte. A spectrum access adds 4 ``clk``
+cycles. Each slice therefore has at most one request outstanding, and
+requests are performed in the order in which they were taken.
 
 The core performs the request and returns a result, which the slice holds
 until the result of the next request replaces it. A fetch collects that
@@ -367,10 +377,14 @@ data. If an event and that write coincide, the event is counted after the
 clear, so the counter then reads 1. No event is lost.
 
 ``idle`` is 1 when ``run`` is 0, no frame is in progress (``in_frame``), and
-no sample has entered the pipeline for 160 cycles in a row. A sample in
-cycle ``s`` keeps ``idle`` at 0 up to cycle ``s + 160``. The cycles of a
-core reset count as cycles with a sample, so ``idle`` rises 161 cycles after
-the reset ends at the earliest. ``ready`` is 1 when ``run`` is 1 and the
+no sample has entered the pipeline for 160 cycles in a row. A sample enters
+the pipeline when it is taken into a frame. Each slot of a faulty period
+up to its 128th counts as a sample too, since the period is padded to 128
+slots. Samples discarded outside a frame do not count. If the last sample
+is sampled at ``clk`` edge ``e``, ``idle`` is 0 until edge ``e + 161``.
+After a core reset it is 0 until the 159th edge after the first edge at
+which the core runs again. From either edge on, it is 1 while ``run`` is
+0 and no frame is in progress. ``ready`` is 1 when ``run`` is 1 and the
 spillover clear has ended.
 
 A spectrum access is performed only while ``idle`` is 1, and is refused at
@@ -424,7 +438,11 @@ outputs are idle. The held result is lost, so a fetch returns status 0. The
 core keeps running with its settings. A request that was passed to the core
 before the reset is performed whole or not at all, at most once, and its
 result is discarded. After the reset the slice forwards nothing until it has
-seen an idle cycle (review L7). A request taken after the ring reset waits
+seen an idle cycle (review L7). A request whose header the slice samples at
+the first or second ``ring_clk`` edge at which the ring side runs again is
+refused, and so is a fetch at the first, although the bridge is idle. The
+synchronisers and the core reset acknowledge of the ring side start at 1
+and take these edges to settle. A request taken after the ring reset waits
 at the core, if needed, until the core has finished the one that was in
 flight.
 

@@ -236,6 +236,14 @@ its own set ``w(j)``.
 * If no set is free at period 2, the frame is dropped: it writes nothing
   more, nothing of it is sent, the sticky bit ``drop_late`` is set and the
   counter ``frames_dropped`` counts up. Its sets become free at its end.
+* The set for period 2 is chosen at the 18th ``clk`` edge after the one
+  that samples period 2's last sample, as period 2 starts to leave the range
+  FFT.
+  A set in the drain counts as free from its drain's last bank read, 147
+  engine cycles before its frame's last beat can first move on ``rp_``.
+* The choice rests on period 2's own framing. A framing error inside period
+  2 drops the frame before the choice, so the frame is not dropped late. An
+  error after period 2 leaves the choice standing.
 
 The drain of one frame takes 2048 engine cycles of the 8192 that a frame
 lasts. The set drained during frame ``f`` must be free by period 2 of frame
@@ -335,8 +343,12 @@ becomes ``e + ((x - e) + 2^(k-1)) >>> k`` with ``x - e`` taken at 17 bits,
 above.
 
 A clear pass writes zeros to all 128 words when ``run`` rises, after any
-drain in progress has finished. No frame is taken before it ends
-(review L9).
+drain in progress has finished, and no drain starts while it is pending or
+running.
+With no drain in progress, it ends 130 cycles after the edge at which the
+write of ``run`` is performed. No frame is taken before it ends (review
+L9). A frame that waits to drain, or is still at the input, when ``run``
+rises drains after the clear pass, from zero estimates.
 
 The estimate memory is read once for each point of range bins 0 to 15 as
 it leaves the transform, so 16 times a profile, and at no other time. The
@@ -352,7 +364,8 @@ bin ``bitrev6(p)``.
 Every stage halves with rounding, and every twiddle output saturates, as in
 the range FFT. Range work has priority. Columns are taken in the gaps, at a
 block boundary. An output stall stops the whole engine through its stage
-clock gates, behind a registered skid buffer at each output.
+clock gates once the stalled output's registered skid buffer holds two
+beats (interface specification, Output stalls).
 
 Engine load
 ~~~~~~~~~~~

@@ -75,8 +75,7 @@ package oxlip_tb_pkg;
   localparam int PROFILES_PER_FRAME = 16;
   localparam int SPILL_READS_PER_PROFILE = 16;
   localparam int SCAN_RING_CYCLES = 4;
-  // rp_ stall with columns flowing, at the limits of the interface's output
-  // stall rule
+  // rp_ stall inside a frame's last profile, with columns flowing
   localparam int DIRECTED_STALL_CYCLES = 300;
   localparam int COL_STOP_CYCLES = 4;
   localparam int COL_STREAK_BEATS = 4;
