@@ -95,6 +95,22 @@ In the sources and the flow:
 ``runs/layout.rst`` (runs 24 and 25) and ``runs/paths_1500.rst`` give the
 causes and the figures before and after.
 
+After the release commit, with the block unchanged:
+
+* The interface specification and the specification on main (from commit
+  25608b5) state release 1.4's behaviour where the release's copies did
+  not: an output stall stops the column input only once the stalled
+  output's next beat is ready (at most three column beats after its first
+  edge inside a frame's profiles or a column's Doppler beats), columns wait
+  up to 2048 cycles for each frame in the drain, and ``idle`` rises at the
+  159th edge after a core reset. They also give the refusals just after a
+  ring reset, the result bytes of a cut fetch, the spectrum access time,
+  the moment of the late-drop choice and the length of the spillover clear.
+  Chip integration reads these documents from main.
+* The four-state reset test holds each reset for its specified minimum
+  (100 ns and 10 ns, in place of 40 ns for both) and passes on the RTL and
+  both netlists (``runs/signoff_run15.rst``).
+
 Sign-off
 ~~~~~~~~
 

@@ -94,7 +94,10 @@ SIGNOFF PASS under both configurations with every own check passing at
 both grades (views, strips, clock reports, port registers); the release
 runs of both configurations, SIGNOFF PASS; the four-state reset test
 at the reset lengths of the interface specification, passing on the RTL
-and both netlists; the DRC seed runs on the new base (`runs/drc_seeds.rst`); and the review
+and both netlists; the interface specification and the specification
+matched to the block on output stalls, `idle`, refusals after a ring
+reset, cut fetches, spectrum access time, the late-drop choice and the
+spillover clear (`doc/release.rst`, after release 1.4); the DRC seed runs on the new base (`runs/drc_seeds.rst`); and the review
 cases R1-R4, L1-L9, B1-B4, S1-S5, M1, E1, G1-G5 and K1-K4
 (`doc/design_review.rst`), each with its test or run.
 
