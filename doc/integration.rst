@@ -256,16 +256,16 @@ While ``rst_n`` acts, ``rp_tvalid``, ``dop_tvalid`` and ``col_tready`` are 0
 and samples are discarded. A core reset cuts a packet in flight on ``rp_``
 or ``dop_`` without ``tlast``, and the cube controller must discard a packet
 that a first beat follows before its ``tlast``. Requests from the ring to a
-slice in core reset are refused, never lost. A request whose header is
-sampled more than 23 ns after ``rst_n`` falls is refused at its header, and requests
-stay refused until 16 to 28 ns after ``rst_n`` rises.
+slice in core reset are refused, never lost, from shortly after ``rst_n``
+falls until shortly after it rises (interface specification, Core reset
+alone).
 
 The resets of the eight slices may be driven together or apart. A slice
 leaving ``ring_rst_n`` forwards nothing on the ring until it has seen an idle
 cycle, so the ring master should send an idle cycle after releasing any
-slice's ring reset. A request that reaches a slice in the first two
-``ring_clk`` cycles in which its ring side runs again is refused
-(interface specification, Ring reset alone), and the master sends it again.
+slice's ring reset. A request that reaches a slice just after its ring
+reset can be refused (interface specification, Ring reset alone), and the
+master sends it again.
 
 In the first functional cycle after scan shift, a slice shows its shifted
 state at the outputs and in its synchronizers. With the reset ports held

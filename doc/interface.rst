@@ -439,8 +439,9 @@ core keeps running with its settings. A request that was passed to the core
 before the reset is performed whole or not at all, at most once, and its
 result is discarded. After the reset the slice forwards nothing until it has
 seen an idle cycle (review L7). A request whose header the slice samples at
-the first or second ``ring_clk`` edge at which the ring side runs again is
-refused, and so is a fetch at the first, although the bridge is idle. The
+the first or second ``ring_clk`` edge after the one at which the ring side
+runs again is refused, and so is a fetch at the first, although the bridge
+is idle. The
 synchronisers and the core reset acknowledge of the ring side start at 1
 and take these edges to settle. A request taken after the ring reset waits
 at the core, if needed, until the core has finished the one that was in

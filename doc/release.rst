@@ -97,19 +97,18 @@ causes and the figures before and after.
 
 After the release commit, with the block unchanged:
 
-* The interface specification and the specification on main (from commit
-  25608b5) state release 1.4's behaviour where the release's copies did
-  not: an output stall stops the column input only once the stalled
-  output's next beat is ready (at most three column beats after its first
-  edge inside a frame's profiles or a column's Doppler beats), columns wait
-  up to 2048 cycles for each frame in the drain, and ``idle`` rises at the
-  159th edge after a core reset. They also give the refusals just after a
-  ring reset, the result bytes of a cut fetch, the spectrum access time,
-  the moment of the late-drop choice and the length of the spillover clear.
-  Chip integration reads these documents from main.
-* The four-state reset test holds each reset for its specified minimum
-  (100 ns and 10 ns, in place of 40 ns for both) and passes on the RTL and
-  both netlists (``runs/signoff_run15.rst``).
+* The interface specification and the specification on main correct what
+  they said of release 1.4's behaviour on the column input during an output
+  stall and the column wait in the drain (interface specification, Output
+  stalls), the rise of ``idle`` (Registers), the refusals just after a ring
+  reset (Ring reset alone), the result bytes of a cut fetch and the
+  spectrum access time (Register ring), the moment of the late-drop choice
+  (specification, Set rotation) and the length of the spillover clear
+  (specification, Spillover). Chip integration reads these documents from
+  main.
+* The four-state reset test holds each reset for its minimum length from
+  the interface specification, in place of 40 ns for both, and passes on
+  the RTL and both netlists (``runs/signoff_run15.rst``).
 
 Sign-off
 ~~~~~~~~
