@@ -200,12 +200,14 @@ empty:
 | ee79754 (merged nets spelled as declared) | 8 passed, 0 failed | 21.2 (lane 1 ended at 21.1, lane 2 at 11.6) |
 | fb2add8 (release 1.4's records, the landing's CI) | passed | 17.3 (1,039 s, as the landing reported it) |
 | ed81dda (documents and the four-state test) | 8 passed, 0 failed | 8.6 (lane 1 ended at 8.6, lane 2 at 6.2) |
+| 6ba8221 (the landing's CI) | passed | 8.8 (530 s, as the landing reported it) |
+| 2bcfe07 (refusals after a ring reset) | 8 passed, 0 failed | 9.6 |
 
 CI was not run on release 1.4's commit 6c05de5 before it landed: the whole
 and release sign-off runs each needed the machine's memory alone, and two
 of them side by side ran out of it. The landing's CI on fb2add8, which has
-release 1.4's design files, passed in 17.3 minutes. The run on ed81dda was
-made with `.ci/run` on a clean clone, alone on the machine.
+release 1.4's design files, passed in 17.3 minutes. The runs on ed81dda and
+2bcfe07 were made with `.ci/run` on a clean clone, alone on the machine.
 The runs on 64ac261, 0987f66 and ee79754 are the first step of release 1.4,
 each on a clean checkout; ee79754 shared the machine with a layout run.
 The run on c347be0 shared the machine with a layout run and a sign-off run
